@@ -1,0 +1,225 @@
+Specification
+=============
+
+thrapston-rti is the displaced micro-mesh triangle intersector of one streaming multiprocessor's RT core. Every core
+cycle it tests one ray against a whole level-2 subtriangle of 16 micro-triangles and returns the closest hit. We build
+it in ASAP7 as two hardened levels: 16 copies of one tile, ``rti_tile``, each holding one micro-triangle, and a top
+level, ``rti_top``, with four SRAMs, the intakes, the launcher, the result stage and the register slave. What is seen at
+the ports, the record formats and the arithmetic are in the interface note; this note fixes how the block is built.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - module
+     - job
+   * - ``rti_top``
+     - instances, the tile array, the ``hold`` distribution, reset pipeline and the bus joins
+   * - ``rti_vtx_intake``
+     - takes vertex beats, keeps the framing, writes the vertex banks and the subtriangle headers
+   * - ``rti_subtri_table``
+     - the 16-entry subtriangle table: tags, headers, open and closed state, pending ray counts, slots
+   * - ``rti_ray_intake``
+     - takes rays, binds each to its subtriangle, runs the wait limit, admits rays to the conversion
+   * - ``rti_ray_convert``
+     - FP32 to local grid: specials, dominant axis, shear dividers, origin, zmax
+   * - ``rti_launch``
+     - ray bank control, the launcher with the entry-edge projection, and the loader
+   * - ``rti_tile``
+     - one micro-triangle: projection, two edge functions, candidate, compare with the running best, bus flop
+   * - ``rti_project``
+     - projection of one vertex, three cycles
+   * - ``rti_edge_function``
+     - one exact edge function, two cycles
+   * - ``rti_best_compare``
+     - normal form and compare of a candidate with the running best, three cycles
+   * - ``rti_result``
+     - last compare, distance and barycentric dividers, record assembly, output queue, ``hold`` request
+   * - ``rti_divider``
+     - pipelined restoring divider, two quotient bits a cycle
+   * - ``rti_regs``
+     - AHB-Lite slave in the fabric domain, core-in-reset flag, fabric side of the handshake
+   * - ``rti_regs_core``
+     - core-domain registers, counters and error status, core side of the handshake
+   * - ``rti_sram``
+     - wrapper of ``fakeram7_64x256``, keeps its read data while no read is issued
+   * - ``rti_sync``
+     - two-flop synchroniser
+   * - ``rti_reset_sync``
+     - reset synchroniser, synchronous release and assertion
+
+Pipeline and latency
+--------------------
+
+A ray's fields travel down the chain in two groups, each stepping one tile every four cycles, with a one-cycle hop
+from the output port flops of one tile to the input port flops of the next. The leading group (``lead_t``) carries the
+ray constants, the projected entry edge and the load beat. The trailing group (``trail_t``) follows four cycles, one
+tile, behind: the entry edge's function, the previous tile's candidate and the running best.
+
+Carrying the projected entry edge in the leading group lets a tile start its edge functions as soon as its own vertex
+is projected, instead of waiting for the trailing group. In tile frame, with the leading group in the input flops in
+cycle 0 and the trailing group in cycle 4, the logic cycles are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - cycle
+     - candidate path
+     - compare path
+   * - 0
+     - read triangle register, permute by axis, three offsets
+     -
+   * - 1
+     - shear products ``Sx * az``, ``Sy * az``, carry-save
+     -
+   * - 2
+     - carry propagation, ``px``, ``py``; exit edge into the leading output flops
+     -
+   * - 3
+     - four products of ``E_BC`` and ``E_CA``, carry-save
+     -
+   * - 4
+     - carry propagation of ``E_BC``, ``E_CA``; ``det`` with ``E_AB`` from the trailing group
+     - normal form of the incoming candidate
+   * - 5
+     - ``sigma``, ``|det|``, signed numerators, inside test; products of ``T``, carry-save
+     - two 16 by 16 cross products
+   * - 6
+     - ``T''`` with the sign folded into the carry propagation; ``bitlen(D)``, barycentric numerators
+     - compare and select the best
+   * - 7
+     - candidate in the trailing output flops
+     - best in the trailing output flops
+
+A ray reads its triangle register in cycle 0 only, and carries what later cycles need in the tile's own pipeline
+registers. Tile k's candidate is compared in tile k+1, and tile 15's in the result stage.
+
+Latency from the ray handshake to ``hit_valid``, with the subtriangle resident and loaded, empty queues and
+``hit_ready`` high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - section
+     - cycles
+   * - ray port flop, binding, FP32 conversion, shear constants
+     - 12
+   * - ray bank write and read
+     - 4
+   * - entry-edge projection and hop into tile 0
+     - 4
+   * - chain: 16 tiles of four cycles, and the trailing group's four
+     - 68
+   * - hop out, last compare, dividers, output queue and port flop
+     - 19
+   * - total (limit 110)
+     - 107
+
+Tile ports
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - port
+     - dir
+     - use
+   * - ``core_clk``
+     - in
+     - clock, pin at the tile's centre
+   * - ``hold``
+     - in
+     - freeze request, registered in the tile, pin beside the clock
+   * - ``reset_in``, ``reset_out``
+     - in, out
+     - synchronous reset, active high, one flop a tile
+   * - ``index_in[3:0]``, ``index_out[3:0]``
+     - in, out
+     - tile index; ``index_out`` is ``index_in + 1``, registered
+   * - ``lead_in[323:0]``, ``lead_out[323:0]``
+     - in, out
+     - leading group, ``rti_pkg::lead_t``
+   * - ``trail_in[319:0]``, ``trail_out[319:0]``
+     - in, out
+     - trailing group, ``rti_pkg::trail_t``
+   * - ``bus_in[63:0]``, ``bus_out[63:0]``
+     - in, out
+     - return bus slice, ``bus_out`` is ``bus_in`` one cycle later
+   * - ``scan_en_in``, ``scan_en_out``
+     - in, out
+     - scan enable, buffered feedthrough
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - four scan chains
+
+Every chain and bus input goes straight into a flop, and every chain and bus output comes straight from one. The tile
+registers ``hold`` and freezes its chain registers from the next cycle on; the bus flop, the index and reset flops
+never freeze. ``reset_in`` overrides the freeze.
+
+Tile k's leading output carries its exit edge as the next tile's entry edge (A, B): (C, B) for exit edge 0, (A, C) for
+1. Its trailing output carries ``-E_BC`` or ``-E_CA`` as the next tile's ``E_AB``. The load beat passes unchanged, and
+a tile writes ``load.vertex`` and ``load.exit_edge`` into triangle register ``load.bank`` when ``load.valid`` is set and
+``load.index`` equals its own index, from the input flops.
+
+Memories and batching
+---------------------
+
+Four ``fakeram7_64x256`` behind ``rti_sram``: ``u_vbank0`` and ``u_vbank1`` hold vertex beats, one a word, four
+subtriangle slots a bank; ``u_rbank0`` and ``u_rbank1`` hold converted rays (``ray_word_t``), one a word. Each SRAM has
+one port, and a read has priority over a write.
+
+- Vertex slots. The 8 slots are taken in circular order. A slot is freed once its 16 words have been read into the
+  chain, or its subtriangle is dropped. Freeing on read lets the decoder refill a bank while the other drains, without
+  waiting for the last rays of its subtriangles, so the vertex stream keeps pace at 16 rays a subtriangle.
+- Table entries. The 16 entries are taken in circular order at beat 0. An entry is freed once it is closed and its
+  pending ray count is zero after a load, or once it is dropped. Slots and headers are apart, so a late ray never meets
+  a reused entry.
+- Ray banks. One fills from the conversion while the other drains into the launcher. The roles swap when the draining
+  bank is empty and the filling one is not, in the same cycle, so a lone ray waits a cycle and a steady stream has no
+  bubble. The intake admits a ray only while the filling bank's words plus the rays in the conversion are fewer than 64.
+- Triangle banks. Each tile has two triangle registers. The loader takes table entries in order, loading each resident
+  one into the bank after the last used, and dropping a closed one with no rays. It may start a load in the cycle after
+  the bank's previous subtriangle is closed and its last ray has entered tile 0. It reads the 16 words one a cycle, and
+  beat 0 also fills the launcher's entry-edge register of that bank. A ray may enter tile 0 in the cycle after beat 15
+  of its subtriangle did.
+
+These rules were derived from the loads' travel along the chain: beat k reaches tile k 5k cycles after beat 0 entered
+tile 0, and a ray reaches it 4k cycles after its own entry, so a ray that reads its triangle register in cycle 0 sees
+the old triangle until the beat lands, and the new one from 16 cycles after the load began.
+
+Flow control
+------------
+
+The chain never stalls hop by hop. The result stage raises ``hold_request`` when its output queue has 4 or fewer free
+entries. One register at the top and the tile's own input flop bring it to every tile two cycles later; the launch and
+result stages take a copy through two registers, so every chain register, the launch registers and the result pipeline
+freeze in the same cycle. The draining banks' chip enables are gated in that same cycle, and ``rti_sram`` keeps its read
+data, so no ray and no load beat is dropped or read twice. The intakes, the SRAM writes and the return bus never stop
+for ``hold``.
+
+Clocks, resets and crossings
+----------------------------
+
+- ``core_clk`` clocks everything but the register slave. ``fabric_clk`` clocks ``rti_regs`` only.
+- The core reset is synchronised by ``rti_reset_sync`` and reaches tile 0 through one flop, then each tile through its
+  own ``reset_in`` flop. The result stage and the top's units take the synchronised reset directly, and it lasts at
+  least 16 cycles, longer than the reset takes to pass tile 15.
+- Core-domain registers are read and written through a four-phase request and acknowledge handshake: the fabric side
+  holds address, write data and the request, the core side performs the access in one cycle, holds the read data and
+  raises the acknowledge. The fabric side starts a new request only after it sees the acknowledge low.
+- The core-in-reset flag is ``core_rst_n`` synchronised into the fabric domain by ``rti_sync``. While it is set, core
+  register accesses get ERROR at once, and a handshake in flight is abandoned with ERROR.
+
+Scan
+----
+
+Mux-D scan flops (SDFH) replace every flop after synthesis. Each tile has four chains between ``scan_in[3:0]`` and
+``scan_out[3:0]``; the top joins them through the 16 tiles into four array chains, and has two core chains and one
+fabric chain of its own. ``scan_en`` runs along the tile chain as a buffered feedthrough and drives every clock gate's
+test enable. No chain ends on a synchroniser's first stage.

@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it. Each row below is a fault that was shown
+with a concrete case, the fix that went into the specification, and the test or run that covers it. Rows S1 to S4
+come from a second reading of the plan and the requirements. A run named here is a run of the top-level testbench
+(``+test=NAME``) unless it names a script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - 64 rays a subtriangle with the decoder ahead: bank 0 was freed once S3 was loaded, and S11's header replaced
+       S3's while 42 of S3's rays had still to arrive
+     - fatal
+     - a table entry is freed only when its subtriangle is closed and its last ray has entered tile 0
+     - run ``r1``
+   * - R2
+     - matching by bank occupancy: a never-sent tag held ``ray_ready`` low for ever, and a decoder eight ray-less
+       subtriangles ahead made a good ray fail
+     - fatal
+     - binding by tag order with close on match, a wait limit, and drop of closed ray-less subtriangles
+     - run ``r2``
+   * - R3
+     - a counter read during a core reset kept ``ahb_hreadyout`` low for the whole reset
+     - serious
+     - core-in-reset flag on the fabric side; ERROR at once, and ERROR for a handshake in flight
+     - run ``r3``
+   * - R4
+     - a ray reading its triangle register in its third logic cycle saw the next subtriangle at every boundary
+     - fatal
+     - a ray reads its triangle register in cycle 0 only; loads written from the input flops; first new ray 17 cycles
+       after the last old one
+     - run ``r4``
+   * - R5
+     - a core reset after beats 0-7 left every later subtriangle eight beats off
+     - serious
+     - beat index in every beat; discard until beat 0 after a reset or a bad index
+     - run ``r5``
+   * - R6
+     - a clock trunk running east clocked column 7 some 160 ps after column 0 at SS
+     - fatal to a target
+     - clock to the middle of the array, balanced H-tree, delay-matched branch for the west end
+     - skew and insertion script on the routed tree (not run yet)
+   * - R7
+     - top utilization counted over the free west-end area read 14%, whatever the width
+     - serious
+     - top utilization is top cells plus SRAMs over the west-end and turn areas
+     - utilization script on the placed top
+   * - R8
+     - ``hold`` froze the launch registers but not the SRAM read, so a ray or load beat was lost on release
+     - serious
+     - the draining banks' chip enables are gated in the freeze cycle; ``rti_sram`` keeps its read data
+     - run ``r8``
+   * - R9
+     - with the tile width on a 0.192 um grid, mirrored bus pins fell half a track off
+     - serious
+     - tile width 0.048 n + 0.024 um, height and origins on 0.192 um
+     - pin-offset script on the placed top (not run yet)
+   * - R10
+     - three logic cycles a tile could not hold projection, edge functions and distance at SS
+     - fatal to the clock target
+     - two field groups four cycles apart, seven logic cycles a tile, stages budgeted from bit widths
+     - placed slow-corner timing of the tile; ``FIGURE latency_cycles`` of run ``workload``
+   * - R11
+     - a tile sized at 58% of its synthesized area placed at 67-77%, and the SRAM stack did not fit the south half
+     - serious
+     - trial floorplans from synthesized area x 1.07 x 1.2 / 0.58; SRAM columns centred on the row channel
+     - utilization script on each routed level (not run yet)
+   * - R12
+     - the top's IR share failed with one source point a bump
+     - serious
+     - 0.75% in the tile and 2.25% at the top; bumps modelled as the points under each pad
+     - signoff ``ir`` at each level (not run yet)
+   * - S1
+     - the edge functions waited for the trailing group, leaving three cycles for them and the distance
+     - fatal to the clock target
+     - the projected entry edge travels in the leading group; the edge function, candidate and best in the trailing
+     - tile pipeline table in the specification; placed timing of the tile; run ``workload``
+   * - S2
+     - after a core reset, one ray for a lost subtriangle closed every later subtriangle, so all later rays timed out
+     - serious
+     - tags ascend modulo 2^16; an older or absent tag errors at once and closes nothing; only a newer tag closes
+     - run ``r2``
+   * - S3
+     - freeing a vertex bank only after the last ray of its fourth subtriangle limited the rate to 89%
+     - serious
+     - a vertex slot is freed once its 16 words are read; headers stay in the table until their rays have entered
+     - ``FIGURE test_rate_pct`` of run ``workload``
+   * - S4
+     - the core-in-reset flag asserted asynchronously into the slave's state flops
+     - serious
+     - the flag is synchronised at both edges; core reset at least 4 fabric cycles long
+     - run ``resets`` and ``r3``; signoff ``crossings``
+
+Also raised, with no fault shown yet: the hops that straddle the H-tree's root (tiles 3 to 4 and 11 to 12) have the most
+uncommon clock path, so flat hold timing reports them first; the ``hold`` distribution must reach the far tiles within
+one cycle, which flat timing checks.

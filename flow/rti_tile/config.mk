@@ -1,0 +1,66 @@
+RTI_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export RTI_ROOT
+export RTI_FLOW = $(RTI_ROOT)/flow/scripts
+
+export PLATFORM = asap7
+export DESIGN_NAME = rti_tile
+export DESIGN_NICKNAME = rti_tile
+
+# SOURCES AND CONSTRAINTS
+RTI_RTL ?= $(RTI_ROOT)/rtl
+export VERILOG_FILES = $(RTI_RTL)/rti_pkg.sv $(filter-out %/rti_pkg.sv,$(sort $(wildcard $(RTI_RTL)/*.sv)))
+export SDC_FILE = $(RTI_ROOT)/constraints/rti_tile.func.sdc
+export RTI_SDC_FILE = $(SDC_FILE)
+
+# CORNERS
+# Slow corner for synthesis and setup, fast corner for hold, both repaired in every stage.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export ASAP7_USE_VT = LVT RVT SLVT
+export RTI_SYNTH_VT = LVT RVT
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(RTI_FLOW)/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 888.9
+export RTI_CLOCK_GATE = ICGx2_ASAP7_75t_L
+export RTI_CLOCK_GATE_MIN_FLOPS = 8
+export POST_SYNTH_TCL = $(RTI_FLOW)/scan_swap.tcl
+export RTI_SCAN_EN = scan_en_in
+
+# FLOORPLAN
+# The outline follows from the synthesized area until RTL freeze, when RTI_DIE_AREA fixes it.
+export PRE_FLOORPLAN_TCL = $(RTI_FLOW)/tile_outline.tcl
+export RTI_DIE_AREA =
+export PDN_TCL = $(RTI_FLOW)/tile_pdn.tcl
+export POST_PDN_TCL = $(RTI_FLOW)/tile_pins.tcl
+
+# MACROS
+export RTI_MACRO_GRID = 0.192
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(RTI_FLOW)/scan_stitch.tcl
+export RTI_SCAN_CHAINS = core_clk:scan_in[0]:scan_out[0] core_clk:scan_in[1]:scan_out[1] \
+  core_clk:scan_in[2]:scan_out[2] core_clk:scan_in[3]:scan_out[3]
+export RTI_SCAN_BUFFER = BUFx2_ASAP7_75t_L
+export POST_DETAIL_PLACE_TCL = $(RTI_FLOW)/place_repair.tcl
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(RTI_FLOW)/cts_setup.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RTI_FLOW)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,81 @@
+RTI_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export RTI_ROOT
+export RTI_FLOW = $(RTI_ROOT)/flow/scripts
+
+export PLATFORM = asap7
+export DESIGN_NAME = rti_top
+export DESIGN_NICKNAME = rti_top
+
+# SOURCES AND CONSTRAINTS
+RTI_RTL ?= $(RTI_ROOT)/rtl
+export VERILOG_FILES = $(RTI_RTL)/rti_pkg.sv $(filter-out %/rti_pkg.sv,$(sort $(wildcard $(RTI_RTL)/*.sv)))
+export SDC_FILE = $(RTI_ROOT)/constraints/rti_top.func.sdc
+export RTI_SDC_FILE = $(SDC_FILE)
+
+# HARDENED TILE AND SRAM
+# The tile enters as its abstract: LEF and one Liberty view for each corner. Its RTL is black-boxed by the
+# Liberty cell of the same name.
+RTI_TILE_VIEWS ?= $(RTI_ROOT)/build/rti_tile/results/asap7/rti_tile/base/views
+RTI_SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+RTI_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LEFS = $(RTI_SRAM_LEF) $(RTI_TILE_VIEWS)/rti_tile.lef
+export ADDITIONAL_LIBS = $(RTI_SRAM_LIB) $(RTI_TILE_VIEWS)/rti_tile_slow.lib
+
+# CORNERS
+# Standard cells come first in each list, so the SDC is read in their units (ps and fF).
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RTI_TILE_VIEWS)/rti_tile_slow.lib $(RTI_SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RTI_TILE_VIEWS)/rti_tile_fast.lib $(RTI_SRAM_LIB)
+export ASAP7_USE_VT = LVT RVT SLVT
+export RTI_SYNTH_VT = LVT RVT
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(RTI_FLOW)/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 888.9
+export RTI_CLOCK_GATE = ICGx2_ASAP7_75t_L
+export RTI_CLOCK_GATE_MIN_FLOPS = 8
+export POST_SYNTH_TCL = $(RTI_FLOW)/scan_swap.tcl
+export RTI_SCAN_EN = scan_en
+
+# FLOORPLAN
+# The outline follows from the tile's LEF, the SRAM columns and the top's synthesized area (top_outline.tcl).
+export PRE_FLOORPLAN_TCL = $(RTI_FLOW)/top_outline.tcl
+export RTI_DIE_AREA =
+export RTI_TILE_GAP = 10.0
+export RTI_TURN_WIDTH = 30.0
+export RTI_SRAM_CHANNEL = 24.0
+export MACRO_PLACEMENT_TCL = $(RTI_FLOW)/top_macros.tcl
+export RTI_MACRO_GRID = 0.192
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+export TAPCELL_TCL = $(RTI_FLOW)/top_rows.tcl
+export PDN_TCL = $(RTI_FLOW)/top_pdn.tcl
+export POST_PDN_TCL = $(RTI_FLOW)/top_pins.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(RTI_FLOW)/scan_stitch.tcl
+export RTI_SCAN_CHAINS = core_clk:scan_in[4]:scan_out[4] core_clk:scan_in[5]:scan_out[5] fabric_clk:scan_in[6]:scan_out[6]
+export RTI_SCAN_NOT_LAST = *first_q*
+export RTI_SCAN_BUFFER = BUFx2_ASAP7_75t_L
+export POST_DETAIL_PLACE_TCL = $(RTI_FLOW)/place_repair.tcl
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(RTI_FLOW)/cts_setup.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RTI_FLOW)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# ROUTING
+# Signals route M2 to M7; M8 and M9 carry power only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

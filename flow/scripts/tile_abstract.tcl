@@ -1,0 +1,36 @@
+# Runs under ORFS's environment (make run), once for each corner.
+set corner $::env(RTI_CORNER)
+set stem $::env(RTI_ABSTRACT_SOURCE)
+set views $::env(RESULTS_DIR)/views
+file mkdir $views
+
+# ONE CORNER
+# With several corners loaded, every view gets the slow clock-to-output, which hides hold at the top.
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/$stem.odb
+
+# CONSTRAINTS WITHOUT DRIVERS
+# RTI_TIMING_VIEW leaves out the driving cells, which write_timing_model would count into every arc.
+set ::env(RTI_TIMING_VIEW) 1
+set stage [string index $stem 0]
+if {$stage >= 4} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(RTI_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+if {$stage >= 6 && [file exists $::env(RESULTS_DIR)/$stem.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stem.spef
+} else {
+  estimate_parasitics -placement
+}
+
+# VIEWS
+# The model includes the tile's own insertion delay; the top adds its tree from the pin.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $views/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+}

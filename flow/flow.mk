@@ -69,6 +69,13 @@ check-floorplan-tile check-floorplan-top: check-floorplan-%:
 	  $(call rti_orfs,rti_$*) run RUN_SCRIPT=$(RTI_FLOW_ROOT)/scripts/check_floorplan.tcl \
 	    RUN_LOG_NAME_STEM=check_floorplan
 
+# LAYOUT PICTURES
+RTI_IMAGE_STAGE ?= 3_place
+.PHONY: rti_tile-image rti_top-image
+rti_tile-image rti_top-image: rti_%-image:
+	RTI_CHECK_DB=$(call rti_results,rti_$*)/$(RTI_IMAGE_STAGE).odb RTI_IMAGE=$(RTI_FLOW_ROOT)/runs/rti_$*_placed.png \
+	  $(call rti_orfs,rti_$*) run RUN_SCRIPT=$(RTI_FLOW_ROOT)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=layout_image
+
 # CONTINUOUS INTEGRATION
 .PHONY: flow-ci
 flow-ci:

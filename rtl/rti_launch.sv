@@ -12,8 +12,8 @@ module rti_launch (
   // ray banks
   output logic [1:0]   ray_bank_read,
   output logic [1:0]   ray_bank_write,
-  output logic [5:0]   ray_bank_read_address,
-  output logic [5:0]   ray_bank_write_address,
+  output logic [5:0]   ray_bank_address_0,
+  output logic [5:0]   ray_bank_address_1,
   output logic [255:0] ray_bank_write_data,
   input  logic [255:0] ray_bank_read_data_0,
   input  logic [255:0] ray_bank_read_data_1,
@@ -66,6 +66,7 @@ module rti_launch (
   logic                 head_valid_q;
   rti_pkg::ray_word_t   head_q;
   logic                 head_bank_q;         // triangle bank of the head's subtriangle
+  logic                 head_loaded_q;       // the head's subtriangle is loaded
   rti_pkg::ray_word_t   bank_word;
   rti_pkg::ray_word_t   head_next;
   logic                 bank_word_valid;
@@ -109,8 +110,8 @@ module rti_launch (
     .word_taken(take),
     .bank_read(ray_bank_read),
     .bank_write(ray_bank_write),
-    .bank_read_address(ray_bank_read_address),
-    .bank_write_address(ray_bank_write_address),
+    .bank_address_0(ray_bank_address_0),
+    .bank_address_1(ray_bank_address_1),
     .bank_write_data(ray_bank_write_data),
     .bank_read_data_0(ray_bank_read_data_0),
     .bank_read_data_1(ray_bank_read_data_1)
@@ -166,7 +167,7 @@ module rti_launch (
 
   // LAUNCH DECISION
   // A tested ray waits until its subtriangle is loaded; an error ray leaves at once.
-  assign launch = head_valid_q && !freeze && (!head_q.ray.test || entry_loaded[head_q.entry]);
+  assign launch = head_valid_q && !freeze && (!head_q.ray.test || head_loaded_q);
   assign take = bank_word_valid && !freeze && (!head_valid_q || launch);
   assign head_next = take ? bank_word : head_q;
   assign bound = head_q.ray.test || head_q.ray.cause >= rti_pkg::CAUSE_FP_SPECIAL;
@@ -179,11 +180,19 @@ module rti_launch (
     end
   end
 
-  // The bank is looked up one cycle ahead so that the projection starts from registers. An entry's
-  // bank is fixed from its load's start, well before its rays may leave.
+  // Bank and loaded flag are looked up one cycle ahead, so that the decision and the projection
+  // start from registers. An entry's bank is fixed from its load's start, well before its rays may
+  // leave. The loaded flag is looked up in unfrozen cycles only, which keeps its lag in step with
+  // the loader's reads, and the loader sets it one read early to make up for the lag.
   always_ff @(posedge clk) begin
     head_q <= head_next;
     head_bank_q <= entry_bank[head_next.entry];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!freeze) begin
+      head_loaded_q <= entry_loaded[head_next.entry];
+    end
   end
 
   assign launch_valid = launch && bound;

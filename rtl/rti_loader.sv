@@ -85,8 +85,9 @@ module rti_loader (
   assign ray_less = entry_closed[pointer_q] && !entry_used[pointer_q];
   assign pointer_slot = entry_slot[pointer_q * 3 +: 3];
 
-  // The bank's previous subtriangle is finished once it is closed and its last ray was launched;
-  // that ray reaches tile 0 three cycles after this check, one cycle before beat 0 can.
+  // The bank's previous subtriangle is finished once it is closed and its last ray was launched.
+  // That ray reaches tile 0 two cycles after this check, and a beat 0 read next cycle follows it
+  // one cycle later.
   assign bank_ready = !occupied_q[next_bank_q] || entry_finished[occupant_q[next_bank_q]];
   assign drop = free_to_schedule && candidate && ray_less;
   assign start = free_to_schedule && candidate && !ray_less && bank_ready;
@@ -147,11 +148,12 @@ module rti_loader (
 
   // TABLE UPDATES
   // A ray may leave the launcher in the cycle of beat 15's read, because its path to tile 0 is
-  // one register longer than the load beat's, so the entry counts as loaded after beat 14's read.
+  // one register longer than the load beat's. The launcher sees the loaded flag one unfrozen cycle
+  // late, so the entry counts as loaded after beat 13's read.
   assign load_start = start;
   assign load_start_entry = pointer_q;
   assign load_start_bank = next_bank_q;
-  assign load_ready = issue && beat_q == 4'd14;
+  assign load_ready = issue && beat_q == 4'd13;
   assign load_ready_entry = entry_q;
   assign load_finish = issue && beat_q == 4'd15;
   assign load_finish_entry = entry_q;

@@ -16,8 +16,8 @@ module rti_ray_bank (
   // SRAMs
   output logic [1:0]   bank_read,
   output logic [1:0]   bank_write,
-  output logic [5:0]   bank_read_address,
-  output logic [5:0]   bank_write_address,
+  output logic [5:0]   bank_address_0,
+  output logic [5:0]   bank_address_1,
   output logic [255:0] bank_write_data,
   input  logic [255:0] bank_read_data_0,
   input  logic [255:0] bank_read_data_1
@@ -81,8 +81,10 @@ module rti_ray_bank (
   assign bank_read[1] = read && !fill_bank_q;
   assign bank_write[0] = write_valid && !fill_bank_q;
   assign bank_write[1] = write_valid && fill_bank_q;
-  assign bank_read_address = drain_pointer_q;
-  assign bank_write_address = fill_count_q[5:0];
+  // A bank is only read while it drains and only written while it fills, so its address follows
+  // its role rather than the read strobe.
+  assign bank_address_0 = fill_bank_q ? drain_pointer_q : fill_count_q[5:0];
+  assign bank_address_1 = fill_bank_q ? fill_count_q[5:0] : drain_pointer_q;
   assign bank_write_data = {{(256 - WORD_BITS){1'b0}}, write_word};
 
   // LAUNCHER

@@ -12,15 +12,19 @@ module rti_ray_intake (
 
   // subtriangle table
   output logic [15:0]  query_tag,
+  output logic         query_advance,         // the head leaves or the queue is empty
+  output logic [15:0]  query_candidate_tag,   // tag of the ray that becomes the head then
   output logic         query_waiting,
   output logic         bind_valid,
   output logic         close_all,
   input  logic         bind_found,
   input  logic [3:0]   bind_entry,
-  input  logic [31:0]  bind_grid_x,
-  input  logic [31:0]  bind_grid_y,
-  input  logic [31:0]  bind_grid_z,
+  input  logic [9:0]   bind_header,
   input  logic [7:0]   bind_scale,
+  output logic [9:0]   grid_header,
+  input  logic [31:0]  grid_x,
+  input  logic [31:0]  grid_y,
+  input  logic [31:0]  grid_z,
   input  logic         receiving_match,
   input  logic [15:0]  newest_tag,
   input  logic         any_received,
@@ -45,19 +49,24 @@ module rti_ray_intake (
   logic         pop;
   logic         next_read_pointer;
   logic [15:0]  head_tag_q;
-  logic [15:0]  head_tag_next;
+  logic         advance;
+  logic [15:0]  candidate_tag;
   logic         head_valid;
   logic         taken_q;
 
   // BINDING STATE
   logic         waiting_q;
+  logic         settled_q;                   // the head was here in the previous cycle
   logic [15:0]  wait_count_q;
   logic [3:0]   in_flight_q;                 // admitted and not yet written to the ray bank
-  logic         admit;
+  logic         admit_q;
+  logic [6:0]   occupancy;
   logic         considered;
   logic [15:0]  newest_distance;
-  logic         newer;                       // the ray's tag is newer than every received one
-  logic         stale;                       // a subtriangle newer than the ray's tag was received
+  logic         newer_q;                     // the ray's tag is newer than every received one
+  logic         stale_q;                     // a subtriangle newer than the ray's tag was received
+  logic         receiving_q;
+  logic         decide;
   logic         wait_now;
   logic         start_wait;
   logic         error_missing;
@@ -69,9 +78,7 @@ module rti_ray_intake (
   logic [3:0]   in_entry_q;
   logic         in_error_q;
   logic [2:0]   in_cause_q;
-  logic [31:0]  in_grid_x_q;
-  logic [31:0]  in_grid_y_q;
-  logic [31:0]  in_grid_z_q;
+  logic [9:0]   in_header_q;
   logic [7:0]   in_scale_q;
 
   // QUEUE
@@ -88,36 +95,51 @@ module rti_ray_intake (
     end
   end
 
-  // The head's tag has its own register so that the table's comparators start from a flop.
+  // The head's tag has its own register so that the table's comparators start from a flop. The
+  // ray that becomes the head is the other entry when both are full, else the one on the port.
   assign next_read_pointer = read_pointer_q ^ pop;
-  assign head_tag_next = (push && write_pointer_q == next_read_pointer) ? ray_data[255:240] :
-                         record_q[next_read_pointer][255:240];
+  assign advance = pop || !head_valid;
+  assign candidate_tag = count_q == 2'd2 ? record_q[!read_pointer_q][255:240] : ray_data[255:240];
 
   // BINDING
-  // A ray is considered only in a cycle in which it can enter the conversion.
-  assign admit = 7'(in_flight_q) + fill_count < 7'd64;
-  assign considered = head_valid && admit;
+  // A ray is considered only in a cycle in which it can enter the conversion. It binds to a
+  // resident subtriangle in its first cycle. The other rules use the tag order against the newest
+  // subtriangle, which is registered, so they decide from the second cycle at the head, on the
+  // table as it was in the first; the table leaves later arrivals out of a closing.
+  assign considered = head_valid && admit_q;
   assign newest_distance = head_tag_q - newest_tag;
-  assign newer = !any_received || (newest_distance != 16'd0 && !newest_distance[15]);
-  assign stale = any_received && newest_distance[15] && newest_distance[14:0] != 15'd0;
+
+  always_ff @(posedge clk) begin
+    newer_q <= !any_received || (newest_distance != 16'd0 && !newest_distance[15]);
+    stale_q <= any_received && newest_distance[15] && newest_distance[14:0] != 15'd0;
+    receiving_q <= receiving_match;
+  end
 
   assign bind_valid = considered && bind_found;
-  assign start_wait = considered && !waiting_q && !bind_found && (receiving_match || newer);
-  assign close_all = considered && !waiting_q && !bind_found && !receiving_match && newer;
-  assign error_missing = considered && !bind_found && (waiting_q ? stale : !(receiving_match || newer));
-  assign error_limit = considered && waiting_q && !bind_found && !stale && wait_count_q <= 16'd1;
-  assign wait_now = head_valid && (waiting_q || start_wait);
+  assign decide = considered && settled_q && !bind_found;
+  assign start_wait = decide && !waiting_q && (receiving_q || newer_q);
+  assign close_all = decide && !waiting_q && !receiving_q && newer_q;
+  assign error_missing = decide && (waiting_q ? stale_q : !(receiving_q || newer_q));
+  assign error_limit = decide && waiting_q && !stale_q && wait_count_q <= 16'd1;
   assign pop = bind_valid || error_missing || error_limit;
 
+  // A subtriangle that arrives while the head may still have to wait is closed if it is older
+  // than the head's tag.
+  assign wait_now = head_valid && !bind_found && (waiting_q || !settled_q || start_wait);
+
   assign query_tag = head_tag_q;
+  assign query_advance = advance;
+  assign query_candidate_tag = candidate_tag;
   assign query_waiting = wait_now;
 
   // A limit of 0 or 1 lets the ray leave in the cycle after it started to wait.
   always_ff @(posedge clk) begin
     if (reset) begin
       waiting_q <= 1'b0;
+      settled_q <= 1'b0;
     end else begin
-      waiting_q <= wait_now && !pop;
+      waiting_q <= (waiting_q || start_wait) && !pop;
+      settled_q <= head_valid && !pop;
     end
   end
 
@@ -126,6 +148,19 @@ module rti_ray_intake (
       wait_count_q <= wait_limit;
     end else if (wait_count_q != 16'd0) begin
       wait_count_q <= wait_count_q - 16'd1;
+    end
+  end
+
+  // ADMISSION
+  // Registered one cycle ahead: the filling bank's words plus the rays in the conversion can grow
+  // by at most the ray admitted in this cycle, and a swap only lowers them.
+  assign occupancy = 7'(in_flight_q) + fill_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      admit_q <= 1'b0;
+    end else begin
+      admit_q <= pop ? occupancy < 7'd63 : occupancy < 7'd64;
     end
   end
 
@@ -151,7 +186,9 @@ module rti_ray_intake (
   end
 
   always_ff @(posedge clk) begin
-    head_tag_q <= head_tag_next;
+    if (advance) begin
+      head_tag_q <= candidate_tag;
+    end
   end
 
   // CONVERSION
@@ -168,12 +205,12 @@ module rti_ray_intake (
     in_entry_q <= bind_entry;
     in_error_q <= !bind_found;
     in_cause_q <= error_limit ? rti_pkg::CAUSE_WAIT_LIMIT : rti_pkg::CAUSE_NO_SUBTRIANGLE;
-    in_grid_x_q <= bind_grid_x;
-    in_grid_y_q <= bind_grid_y;
-    in_grid_z_q <= bind_grid_z;
+    in_header_q <= bind_header;
     in_scale_q <= bind_scale;
   end
 
+  // The grid origin is read from the table during the conversion's first cycle, by the header
+  // source registered with the ray.
   rti_ray_convert u_convert (
     .clk(clk),
     .reset(reset),
@@ -182,14 +219,15 @@ module rti_ray_intake (
     .in_entry(in_entry_q),
     .in_error(in_error_q),
     .in_cause(in_cause_q),
-    .in_grid_x(in_grid_x_q),
-    .in_grid_y(in_grid_y_q),
-    .in_grid_z(in_grid_z_q),
+    .in_grid_x(grid_x),
+    .in_grid_y(grid_y),
+    .in_grid_z(grid_z),
     .in_scale(in_scale_q),
     .out_valid(write_valid),
     .out_word(write_word)
   );
 
+  assign grid_header = in_header_q;
   assign ray_ready = ready_q;
   assign ray_taken = taken_q;
 

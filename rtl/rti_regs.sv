@@ -51,6 +51,7 @@ module rti_regs (
   logic [3:0] request_index_q;
   logic request_write_q;
   logic [31:0] request_data_q;
+  logic launch_first_q;                      // first cycle of a core access's data phase
   logic core_running;
   logic core_in_reset;
   logic acknowledge;
@@ -65,7 +66,6 @@ module rti_regs (
   logic fabric_read;
   logic core_launch;
   logic core_read_done;
-  logic request_start;
 
   // CORE-IN-RESET FLAG AND ACKNOWLEDGE
   // Neither synchroniser is reset, so both track the core after a fabric reset without a stale value.
@@ -166,14 +166,19 @@ module rti_regs (
   // then the core has either taken the previous access or been reset, so it never samples them
   // while they move.
   assign core_launch = state_q != LAUNCH && state_next == LAUNCH;
-  assign request_start = state_q == LAUNCH && state_next == REQUEST;
+
+  // Write data is taken in the first cycle of the data phase. A master that is reset drives other values on
+  // ahb_hwdata before the synchronised reset reaches this slave, so a later sample could write them.
+  always_ff @(posedge fabric_clk) begin
+    launch_first_q <= core_launch;
+  end
 
   always_ff @(posedge fabric_clk) begin
     if (core_launch) begin
       request_index_q <= index;
       request_write_q <= ahb_hwrite;
     end
-    if (request_start) begin
+    if (launch_first_q) begin
       request_data_q <= ahb_hwdata;
     end
   end

@@ -3,19 +3,17 @@ module rti_sram (
   input  logic         clk,
   input  logic         read,
   input  logic         write,
-  input  logic [5:0]   read_address,
-  input  logic [5:0]   write_address,
+  input  logic [5:0]   address,
   input  logic [255:0] write_data,
   output logic [255:0] read_data
 );
 
   logic chip_enable;
-  logic [5:0] address;
 
   // PORT SHARING
-  // A read wins over a write in the same cycle; the user retries the write.
+  // A read wins over a write in the same cycle, and the user gives the read's address then and
+  // retries the write.
   assign chip_enable = read | write;
-  assign address = read ? read_address : write_address;
 
   // MACRO
   // The macro keeps rd_out from its last read through idle and write cycles, so read_data

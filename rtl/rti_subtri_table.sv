@@ -23,15 +23,19 @@ module rti_subtri_table (
 
   // ray intake
   input  logic [15:0] query_tag,
+  input  logic        query_advance,         // the next cycle queries the candidate tag
+  input  logic [15:0] query_candidate_tag,
   input  logic        query_waiting,         // the queried ray waits, or starts to wait this cycle
   input  logic        bind_valid,
-  input  logic        close_all,
+  input  logic        close_all,             // closes what was allocated a cycle before
   output logic        bind_found,
   output logic [3:0]  bind_entry,
-  output logic [31:0] bind_grid_x,
-  output logic [31:0] bind_grid_y,
-  output logic [31:0] bind_grid_z,
+  output logic [9:0]  bind_header,           // header source of the match: slots, then banks
   output logic [7:0]  bind_scale,
+  input  logic [9:0]  grid_header,           // bind_header of the previous cycle
+  output logic [31:0] grid_x,
+  output logic [31:0] grid_y,
+  output logic [31:0] grid_z,
   output logic        receiving_match,
   output logic [15:0] newest_tag,
   output logic        any_received,
@@ -120,14 +124,18 @@ module rti_subtri_table (
   logic [15:0] ready_hit;
   logic [15:0] finish_hit;
   logic [15:0] drop_hit;
-  logic [15:0] tag_equal;
+  logic [15:0] tag_equal_q;
+  logic [15:0] snapshot_q;
   logic [15:0] match;
   logic [15:0] bind_onehot;
   logic [15:0] from_head;
   logic [15:0] below_match;
   logic [15:0] close_before;
   logic        match_from_head;
-  logic [15:0] pending_zero;
+  logic [15:0] pending_zero_q;
+  logic [15:0] pending_one;
+  logic [15:0] pending_up;
+  logic [15:0] pending_down;
   logic [15:0] arrival_distance;
   logic        arrival_close;
   logic        retire_now;
@@ -145,22 +153,32 @@ module rti_subtri_table (
       finish_hit[i] = load_finish && load_finish_entry == 4'(i);
       drop_hit[i] = load_drop && load_drop_entry == 4'(i);
       retire_hit[i] = retire_now && retire_q == 4'(i);
-      pending_zero[i] = pending_q[i] == 8'd0;
+      pending_one[i] = pending_q[i] == 8'd1;
+      pending_up[i] = bind_valid && bind_onehot[i] && !launch_hit[i];
+      pending_down[i] = launch_hit[i] && !(bind_valid && bind_onehot[i]);
     end
   end
 
   // TAG MATCH
-  always_comb begin
+  // The comparison is made a cycle ahead against the next queried tag, with the tag being written
+  // in that cycle taken instead of the stored one, so the binding starts from registers.
+  always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
-      tag_equal[i] = tag_q[i] == query_tag;
+      if (query_advance) begin
+        tag_equal_q[i] <= header_hit[i] ? header_tag == query_candidate_tag :
+                                          tag_q[i] == query_candidate_tag;
+      end else if (header_hit[i]) begin
+        tag_equal_q[i] <= arrival_distance == 16'd0;
+      end
     end
   end
 
-  assign match = alloc_q & ~closed_q & resident_q & tag_equal;
+  assign match = alloc_q & ~closed_q & resident_q & tag_equal_q;
   assign bind_found = |match;
-  assign receiving_match = |(receiving_q & tag_equal);
+  assign receiving_match = |(receiving_q & tag_equal_q);
 
-  // Tags of open subtriangles are distinct in legal traffic; the lowest match is taken otherwise.
+  // Tags of open subtriangles are distinct in legal traffic. Should two match, the lowest takes the
+  // ray and its pending count, while the header sources below are ORed together.
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       bind_onehot[i] = match[i] && (match & ((16'd1 << i) - 16'd1)) == 16'd0;
@@ -179,30 +197,42 @@ module rti_subtri_table (
     bank_select = '0;
     for (int i = 0; i < 16; i++) begin
       for (int s = 0; s < 8; s++) begin
-        slot_select[s] = slot_select[s] | (bind_onehot[i] && !loaded_q[i] && slot_q[i] == 3'(s));
+        slot_select[s] = slot_select[s] | (match[i] && !loaded_q[i] && slot_q[i] == 3'(s));
       end
       for (int b = 0; b < 2; b++) begin
-        bank_select[b] = bank_select[b] | (bind_onehot[i] && loaded_q[i] && bank_q[i] == 1'(b));
+        bank_select[b] = bank_select[b] | (match[i] && loaded_q[i] && bank_q[i] == 1'(b));
       end
     end
   end
 
+  assign bind_header = {bank_select, slot_select};
+
   always_comb begin
-    bind_grid_x = '0;
-    bind_grid_y = '0;
-    bind_grid_z = '0;
     bind_scale = '0;
     for (int s = 0; s < 8; s++) begin
-      bind_grid_x = bind_grid_x | ({32{slot_select[s]}} & slot_grid_x_q[s]);
-      bind_grid_y = bind_grid_y | ({32{slot_select[s]}} & slot_grid_y_q[s]);
-      bind_grid_z = bind_grid_z | ({32{slot_select[s]}} & slot_grid_z_q[s]);
       bind_scale = bind_scale | ({8{slot_select[s]}} & slot_scale_q[s]);
     end
     for (int b = 0; b < 2; b++) begin
-      bind_grid_x = bind_grid_x | ({32{bank_select[b]}} & bank_grid_x_q[b]);
-      bind_grid_y = bind_grid_y | ({32{bank_select[b]}} & bank_grid_y_q[b]);
-      bind_grid_z = bind_grid_z | ({32{bank_select[b]}} & bank_grid_z_q[b]);
       bind_scale = bind_scale | ({8{bank_select[b]}} & bank_scale_q[b]);
+    end
+  end
+
+  // The grid origin is read in the cycle after the binding, from the registered source, and goes
+  // to the conversion's first register without other logic. The source stays valid then: a slot is
+  // reused only after its entry is loaded, and a bank only after its occupant is closed.
+  always_comb begin
+    grid_x = '0;
+    grid_y = '0;
+    grid_z = '0;
+    for (int s = 0; s < 8; s++) begin
+      grid_x = grid_x | ({32{grid_header[s]}} & slot_grid_x_q[s]);
+      grid_y = grid_y | ({32{grid_header[s]}} & slot_grid_y_q[s]);
+      grid_z = grid_z | ({32{grid_header[s]}} & slot_grid_z_q[s]);
+    end
+    for (int b = 0; b < 2; b++) begin
+      grid_x = grid_x | ({32{grid_header[8 + b]}} & bank_grid_x_q[b]);
+      grid_y = grid_y | ({32{grid_header[8 + b]}} & bank_grid_y_q[b]);
+      grid_z = grid_z | ({32{grid_header[8 + b]}} & bank_grid_z_q[b]);
     end
   end
 
@@ -231,7 +261,7 @@ module rti_subtri_table (
   // RETIREMENT
   // Entries retire in allocation order, one a cycle, which is the order the intake reuses them in
   // and keeps the drop event a single pulse.
-  assign retire_now = alloc_q[retire_q] && closed_q[retire_q] && pending_zero[retire_q] &&
+  assign retire_now = alloc_q[retire_q] && closed_q[retire_q] && pending_zero_q[retire_q] &&
                       loader_done_q[retire_q];
 
   // FLAGS
@@ -258,7 +288,7 @@ module rti_subtri_table (
           if (retire_hit[i]) begin
             alloc_q[i] <= 1'b0;
           end
-          if (close_all || (bind_valid && close_before[i])) begin
+          if ((close_all && snapshot_q[i]) || (bind_valid && close_before[i])) begin
             closed_q[i] <= 1'b1;
           end
           if (resident_hit[i]) begin
@@ -289,15 +319,25 @@ module rti_subtri_table (
     end
   end
 
+  // The ray intake decides a closing of everything open a cycle after it looked at the table, so
+  // the entries allocated meanwhile are kept out of it.
+  always_ff @(posedge clk) begin
+    snapshot_q <= alloc_q & ~header_hit;
+  end
+
   // PENDING RAYS
+  // The zero flag is kept as a register so that the loader's bank check starts from flops.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
       if (reset) begin
         pending_q[i] <= 8'd0;
-      end else if (bind_valid && bind_onehot[i] && !launch_hit[i]) begin
+        pending_zero_q[i] <= 1'b1;
+      end else if (pending_up[i]) begin
         pending_q[i] <= pending_q[i] + 8'd1;
-      end else if (launch_hit[i] && !(bind_valid && bind_onehot[i])) begin
+        pending_zero_q[i] <= 1'b0;
+      end else if (pending_down[i]) begin
         pending_q[i] <= pending_q[i] - 8'd1;
+        pending_zero_q[i] <= pending_one[i];
       end
     end
   end
@@ -354,7 +394,8 @@ module rti_subtri_table (
       for (int s = 0; s < 8; s++) begin
         if (header_valid && header_new && header_slot == 3'(s)) begin
           slot_busy_q[s] <= 1'b1;
-        end else if ((load_finish && load_finish_slot == 3'(s)) || (load_drop && load_drop_slot == 3'(s))) begin
+        end else if ((load_finish && load_finish_slot == 3'(s)) ||
+                     (load_drop && load_drop_slot == 3'(s))) begin
           slot_busy_q[s] <= 1'b0;
         end
       end
@@ -389,7 +430,7 @@ module rti_subtri_table (
   assign entry_closed = closed_q;
   assign entry_used = used_q;
   assign entry_loader_done = loader_done_q;
-  assign entry_finished = closed_q & pending_zero;
+  assign entry_finished = closed_q & pending_zero_q;
   assign subtriangle_resident = resident_event_q;
   assign subtriangle_dropped = dropped_event_q;
 

@@ -141,14 +141,18 @@ module rti_top #(
   logic        resident_valid;
   logic [3:0]  resident_entry;
   logic [15:0] query_tag;
+  logic        query_advance;
+  logic [15:0] query_candidate_tag;
   logic        query_waiting;
   logic        bind_valid;
   logic        close_all;
   logic        bind_found;
   logic [3:0]  bind_entry;
-  logic [31:0] bind_grid_x;
-  logic [31:0] bind_grid_y;
-  logic [31:0] bind_grid_z;
+  logic [9:0]  bind_header;
+  logic [9:0]  grid_header;
+  logic [31:0] grid_x;
+  logic [31:0] grid_y;
+  logic [31:0] grid_z;
   logic [7:0]  bind_scale;
   logic        receiving_match;
   logic [15:0] newest_tag;
@@ -202,15 +206,19 @@ module rti_top #(
     .resident_valid(resident_valid),
     .resident_entry(resident_entry),
     .query_tag(query_tag),
+    .query_advance(query_advance),
+    .query_candidate_tag(query_candidate_tag),
     .query_waiting(query_waiting),
     .bind_valid(bind_valid),
     .close_all(close_all),
     .bind_found(bind_found),
     .bind_entry(bind_entry),
-    .bind_grid_x(bind_grid_x),
-    .bind_grid_y(bind_grid_y),
-    .bind_grid_z(bind_grid_z),
+    .bind_header(bind_header),
     .bind_scale(bind_scale),
+    .grid_header(grid_header),
+    .grid_x(grid_x),
+    .grid_y(grid_y),
+    .grid_z(grid_z),
     .receiving_match(receiving_match),
     .newest_tag(newest_tag),
     .any_received(any_received),
@@ -285,12 +293,18 @@ module rti_top #(
     .framing_error(framing_error)
   );
 
+  // The loader's read wins, and the intake retries its write.
+  logic [5:0]   vertex_address_0;
+  logic [5:0]   vertex_address_1;
+
+  assign vertex_address_0 = vertex_read[0] ? vertex_read_address : vertex_write_address;
+  assign vertex_address_1 = vertex_read[1] ? vertex_read_address : vertex_write_address;
+
   rti_sram u_vbank0 (
     .clk(core_clk),
     .read(vertex_read[0]),
     .write(vertex_write[0]),
-    .read_address(vertex_read_address),
-    .write_address(vertex_write_address),
+    .address(vertex_address_0),
     .write_data(vertex_write_data),
     .read_data(vertex_read_data_0)
   );
@@ -299,8 +313,7 @@ module rti_top #(
     .clk(core_clk),
     .read(vertex_read[1]),
     .write(vertex_write[1]),
-    .read_address(vertex_read_address),
-    .write_address(vertex_write_address),
+    .address(vertex_address_1),
     .write_data(vertex_write_data),
     .read_data(vertex_read_data_1)
   );
@@ -319,15 +332,19 @@ module rti_top #(
     .ray_ready(ray_ready),
     .ray_data(ray_data),
     .query_tag(query_tag),
+    .query_advance(query_advance),
+    .query_candidate_tag(query_candidate_tag),
     .query_waiting(query_waiting),
     .bind_valid(bind_valid),
     .close_all(close_all),
     .bind_found(bind_found),
     .bind_entry(bind_entry),
-    .bind_grid_x(bind_grid_x),
-    .bind_grid_y(bind_grid_y),
-    .bind_grid_z(bind_grid_z),
+    .bind_header(bind_header),
     .bind_scale(bind_scale),
+    .grid_header(grid_header),
+    .grid_x(grid_x),
+    .grid_y(grid_y),
+    .grid_z(grid_z),
     .receiving_match(receiving_match),
     .newest_tag(newest_tag),
     .any_received(any_received),
@@ -340,8 +357,8 @@ module rti_top #(
   // LAUNCHER
   logic [1:0]   ray_bank_read;
   logic [1:0]   ray_bank_write;
-  logic [5:0]   ray_bank_read_address;
-  logic [5:0]   ray_bank_write_address;
+  logic [5:0]   ray_bank_address_0;
+  logic [5:0]   ray_bank_address_1;
   logic [255:0] ray_bank_write_data;
   logic [255:0] ray_bank_read_data_0;
   logic [255:0] ray_bank_read_data_1;
@@ -357,8 +374,8 @@ module rti_top #(
     .fill_count(fill_count),
     .ray_bank_read(ray_bank_read),
     .ray_bank_write(ray_bank_write),
-    .ray_bank_read_address(ray_bank_read_address),
-    .ray_bank_write_address(ray_bank_write_address),
+    .ray_bank_address_0(ray_bank_address_0),
+    .ray_bank_address_1(ray_bank_address_1),
     .ray_bank_write_data(ray_bank_write_data),
     .ray_bank_read_data_0(ray_bank_read_data_0),
     .ray_bank_read_data_1(ray_bank_read_data_1),
@@ -402,8 +419,7 @@ module rti_top #(
     .clk(core_clk),
     .read(ray_bank_read[0]),
     .write(ray_bank_write[0]),
-    .read_address(ray_bank_read_address),
-    .write_address(ray_bank_write_address),
+    .address(ray_bank_address_0),
     .write_data(ray_bank_write_data),
     .read_data(ray_bank_read_data_0)
   );
@@ -412,8 +428,7 @@ module rti_top #(
     .clk(core_clk),
     .read(ray_bank_read[1]),
     .write(ray_bank_write[1]),
-    .read_address(ray_bank_read_address),
-    .write_address(ray_bank_write_address),
+    .address(ray_bank_address_1),
     .write_data(ray_bank_write_data),
     .read_data(ray_bank_read_data_1)
   );

@@ -48,6 +48,8 @@ module rti_vtx_intake (
   logic         pop;
   logic [255:0] head;
   logic         head_valid;
+  logic         next_read_pointer;
+  logic [3:0]   head_index_q;              // copy of the head's beat index, for the framing logic
 
   // FRAMING STATE
   logic         holding_q;                   // an entry and a slot are held for the current subtriangle
@@ -86,8 +88,17 @@ module rti_vtx_intake (
     end
   end
 
+  assign next_read_pointer = read_pointer_q ^ pop;
+
+  // The beat that becomes the head is the other entry when both are full, else the one on the port.
+  always_ff @(posedge clk) begin
+    if (pop || !head_valid) begin
+      head_index_q <= count_q == 2'd2 ? beat_q[!read_pointer_q][3:0] : vtx_data[3:0];
+    end
+  end
+
   // FRAMING
-  assign index = head[3:0];
+  assign index = head_index_q;
   assign expected = receiving_q ? expect_q : 4'd0;
   assign start = index == 4'd0;
   assign good = index == expected;
@@ -154,7 +165,7 @@ module rti_vtx_intake (
     end else begin
       count_q <= count_next;
       write_pointer_q <= write_pointer_q ^ push;
-      read_pointer_q <= read_pointer_q ^ pop;
+      read_pointer_q <= next_read_pointer;
       ready_q <= vertex_enable && count_next <= 2'd1 && (room || !need_room);
     end
   end

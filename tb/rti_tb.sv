@@ -251,6 +251,13 @@ module rti_tb;
   longint drop_high = 0;
 
   // run statistics
+  longint ray_stall_total = 0;
+  longint hit_stall_total = 0;
+  longint ray_stalls = 0;
+  longint beat_stalls = 0;
+  longint ray_gaps = 0;
+  longint beat_gaps = 0;
+  bit stall_window = 0;
   longint total_records = 0;
   longint tested_records = 0;
   longint hit_records = 0;
@@ -523,8 +530,14 @@ module rti_tb;
       if (tracks.exists(item.tag)) begin
         if (tracks[item.tag].model != null) tie_records += (ties_of(item.record, tracks[item.tag].model) > 0);
       end
-      if (tested_records == rate_first_index) rate_first_cycle = cycle;
-      if (tested_records == rate_last_index) rate_last_cycle = cycle;
+      if (tested_records == rate_first_index) begin
+        rate_first_cycle = cycle;
+        stall_window = 1;
+      end
+      if (tested_records == rate_last_index) begin
+        rate_last_cycle = cycle;
+        stall_window = 0;
+      end
     end
   endfunction
 
@@ -538,6 +551,14 @@ module rti_tb;
       default: return $urandom_range(99) < hit_ready_pct;
     endcase
   endfunction
+
+  // port trace for diagnosis, +trace_from=N +trace_to=M
+  longint trace_from = -1;
+  longint trace_to = -1;
+  initial begin
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+  end
 
   // CORE CYCLE
   always @(posedge core_clk) begin
@@ -561,11 +582,23 @@ module rti_tb;
       if (hit_valid !== 1'b0) fail("hit_valid is not low during a core reset");
     end
 
+    if (trace_from >= 0 && cycle >= trace_from && cycle <= trace_to)
+      $display("cycle %0d ray %0d%0d vtx %0d%0d beat %0d hit %0d%0d rst %0d", cycle, ray_valid, ray_ready, vtx_valid,
+               vtx_ready, vtx_data[3:0], hit_valid, hit_ready, core_rst_n);
+
     if (core_judging && !core_quiet) begin
       // hit_ stability while stalled
       if (last_hit_stalled && core_low == 0) begin
         if (hit_valid !== 1'b1) fail("hit_valid fell before its record was taken");
         else if (hit_data !== last_hit_data) fail("hit_data changed before its record was taken");
+      end
+      ray_stall_total += ray_valid && ray_ready !== 1'b1;
+      hit_stall_total += hit_valid === 1'b1 && !hit_ready;
+      if (stall_window) begin
+        ray_stalls += ray_valid && ray_ready !== 1'b1;
+        beat_stalls += vtx_valid && vtx_ready !== 1'b1;
+        ray_gaps += !ray_valid;
+        beat_gaps += !vtx_valid;
       end
       if (ray_valid && ray_ready === 1'b1) ray_taken();
       if (vtx_valid && vtx_ready === 1'b1) beat_taken();
@@ -622,6 +655,10 @@ module rti_tb;
 
   always @(posedge fabric_clk) begin
     fabric_cycle++;
+    if (trace_from >= 0 && cycle >= trace_from && cycle <= trace_to)
+      $display("fabric %0d (core %0d) rst %0d hsel %0d htrans %0d hwrite %0d haddr %02h hwdata %08h hready %0d hresp %0d hrdata %08h",
+               fabric_cycle, cycle, fabric_rst_n, ahb_hsel, ahb_htrans, ahb_hwrite, ahb_haddr, ahb_hwdata, ahb_hreadyout,
+               ahb_hresp, ahb_hrdata);
     if (fabric_rst_n !== 1'b1) begin
       fabric_low++;
       fabric_high = 0;
@@ -636,7 +673,9 @@ module rti_tb;
     if (fabric_quiet && ahb_hreadyout !== 1'b0) fail("ahb_hreadyout is not low during a fabric reset");
 
     if (fabric_rst_n !== 1'b1 || !fabric_judging) begin
-      // the bus is reset with the slave, so a transfer in progress is abandoned
+      // The bus is reset with the slave, so a transfer in progress is abandoned. The slave's own reset comes
+      // through a synchroniser, so it may still accept an address phase at this edge; its write data is driven.
+      if (address_phase != null && ahb_hready === 1'b1 && address_phase.write) ahb_hwdata <= address_phase.wdata;
       if (address_phase != null) begin
         address_phase.aborted = 1;
         address_phase.done = 1;
@@ -1567,6 +1606,8 @@ module rti_tb;
       $display("FIGURE test_rate_pct %0.1f", rate);
       $display("rate window: records %0d to %0d in cycles %0d to %0d", rate_first_index, rate_last_index,
                rate_first_cycle, rate_last_cycle);
+      $display("rate window: rays offered and not taken %0d cycles, not offered %0d; beats offered and not taken %0d, not offered %0d",
+               ray_stalls, ray_gaps, beat_stalls, beat_gaps);
     endtask
 
     // WORKLOAD
@@ -1574,16 +1615,18 @@ module rti_tb;
       subtriangle st;
       ray_item item;
       int subtriangles;
+      int head_start;
       logic [15:0] tag;
       if (!$value$plusargs("subtriangles=%d", subtriangles)) subtriangles = 96;
+      if (!$value$plusargs("head_start=%d", head_start)) head_start = 200;
       tag = 16'h0100;
       power_on(20, 10);
 
-      // sustained: decoder ahead, upstream always valid, hit_ready high
+      // sustained: decoder ahead (a head start, then always valid), rays always valid, hit_ready high
       for (int n = 0; n < subtriangles; n++) begin
         st = make_subtriangle(tag, random_style());
         send_subtriangle(st);
-        send_rays_for(st, 16);
+        send_rays_for(st, 16, 0, cycle + head_start);
         tag++;
       end
       rate_first_index = 16 * subtriangles / 4;
@@ -1660,6 +1703,7 @@ module rti_tb;
       ray_item item;
       ray_item waiting;
       ray_item behind;
+      ray_item held;
       logic [15:0] t;
       power_on(20, 10);
       write_ok(ADDR_WAIT_LIMIT, 300, "r2 wait limit");
@@ -1694,7 +1738,8 @@ module rti_tb;
       send_rays_for(st[7], 6);
       drain(20000, "r2 never sent");
 
-      // a never-sent newer tag waits out the wait limit, and holds the next ray back
+      // a never-sent newer tag waits out the wait limit; rays behind it are held, apart from one that the port
+      // may have taken before the wait began
       t = t + 3;
       waiting = send_ray(plain_ray(st[7], next_id++), 0, 3);
       waiting.tag = t + 5;
@@ -1703,12 +1748,15 @@ module rti_tb;
       wait_taken(waiting);
       st[8] = make_subtriangle(t + 6, 0);
       behind = send_ray(aim_ray(st[8], $urandom_range(15), AIM_INSIDE), 0, 1);
-      wait_taken(behind, 2000);
-      if (behind.taken_cycle < waiting.taken_cycle + 250)
+      held = send_ray(aim_ray(st[8], $urandom_range(15), AIM_INSIDE), 0, 1);
+      wait_ray_done(waiting, 2000);
+      if (behind.taken && behind.taken_cycle > waiting.taken_cycle + 4 && behind.taken_cycle < waiting.taken_cycle + 250)
         fail($sformatf("r2: a ray was taken %0d cycles after a waiting one", behind.taken_cycle - waiting.taken_cycle));
+      if (held.taken && held.taken_cycle < waiting.taken_cycle + 250)
+        fail($sformatf("r2: two rays were taken %0d cycles after a waiting one", held.taken_cycle - waiting.taken_cycle));
 
-      // the wait limit not reached: its subtriangle arrives 150 cycles after the ray
-      send_subtriangle(st[8], behind.taken_cycle + 150);
+      // the wait limit not reached: the next ray's subtriangle arrives 60 cycles after the first ray left
+      send_subtriangle(st[8], cycle + 60);
       drain(20000, "r2 wait limit");
 
       // a waiting ray let go by a newer subtriangle; an older one received meanwhile is closed as it arrives
@@ -2446,6 +2494,8 @@ module rti_tb;
     endcase
     $display("records %0d (tested %0d, hits %0d, with ties %0d, errors %0d), lost %0d, ambiguous %0d, cycles %0d",
              total_records, tested_records, hit_records, tie_records, error_records, lost_rays, ambiguous, cycle);
+    $display("ray port stalled %0d cycles, hit records held back %0d cycles, longest latency %0d", ray_stall_total,
+             hit_stall_total, max_latency);
     if (failures == 0 && total_records == 0 && test_name != "model") fail("the run checked no record");
     if (failures != 0) begin
       $display("BENCH FAIL %s: %0d errors", test_name, failures);

@@ -160,13 +160,15 @@ module rti_xcheck_tb;
   // Both reset ports are low from time 0. Each is held for exactly its minimum length in rising edges of
   // both clocks, then released at the next falling edge of its own clock. The ports that must take
   // nothing in reset are low by then.
-  localparam int CORE_RESET_CORE_EDGES = 16;
+  // A longer core reset can be tried with +core_reset_edges=N.
+  int core_reset_core_edges = 16;
   localparam int CORE_RESET_FABRIC_EDGES = 4;
   localparam int FABRIC_RESET_FABRIC_EDGES = 8;
   localparam int FABRIC_RESET_CORE_EDGES = 8;
 
   initial begin
-    wait (core_cycle >= CORE_RESET_CORE_EDGES && fabric_cycle >= CORE_RESET_FABRIC_EDGES);
+    void'($value$plusargs("core_reset_edges=%d", core_reset_core_edges));
+    wait (core_cycle >= core_reset_core_edges && fabric_cycle >= CORE_RESET_FABRIC_EDGES);
     @(negedge core_clk);
     if (ray_ready !== 1'b0) fault("ray_ready not low at the end of the core reset");
     if (vtx_ready !== 1'b0) fault("vtx_ready not low at the end of the core reset");

@@ -7,14 +7,15 @@ export DESIGN_NAME = rti_top
 export DESIGN_NICKNAME = rti_top
 
 # SOURCES AND CONSTRAINTS
+# The tile's own file stays out: the tile is bound to its Liberty cell, and the elaborated RTL module would
+# carry its local parameters onto every instance.
 RTI_RTL ?= $(RTI_ROOT)/rtl
-export VERILOG_FILES = $(RTI_RTL)/rti_pkg.sv $(filter-out %/rti_pkg.sv,$(sort $(wildcard $(RTI_RTL)/*.sv)))
+export VERILOG_FILES = $(RTI_RTL)/rti_pkg.sv $(filter-out %/rti_pkg.sv %/rti_tile.sv,$(sort $(wildcard $(RTI_RTL)/*.sv)))
 export SDC_FILE = $(RTI_ROOT)/constraints/rti_top.func.sdc
 export RTI_SDC_FILE = $(SDC_FILE)
 
 # HARDENED TILE AND SRAM
-# The tile enters as its abstract: LEF and one Liberty view for each corner. Its RTL is black-boxed by the
-# Liberty cell of the same name.
+# The tile enters as its abstract: LEF and one Liberty view for each corner.
 RTI_TILE_VIEWS ?= $(RTI_ROOT)/build/rti_tile/results/asap7/rti_tile/base/views
 RTI_SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 RTI_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
@@ -52,6 +53,7 @@ export RTI_TILE_GAP = 10.0
 export RTI_TURN_WIDTH = 30.0
 export RTI_SRAM_CHANNEL = 24.0
 export MACRO_PLACEMENT_TCL = $(RTI_FLOW)/top_macros.tcl
+export MACRO_PLACE_HALO = 2 2
 export RTI_MACRO_GRID = 0.192
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0

@@ -1,4 +1,3 @@
-# Runs under ORFS's environment (make run) on a placed database and one mode's SDC, and exits 1 on any miss.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RTI_CHECK_DB)

@@ -1,11 +1,9 @@
 # SETUP REPAIR
 # Placed timing is judged here, with ideal clocks: sizing, Vt swaps and buffering on the violating paths.
+# Synthesis maps no SLVT: the SLVT cells come from the Vt swaps of this repair and the floorplan's.
 estimate_parasitics -placement
 repair_timing_helper -setup
 
-# POWER RECOVERY
-# Cells with slack to spare go back to higher Vt and smaller sizes, which holds the SLVT share down.
-repair_timing -recover_power 100 -verbose
 detailed_placement
 estimate_parasitics -placement
 report_tns

@@ -1,4 +1,3 @@
-# Runs under ORFS's environment (make run), once for each corner.
 set corner $::env(RTI_CORNER)
 set stem $::env(RTI_ABSTRACT_SOURCE)
 set views $::env(RESULTS_DIR)/views

@@ -24,11 +24,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The array and its channels carry routing only: a hard blockage keeps cells out.
-set to_dbu [expr {double($db_units)}]
-odb::dbBlockage_create $block [expr {round($array_x0 * $to_dbu)}] [expr {round($tile_y0 * $to_dbu)}] \
-  [expr {round(($array_x0 + $array_w) * $to_dbu)}] [expr {round(($north_y + $tile_h) * $to_dbu)}]
-
 # SRAM COLUMNS
 # Vertex banks in the west column, mirrored so that their pins face east; ray banks in the east column in R0,
 # pins facing west. The logic channel between them holds the intakes and bank control. Each column is two
@@ -54,3 +49,30 @@ foreach inst [$block getInsts] {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
 utl::info FLW 952 [format "top: array from x %.3f, SRAM columns at x %.3f and %.3f from y %.3f" $array_x0 $west_x $east_x $low_y]
+
+# CHANNEL NETS
+# Hops and bus bits between neighbouring tiles are wires only, 10 um across a channel that holds no cells, so
+# repair leaves them alone. The turn from tile 7 to tile 8 may take repeaters in the turn region, except on
+# the scan enable: it is constant in the functional mode, and repair fails on a constant net that a macro
+# drives (RSZ-2007).
+set channel_nets 0
+foreach net [$block getNets] {
+  set tiles_on_net {}
+  set scan_enable 0
+  foreach pin [$net getITerms] {
+    if {[[[$pin getInst] getMaster] getName] ne "rti_tile"} {
+      set tiles_on_net {}
+      break
+    }
+    regexp {\[([0-9]+)\\?\]} [[$pin getInst] getName] -> k
+    lappend tiles_on_net $k
+    if {[string match scan_en_* [[$pin getMTerm] getName]]} {
+      set scan_enable 1
+    }
+  }
+  if {[llength $tiles_on_net] == 2 && [llength [$net getBTerms]] == 0 && ([lsort -integer $tiles_on_net] ne {7 8} || $scan_enable)} {
+    $net setDoNotTouch 1
+    incr channel_nets
+  }
+}
+utl::info FLW 953 "top: $channel_nets channel nets kept as wires"

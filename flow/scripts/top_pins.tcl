@@ -1,5 +1,5 @@
 # ORFS sources this file inside a procedure, so the names that the procedures below use are made global.
-global block tech units
+global block tech units depth
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set units [$block getDbUnitsPerMicron]

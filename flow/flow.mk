@@ -11,7 +11,6 @@ rti_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
   DESIGN_CONFIG=$(RTI_FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(RTI_FLOW_ROOT)/build/$(1) \
   NUM_CORES=$(RTI_CORES) DONT_USE_CELLS='$(RTI_DONT_USE)'
 rti_results = $(RTI_FLOW_ROOT)/build/$(1)/results/asap7/$(1)/base
-rti_openroad = openroad -no_init -threads $(RTI_CORES) -exit
 
 RTI_LEVELS = rti_tile rti_top
 RTI_STAGES = synth floorplan place cts route finish

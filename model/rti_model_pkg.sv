@@ -68,6 +68,8 @@ package rti_model_pkg;
   } edges_t;
 
   // INTEGER HELPERS
+  // Verilator copies a function into every caller unless told not to, so the larger ones carry its
+  // no_inline_task pragma to keep the bench's build small.
   function automatic wide_t floor_div(wide_t numerator, wide_t denominator);
     /* verilator no_inline_task */
     wide_t magnitude;
@@ -81,7 +83,6 @@ package rti_model_pkg;
 
   // floor(value * 2^shift)
   function automatic wide_t floor_shift(wide_t value, int shift);
-    /* verilator no_inline_task */
     if (shift >= 0) return value <<< shift;
     if (shift < -126) return (value < 0) ? -1 : 0;
     return value >>> (-shift);
@@ -96,34 +97,28 @@ package rti_model_pkg;
   endfunction
 
   function automatic longint min_long(longint a, longint b);
-    /* verilator no_inline_task */
     return (a < b) ? a : b;
   endfunction
 
   function automatic longint sign_of(longint value);
-    /* verilator no_inline_task */
     return (value < 0) ? -1 : 1;
   endfunction
 
   // FP32 FIELDS
   function automatic bit fp_is_special(logic [31:0] bits);
-    /* verilator no_inline_task */
     return bits[30:23] == 8'hff;
   endfunction
 
   function automatic bit fp_is_nan(logic [31:0] bits);
-    /* verilator no_inline_task */
     return bits[30:23] == 8'hff && bits[22:0] != 0;
   endfunction
 
   function automatic bit fp_is_zero(logic [31:0] bits);
-    /* verilator no_inline_task */
     return bits[30:23] == 8'h00;
   endfunction
 
   // Signed significand of a finite FP32 value, value = significand * 2^(exponent - 150)
   function automatic longint fp_significand(logic [31:0] bits);
-    /* verilator no_inline_task */
     longint magnitude;
     if (fp_is_zero(bits)) return 0;
     magnitude = longint'({1'b1, bits[22:0]});
@@ -131,13 +126,11 @@ package rti_model_pkg;
   endfunction
 
   function automatic int fp_exponent(logic [31:0] bits);
-    /* verilator no_inline_task */
     return int'(bits[30:23]) - 150;
   endfunction
 
   // Magnitude key for comparisons after the flush
   function automatic longint fp_magnitude_key(logic [31:0] bits);
-    /* verilator no_inline_task */
     if (fp_is_zero(bits)) return 0;
     return longint'(bits[30:0]);
   endfunction
@@ -170,7 +163,6 @@ package rti_model_pkg;
   endfunction
 
   function automatic real real_from_fp32(logic [31:0] bits);
-    /* verilator no_inline_task */
     real value;
     if (fp_is_zero(bits)) return 0.0;
     value = real'(fp_significand(bits));
@@ -293,7 +285,6 @@ package rti_model_pkg;
 
   // EDGE FUNCTIONS
   function automatic longint edge_function(point_t p, point_t q);
-    /* verilator no_inline_task */
     return p.x * q.y - p.y * q.x;
   endfunction
 
@@ -309,13 +300,11 @@ package rti_model_pkg;
 
   // TOP-LEFT RULE
   function automatic bit owns_edge(point_t p, point_t q, longint sigma);
-    /* verilator no_inline_task */
     if (sigma * (q.y - p.y) < 0) return 1;
     return q.y == p.y && sigma * (q.x - p.x) > 0;
   endfunction
 
   function automatic bit inside_edge(point_t p, point_t q, longint value, longint sigma);
-    /* verilator no_inline_task */
     if (sigma * value > 0) return 1;
     return value == 0 && owns_edge(p, q, sigma);
   endfunction
@@ -398,7 +387,6 @@ package rti_model_pkg;
 
   // RECORDS
   function automatic logic [127:0] error_record(logic [15:0] id, int cause);
-    /* verilator no_inline_task */
     logic [127:0] record;
     record = '0;
     record[15:0] = id;
@@ -482,7 +470,6 @@ package rti_model_pkg;
 
     // Triangle k takes the reversed exit edge of triangle k-1 as its entry edge
     function void derive();
-      /* verilator no_inline_task */
       for (int i = 0; i < 3; i++) begin
         tri_a[0][i] = vertex_a[i];
         tri_b[0][i] = vertex_b[i];
@@ -503,7 +490,6 @@ package rti_model_pkg;
     endfunction
 
     function logic [255:0] beat(int k);
-      /* verilator no_inline_task */
       logic [255:0] data;
       data = filler[k];
       data[3:0] = 4'(k);
@@ -529,7 +515,6 @@ package rti_model_pkg;
 
     // Rebuild the fields from beats as the block reads them
     function void from_beats(logic [255:0] beats[16]);
-      /* verilator no_inline_task */
       for (int k = 0; k < 16; k++) begin
         filler[k] = beats[k];
         exit_edge[k] = beats[k][4];

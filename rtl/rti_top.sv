@@ -490,9 +490,15 @@ module rti_top #(
   );
 
   // RESULT STAGE
+  // The result stage stays in reset until the reset wave has passed the last tile, since a short core reset
+  // would otherwise let it take the last tile's uncleared outputs.
+  logic result_reset;
+
+  assign result_reset = core_reset | chain_reset_q | tile_reset_out[TILES-1];
+
   rti_result u_result (
     .clk(core_clk),
-    .reset(core_reset),
+    .reset(result_reset),
     .freeze(freeze_q),
     .lead_in(tile_lead_out[(TILES-1)*LEAD_BITS +: LEAD_BITS]),
     .trail_in(tile_trail_out[(TILES-1)*TRAIL_BITS +: TRAIL_BITS]),

@@ -18,13 +18,13 @@ floorplan and scan targets (``make flow-ci``). On 8 threads the stages took:
    * - macros, taps, grid and pins
      - 0:42
    * - global placement, port buffers, scan stitch
-     - 3:53
+     - 4:07
    * - check_place, both modes
      - 0:47
    * - check_floorplan
      - 0:15
    * - total
-     - 9:52
+     - 10:06
 
 On the first full pass the unconnected-supply check failed at once: the port buffers, the timing-driven
 rebuffering and the scan chain buffers all came after the grid and had no supply net.

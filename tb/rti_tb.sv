@@ -134,8 +134,6 @@ module rti_tb;
     longint taken_cycle;
     int epoch;
     int wait_limit;
-    longint sent_cycle;
-    logic [127:0] record_seen;
     bit done;
     function new(logic [255:0] record);
       this.record = record;
@@ -275,7 +273,7 @@ module rti_tb;
   bit last_hit_stalled = 0;
 
   // return bus history: the value sampled at each of the last three edges
-  logic [511:0] lsu_history[3];
+  logic [511:0] lsu_history[2];
   longint lsu_checked = 0;
   bit lsu_random = 1;
   logic [511:0] lsu_pattern = '0;
@@ -506,8 +504,6 @@ module rti_tb;
       fail($sformatf("ray taken at cycle %0d should have had cause %0d: %s", item.taken_cycle, item.expect_cause,
                      record_text(hit_data)));
     item.done = 1;
-    item.record_seen = hit_data;
-    item.sent_cycle = cycle;
     latency = cycle - item.taken_cycle;
     if (item.max_latency > 0 && latency > item.max_latency)
       fail($sformatf("record of ray taken at cycle %0d (tag %04h) came after %0d cycles, more than %0d", item.taken_cycle,
@@ -939,10 +935,10 @@ module rti_tb;
       int step;
       int scale;
       bit exact;
-      bit far;
-      far = st.grid[0] > 40000 || st.grid[0] < -40000 || st.grid[1] > 40000 || st.grid[1] < -40000 ||
+      bit far_grid;
+      far_grid = st.grid[0] > 40000 || st.grid[0] < -40000 || st.grid[1] > 40000 || st.grid[1] < -40000 ||
             st.grid[2] > 40000 || st.grid[2] < -40000;
-      if (far && (aim == AIM_EDGE || aim == AIM_VERTEX || aim == AIM_AXIS_EDGE)) aim = AIM_INSIDE;
+      if (far_grid && (aim == AIM_EDGE || aim == AIM_VERTEX || aim == AIM_AXIS_EDGE)) aim = AIM_INSIDE;
 
       // target point by barycentric weights
       case (aim)
@@ -1016,7 +1012,7 @@ module rti_tb;
       else if ($urandom_range(4) == 0) tmax = fp32_from_real(t_world * uniform(2.0, 100.0));
       else tmax = 32'h7f80_0000;
 
-      exact = aim == AIM_EDGE || aim == AIM_VERTEX || aim == AIM_AXIS_EDGE || (!far && $urandom_range(1) == 0);
+      exact = aim == AIM_EDGE || aim == AIM_VERTEX || aim == AIM_AXIS_EDGE || (!far_grid && $urandom_range(1) == 0);
       if (!exact) begin
         foreach (origin[i]) origin_bits[i] = fp32_from_real((2.0 ** st.scale) * (st.grid[i] + origin[i]));
         return pack_ray(origin_bits, direction_bits, tmax, id, st.tag);

@@ -73,7 +73,7 @@
       "+test=r4",
       "+test=r5",
       "+test=r8",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2",
       "+test=bus",
       "+test=errors"
     ]

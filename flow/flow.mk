@@ -40,7 +40,7 @@ rti_top-synth rti_top-floorplan rti_top-place: rti_tile-abstract
 RTI_ABSTRACT_SOURCE ?= 3_place
 RTI_TILE_VIEWS = $(call rti_results,rti_tile)/views
 .PHONY: rti_tile-abstract
-rti_tile-abstract: $(RTI_TILE_VIEWS)/rti_tile_slow.lib $(RTI_TILE_VIEWS)/rti_tile_fast.lib
+rti_tile-abstract: $(RTI_TILE_VIEWS)/rti_tile_slow.lib $(RTI_TILE_VIEWS)/rti_tile_typical.lib $(RTI_TILE_VIEWS)/rti_tile_fast.lib
 
 $(RTI_TILE_VIEWS)/rti_tile_%.lib: $(call rti_results,rti_tile)/$(RTI_ABSTRACT_SOURCE).odb
 	RTI_CORNER=$* RTI_ABSTRACT_SOURCE=$(RTI_ABSTRACT_SOURCE) $(call rti_orfs,rti_tile) run \

@@ -68,8 +68,8 @@ package rti_model_pkg;
   } edges_t;
 
   // INTEGER HELPERS
-  // Verilator copies a function into every caller unless told not to, so the larger ones carry its
-  // no_inline_task pragma to keep the bench's build small.
+  // The larger functions carry the simulator's no_inline_task pragma, since each call would otherwise get its own
+  // copy and the bench's build would grow many times over.
   function automatic wide_t floor_div(wide_t numerator, wide_t denominator);
     /* verilator no_inline_task */
     wide_t magnitude;

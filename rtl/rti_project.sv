@@ -15,7 +15,7 @@ module rti_project (
 
   import rti_pkg::*;
 
-  // Twice the shear product is 16 fraction bits above px, so the sum is 16 + PROJ_BITS wide.
+  // The shear product carries 16 more fraction bits than px, so the sum is 16 + PROJ_BITS wide.
   localparam int SUM_BITS = 16 + PROJ_BITS;
 
   // CYCLE 0: PERMUTE AND OFFSETS

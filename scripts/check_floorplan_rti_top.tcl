@@ -144,25 +144,37 @@ if {abs(($sram_low + $sram_high) / 2 - $channel_y) > 1000} {
 }
 
 # UTILIZATION AND KEEP-OUTS
-# The top's own cells and the SRAMs over the core less the tile array and its channels, which hold no cells.
+# The top's own cells and the SRAMs over the core less the tile array and its channels. The tile rows and
+# their column channels hold no cells; the row channel holds only buffers, inverters and taps.
 lassign $array array_x0 array_y0 array_x1 array_y1
 set free_area [expr {[um [$core dx]] * [um [$core dy]] - [um [expr {$array_x1 - $array_x0}]] * [um [expr {$array_y1 - $array_y0}]]}]
 set utilization [expr {($cell_area + $sram_area) / $free_area}]
 if {$utilization > [dict get $targets $level utilization]} {
   fail [format "utilization %.1f%% above 52%%" [expr {100 * $utilization}]]
 }
-set in_array 0
+set south_top [expr {[dict get $row_y south 0] + [[[dict get $tiles 0] getBBox] getDY]}]
+set north_bottom [dict get $row_y north 0]
+set in_bands 0
+set in_channel 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
     continue
   }
   lassign [centre [$inst getBBox]] x y
-  if {$x > $array_x0 && $x < $array_x1 && $y > $array_y0 && $y < $array_y1} {
-    incr in_array
+  if {$x < $array_x0 || $x > $array_x1 || $y < $array_y0 || $y > $array_y1} {
+    continue
+  }
+  if {$y < $south_top || $y > $north_bottom} {
+    incr in_bands
+  } elseif {![regexp {^(BUF|INV|CKINV|HB|TAPCELL)} [[$inst getMaster] getName]]} {
+    incr in_channel
   }
 }
-if {$in_array} {
-  fail "$in_array cells lie in the tile array or its channels"
+if {$in_bands} {
+  fail "$in_bands cells lie in the tile rows or their column channels"
+}
+if {$in_channel} {
+  fail "$in_channel cells other than buffers lie in the row channel"
 }
 
 # PORT SIDES

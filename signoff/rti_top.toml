@@ -23,7 +23,7 @@ model = ["model/fakeram7_64x256.sv"]
 name = "rti_tile"
 lef = "build/rti_tile/results/asap7/rti_tile/base/views/rti_tile.lef"
 gds = "build/rti_tile/results/asap7/rti_tile/base/6_final.gds"
-lib = { slow = "build/rti_tile/results/asap7/rti_tile/base/views/rti_tile_slow.lib", fast = "build/rti_tile/results/asap7/rti_tile/base/views/rti_tile_fast.lib" }
+lib = { slow = "build/rti_tile/results/asap7/rti_tile/base/views/rti_tile_slow.lib", typical = "build/rti_tile/results/asap7/rti_tile/base/views/rti_tile_typical.lib", fast = "build/rti_tile/results/asap7/rti_tile/base/views/rti_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -75,3 +75,27 @@ scheme = "qualified"
 from = ["u_regs.core_read_data"]
 gated_by = ["u_regs.acknowledge"]
 reason = "read data is loaded with the acknowledge and held until the next access"
+
+# PORT BUDGETS
+# The specification's budgets by interface are in the limits. Scan ports take the ray budget in functional mode,
+# and every port takes 40% of the 10 ns shift period in shift mode. Drivers and loads stand for the neighbours'
+# port buffers.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

@@ -18,6 +18,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# The typical view serves the top's power and sign-off only.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export ASAP7_USE_VT = LVT RVT SLVT
 export RTI_SYNTH_VT = LVT RVT
 

@@ -17,10 +17,11 @@ set turn_w [expr {$grid * ceil($::env(RTI_TURN_WIDTH) / $grid)}]
 set sram_halo [expr {11 * $grid}]
 set sram_gap [expr {$grid * ceil(($sram_h + 1.0) / $grid)}]
 
-# The core starts on a row boundary and the tiles on the next 0.192 um step above it; the core ends on the
-# first row boundary above the north row, so the tiles fill its height.
+# The core starts on a row boundary. Six rows below the south row and six above the north row hold the
+# return bus's port buffers straight under and over its pins; the tiles start on the next 0.192 um step.
 set die_margin [expr {15 * $grid}]
 set row_h 0.270
+set strip [expr {6 * $row_h}]
 set core_y0 [expr {12 * $row_h}]
-set tile_y0 [expr {$grid * ceil($core_y0 / $grid)}]
-set core_y1 [expr {$core_y0 + $row_h * ceil(($tile_y0 + $array_h - $core_y0) / $row_h - 1e-6)}]
+set tile_y0 [expr {$grid * ceil(($core_y0 + $strip) / $grid)}]
+set core_y1 [expr {$core_y0 + $row_h * ceil(($tile_y0 + $array_h + $strip - $core_y0) / $row_h - 1e-6)}]

@@ -1,6 +1,6 @@
 # TOP OUTLINE
-# The core is exactly as tall as the tile array, so the bus runs from the die edge straight onto the tiles' pins.
-# Its west end holds the SRAM columns either side of the logic channel; it widens if the top's cells and SRAMs
+# The core is as tall as the tile array and the two strips of port buffers, so the bus runs from the die edge
+# through its buffer straight onto the tiles' pins. Its west end holds the SRAM columns either side of the logic channel; it widens if the top's cells and SRAMs
 # would fill more than 52% of the west end and the turn region together (the cells at synthesized area times
 # 1.07 for scan and 1.2 for repair).
 source $::env(RTI_FLOW)/top_geometry.tcl

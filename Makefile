@@ -32,7 +32,7 @@ check-xprop:
 
 # CONTINUOUS INTEGRATION
 signoff-ci:
-	signoff run signoff/rti_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_top
+	signoff run signoff/rti_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top
 
 early-ci: rti_tile-gp
 	signoff run signoff/rti_tile.toml --early $(call rti_results,rti_tile)/3_3_place_gp.odb -j $(SIGNOFF_CORES) \

@@ -249,7 +249,8 @@ A ray with tag ``r`` is bound as follows, in the cycle it is first considered:
    every open subtriangle is closed and the ray waits.
 4. Else the ray leaves at once as an error record with cause 1, and nothing is closed.
 
-A waiting ray holds ``ray_ready`` low. It is bound when its subtriangle becomes resident. It leaves as an error record
+A waiting ray holds ``ray_ready`` low from the cycle after it starts to wait, so one more ray can be taken
+behind it. It is bound when its subtriangle becomes resident. It leaves as an error record
 with cause 1 when a subtriangle newer than ``r`` is received, and with cause 2 once it has waited ``WAIT_LIMIT`` cycles.
 A subtriangle received while a ray waits, with a tag older than ``r``, is closed as it arrives. A closed subtriangle that
 no ray was bound to is dropped. A subtriangle's table entry is freed once it is closed and its last ray has entered the
@@ -435,7 +436,9 @@ Both resets are asynchronous at their ports, synchronised in their own domains, 
 
 While the logic behind a port is in reset, and until its synchroniser has released it, the port takes nothing:
 ``ray_ready``, ``vtx_ready`` and ``hit_valid`` are low during a core reset, and ``ahb_hreadyout`` is low during a
-fabric reset. ``lsu_out`` follows ``lsu_in`` through either reset.
+fabric reset. Since the reset acts through its synchroniser, these ports can still take a transfer in the first
+three edges of their clock after the reset port falls; a ray or beat taken then is lost with the rest.
+``lsu_out`` follows ``lsu_in`` through either reset.
 
 During a core reset alone, the slave keeps working. ``CORE_STATE`` reads 1. An access to a core register gets an ERROR
 response at once. A handshake in flight when the core reset is seen ends with an ERROR response. The core-in-reset flag

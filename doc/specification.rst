@@ -27,7 +27,11 @@ Units
    * - ``rti_ray_convert``
      - FP32 to local grid: specials, dominant axis, shear dividers, origin, zmax
    * - ``rti_launch``
-     - ray bank control, the launcher with the entry-edge projection, and the loader
+     - the launcher with the entry-edge projection and the trailing group's entry
+   * - ``rti_ray_bank``
+     - ray bank ping-pong with the same-cycle swap
+   * - ``rti_loader``
+     - load scheduling, vertex bank reads and load beats
    * - ``rti_tile``
      - one micro-triangle: projection, two edge functions, candidate, compare with the running best, bus flop
    * - ``rti_project``
@@ -36,6 +40,12 @@ Units
      - one exact edge function, two cycles
    * - ``rti_best_compare``
      - normal form and compare of a candidate with the running best, three cycles
+   * - ``rti_booth_sum``, ``rti_booth_partial_products``, ``rti_compressor_tree``
+     - radix-4 Booth products summed in carry-save by a Dadda tree
+   * - ``rti_leading_zeros``, ``rti_normalize``, ``rti_barycentric_scale``
+     - normal forms and the barycentric numerators
+   * - ``rti_edge_owner``, ``rti_inside_test``
+     - the top-left rule and the inside test of one edge
    * - ``rti_result``
      - last compare, distance and barycentric dividers, record assembly, output queue, ``hold`` request
    * - ``rti_divider``
@@ -109,16 +119,18 @@ Latency from the ray handshake to ``hit_valid``, with the subtriangle resident a
      - cycles
    * - ray port flop, binding, FP32 conversion, shear constants
      - 12
-   * - ray bank write and read
-     - 4
+   * - ray bank write and read, launch decision
+     - 3
    * - entry-edge projection and hop into tile 0
      - 4
    * - chain: 16 tiles of four cycles, and the trailing group's four
      - 68
    * - hop out, last compare, dividers, output queue and port flop
-     - 19
+     - 18
    * - total (limit 110)
-     - 107
+     - 105
+
+The testbench measures 105 cycles from the ray handshake to ``hit_valid`` (run ``workload``).
 
 Tile ports
 ----------
@@ -189,6 +201,11 @@ one port, and a read has priority over a write.
   beat 0 also fills the launcher's entry-edge register of that bank. A ray may enter tile 0 in the cycle after beat 15
   of its subtriangle did.
 
+The full rate needs the decoder to run ahead of the rays. When rays follow right behind their subtriangle's beats,
+the next subtriangle is written into the bank that the loader is reading, the vertex intake waits for 16 cycles at
+each load, and the rate settles at 57% (the testbench's ``workload`` run with ``+head_start=0``). This is a known
+weakness of the slot order and is listed as open.
+
 These rules were derived from the loads' travel along the chain: beat k reaches tile k 5k cycles after beat 0 entered
 tile 0, and a ray reaches it 4k cycles after its own entry, so a ray that reads its triangle register in cycle 0 sees
 the old triangle until the beat lands, and the new one from 16 cycles after the load began.
@@ -199,8 +216,9 @@ Flow control
 The chain never stalls hop by hop. The result stage raises ``hold_request`` when its output queue has 4 or fewer free
 entries. One register at the top and the tile's own input flop bring it to every tile two cycles later; the launch and
 result stages take a copy through two registers, so every chain register, the launch registers and the result pipeline
-freeze in the same cycle. The draining banks' chip enables are gated in that same cycle, and ``rti_sram`` keeps its read
-data, so no ray and no load beat is dropped or read twice. The intakes, the SRAM writes and the return bus never stop
+freeze in the same cycle. The loader's vertex bank chip enables are gated in that same cycle, and ``rti_sram`` keeps its
+read data, so no load beat is dropped or read twice. The ray banks need no gate: the launcher issues a ray bank
+read only while its output register holds nothing still to be taken, and nothing is taken while frozen. The intakes, the SRAM writes and the return bus never stop
 for ``hold``.
 
 Clocks, resets and crossings
@@ -208,8 +226,8 @@ Clocks, resets and crossings
 
 - ``core_clk`` clocks everything but the register slave. ``fabric_clk`` clocks ``rti_regs`` only.
 - The core reset is synchronised by ``rti_reset_sync`` and reaches tile 0 through one flop, then each tile through its
-  own ``reset_in`` flop. The result stage and the top's units take the synchronised reset directly, and it lasts at
-  least 16 cycles, longer than the reset takes to pass tile 15.
+  own ``reset_in`` flop. The top's units take the synchronised reset directly. The result stage stays in reset until tile 15's
+  ``reset_out`` falls, because a reset of the minimum length ends before the reset has passed tile 15.
 - Core-domain registers are read and written through a four-phase request and acknowledge handshake: the fabric side
   holds address, write data and the request, the core side performs the access in one cycle, holds the read data and
   raises the acknowledge. The fabric side starts a new request only after it sees the acknowledge low.

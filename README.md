@@ -48,7 +48,7 @@ OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the ASAP7 platf
 | `make rti_tile-place`, `make rti_top-place` | the flow of one level up to a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `finish`) |
 | `make signoff` | rebuilds both levels to GDS and runs `signoff` on each, then the project's own checks |
 
-`make ci` runs `signoff run --only lock,design,bench`, the tile's flow through global placement with the project's
+`make ci` runs `signoff run --only lock,design,bench,mutants`, the tile's flow through global placement with the project's
 placement and floorplan checks, `signoff run --early` on each level, and the four-state check.
 
 ## Layout of the repository

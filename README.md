@@ -26,7 +26,9 @@ placed, and no level has been routed or run through a whole `signoff run`.
 | whole block | about 400,000 | about 918,000 (16 x 50,698 + top) | estimate from the two counts |
 | SLVT share | at most 28% | tile 2.6% | `runs/rti_tile_slvt_and_placed_repair.rst` |
 | tile utilization | 58% | 48.7% placed, outline not frozen | as above |
-| skew, insertion delay, IR drop, pin offsets, flat timing | see the specification | not measured yet | |
+| top placed timing | within 45 ps of the period | WNS -2,558 ps, TNS -156,284 ps at the first top placement | flow log `3_5_place_dp` |
+| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 95% (19 of 20) | signoff `--only mutants` |
+| skew, insertion delay, IR drop, pin offsets, flat timing, coverage | see the specification | not measured yet | |
 
 Both cell counts are far above the estimates. The tile's count is dominated by its eleven Booth multipliers and
 their buffering, and the top's by the conversion and result dividers. They are reported as they are; nothing was
@@ -49,7 +51,8 @@ OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the ASAP7 platf
 | `make signoff` | rebuilds both levels to GDS and runs `signoff` on each, then the project's own checks |
 
 `make ci` runs `signoff run --only lock,design,bench,mutants`, the tile's flow through global placement with the project's
-placement and floorplan checks, `signoff run --early` on each level, and the four-state check.
+placement and floorplan checks, `signoff run --early` on each level, and the four-state check. From a fresh clone it
+took 26 minutes on four cores without the mutants, which add about 17 minutes on three.
 
 ## Layout of the repository
 

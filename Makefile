@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 4
 RTL := rtl/rti_pkg.sv $(filter-out rtl/rti_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_RUNS := workload r1 r2 r3 r4 r5 r8 resets bus errors
 
-.PHONY: help bench signoff-ci early-ci ci signoff signoff-tile signoff-top check-xprop
+.PHONY: help bench tile-bench signoff-ci early-ci ci signoff signoff-tile signoff-top check-xprop
 
 help:
 	@echo "make ci          checks run on every landing (the test command)"
@@ -16,16 +16,44 @@ help:
 	@echo "make signoff     rebuild both levels to GDS and run signoff and the project's scripts"
 
 # TESTBENCH
-# The same runs that signoff's bench check makes, for quick work on the RTL.
+# The same runs that signoff's bench check makes, for quick work on the RTL. BENCH_CASE names a patch from
+# tests/cases/top_bench, applied to a copy of the RTL, on which some run must fail.
+BENCH_CASE ?=
+BENCH := build/bench$(if $(BENCH_CASE),_$(BENCH_CASE))
 bench:
-	mkdir -p build/bench
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module rti_tb -Mdir build/bench/obj \
-	  $(RTL) model/fakeram7_64x256.sv model/rti_model_pkg.sv tb/rti_tb.sv > build/bench/build.log 2>&1
-	set -e; for run in $(BENCH_RUNS); do \
-	  build/bench/obj/Vrti_tb +test=$$run +period_ns=0.8889 > build/bench/$$run.log; \
-	  tail -n 1 build/bench/$$run.log | grep -q '^BENCH PASS$$' || { echo "$$run: FAIL"; exit 1; }; \
-	  echo "$$run: pass"; \
-	done
+	rm -rf $(BENCH) && mkdir -p $(BENCH) && cp -r rtl $(BENCH)/rtl
+	$(if $(BENCH_CASE),patch -s -d $(BENCH) -p1 < tests/cases/top_bench/$(BENCH_CASE).patch)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module rti_tb -Mdir $(BENCH)/obj \
+	  $(addprefix $(BENCH)/,$(RTL)) model/fakeram7_64x256.sv model/rti_model_pkg.sv tb/rti_tb.sv > $(BENCH)/build.log 2>&1
+	failed=0; for run in $(BENCH_RUNS); do \
+	  extra=$$( [ $$run = resets ] && echo +verilator+rand+reset+2 ); \
+	  $(BENCH)/obj/Vrti_tb +test=$$run +period_ns=0.8889 $$extra > $(BENCH)/$$run.log 2>&1; \
+	  if [ $$? -eq 0 ] && grep -qx 'BENCH PASS' $(BENCH)/$$run.log; then echo "$$run: pass"; \
+	  else echo "$$run: FAIL"; failed=1; fi; \
+	done; \
+	if [ -n "$(BENCH_CASE)" ]; then [ $$failed -eq 1 ]; else [ $$failed -eq 0 ]; fi
+
+# TILE BENCH
+# The tile alone at its ports, at indices 7, 0, 15 and one drawn from the seed. TILE_CASE names a patch from
+# tests/cases/tile_bench, applied to a copy of the tile, on which the bench must fail.
+TILE_RTL := rtl/rti_pkg.sv rtl/rti_barycentric_scale.sv rtl/rti_best_compare.sv rtl/rti_booth_partial_products.sv \
+  rtl/rti_booth_sum.sv rtl/rti_compressor_tree.sv rtl/rti_edge_function.sv rtl/rti_edge_owner.sv rtl/rti_inside_test.sv \
+  rtl/rti_leading_zeros.sv rtl/rti_normalize.sv rtl/rti_project.sv
+TILE_CASE ?=
+TILE_BENCH := build/tile_bench$(if $(TILE_CASE),_$(TILE_CASE))
+tile-bench:
+	rm -rf $(TILE_BENCH) && mkdir -p $(TILE_BENCH)
+	cp rtl/rti_tile.sv $(TILE_BENCH)/rti_tile.sv
+	$(if $(TILE_CASE),patch -s -d $(TILE_BENCH) rti_tile.sv < tests/cases/tile_bench/$(TILE_CASE).patch)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module rti_tile_tb -Mdir $(TILE_BENCH)/obj \
+	  $(TILE_RTL) $(TILE_BENCH)/rti_tile.sv model/rti_model_pkg.sv tb/rti_tile_tb.sv > $(TILE_BENCH)/build.log 2>&1
+	$(TILE_BENCH)/obj/Vrti_tile_tb +seed=1 > $(TILE_BENCH)/run.log 2>&1; \
+	  status=$$?; grep -m 1 -E '^BENCH (PASS|FAIL)' $(TILE_BENCH)/run.log; \
+	  if [ -n "$(TILE_CASE)" ]; then \
+	    ! { [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(TILE_BENCH)/run.log; }; \
+	  else \
+	    [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(TILE_BENCH)/run.log; \
+	  fi
 
 check-xprop:
 	scripts/check_xprop.sh
@@ -41,7 +69,7 @@ early-ci: rti_tile-gp
 	signoff run signoff/rti_top.toml --early $(call rti_results,rti_top)/1_2_yosys.v -j $(SIGNOFF_CORES) \
 	  --out build/signoff/ci_top_early
 
-ci: signoff-ci flow-ci early-ci check-xprop
+ci: signoff-ci tile-bench flow-ci early-ci check-xprop
 
 # SIGN-OFF
 signoff-tile: rti_tile-finish

@@ -82,7 +82,10 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[6]}]
 
 # RESETS
 # Both resets are asynchronous at the port and enter only reset synchronisers and the core-in-reset flag's
-# synchroniser. Their paths are bounded by one core period and have no hold check.
+# synchroniser. A zero input delay gives each an arrival; its paths are bounded by one core period and have no
+# hold check.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock fabric_clk [get_ports fabric_rst_n]
 set reset_ports [get_ports {core_rst_n fabric_rst_n}]
 set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -48,8 +48,10 @@ set_output_delay {*}$fabric_outside -max $side $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 
 # RESETS
-# Both resets are asynchronous at the port and enter only synchronisers. Their paths are bounded by one
-# functional core period and have no hold check.
+# Both resets are asynchronous at the port and enter only synchronisers. A zero input delay gives each an
+# arrival; its paths are bounded by one functional core period and have no hold check.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock fabric_clk [get_ports fabric_rst_n]
 set reset_ports [get_ports {core_rst_n fabric_rst_n}]
 set_max_delay 888.9 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

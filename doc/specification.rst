@@ -234,6 +234,23 @@ Clocks, resets and crossings
 - The core-in-reset flag is ``core_rst_n`` synchronised into the fabric domain by ``rti_sync``. While it is set, core
   register accesses get ERROR at once, and a handshake in flight is abandoned with ERROR.
 
+Clock trees
+-----------
+
+- At the top, a trunk of repeaters runs from the ``core_clk`` port along the row channel to the middle of the array.
+  From there an H-tree of equal lines reaches each half, each column pair and each column. Each column's last buffer
+  sits in the row channel at the column's centre and drives the clock pins of its south and north tile, at the tiles'
+  centres, with two stubs of half a row pitch. Every tile therefore sees the same delay.
+- The west end's registers have their own tree from the port, and each SRAM takes the leaf of that tree nearest its
+  clock pin. The register that drives ``hold`` sits at the middle of the row channel and is clocked from the H-tree.
+  Delay buffers ahead of the west end's tree and the hold register bring both level with the tiles' registers, that
+  is the tile pin plus the tile's own insertion delay, which the tile's slow view records.
+- In the tile, the clock pin feeds a tree from the tile's centre. The input port flops of the chain are clocked one
+  buffer up the tree and the output port flops behind delay buffers of their own, so that at FF the output port
+  flops are on average 30 ps later than the input port flops. Every hop then has hold margin without cells in the
+  channel. The bus flops are input and output port flops at once and stay on the tree, as do the reset and index
+  flops.
+
 Scan
 ----
 

@@ -28,6 +28,22 @@ $(1)-redo-$(2):
 endef
 $(foreach level,$(RTI_LEVELS),$(foreach stage,$(RTI_STAGES),$(eval $(call rti_level_rules,$(level),$(stage)))))
 
+# rti_top-from-cts and the like run that stage and every later one from the saved databases, without checking
+# dates, for a stage whose inputs changed in content only (a new tile view, a hook script).
+define rti_from_rules
+.PHONY: $(1)-from-cts $(1)-from-route $(1)-from-finish
+$(1)-from-cts:
+	$$(call rti_orfs,$(1)) do-cts
+	$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $(1)-from-route
+$(1)-from-route:
+	$$(call rti_orfs,$(1)) do-route
+	$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $(1)-from-finish
+$(1)-from-finish:
+	$$(call rti_orfs,$(1)) do-finish
+	$$(call rti_orfs,$(1)) gds
+endef
+$(foreach level,$(RTI_LEVELS),$(eval $(call rti_from_rules,$(level))))
+
 .PHONY: rti_tile-gp rti_top-gp
 rti_tile-gp:
 	$(call rti_orfs,rti_tile) 3_3_place_gp
@@ -67,6 +83,71 @@ check-floorplan-tile check-floorplan-top: check-floorplan-%:
 	RTI_CHECK_DB=$(call rti_results,rti_$*)/$(RTI_CHECK_STAGE).odb RTI_CASE=$(RTI_CASE) \
 	  $(call rti_orfs,rti_$*) run RUN_SCRIPT=$(RTI_FLOW_ROOT)/scripts/check_floorplan.tcl \
 	    RUN_LOG_NAME_STEM=check_floorplan
+
+# check_scan writes a level's netlist and shifts a pattern through every chain at gate level. The top's array
+# chains run through the netlist of the tile database that its abstract came from. RTI_SCAN_CASE names a sed
+# script that damages the netlist.
+RTI_SCAN_STAGE ?= $(RTI_CHECK_STAGE)
+RTI_SCAN_TILE_STAGE ?= $(RTI_ABSTRACT_SOURCE)
+.PHONY: check-scan-tile check-scan-top
+check-scan-tile:
+	$(RTI_FLOW_ROOT)/scripts/check_scan.sh $(if $(RTI_SCAN_CASE),--case $(RTI_SCAN_CASE)) rti_tile \
+	  $(call rti_results,rti_tile)/$(RTI_SCAN_STAGE).odb
+
+check-scan-top:
+	$(RTI_FLOW_ROOT)/scripts/check_scan.sh $(if $(RTI_SCAN_CASE),--case $(RTI_SCAN_CASE)) rti_top \
+	  $(call rti_results,rti_top)/$(RTI_SCAN_STAGE).odb $(call rti_results,rti_tile)/$(RTI_SCAN_TILE_STAGE).odb
+
+# check-pin-offset reports every hop, the turn and every bus bit of the top pin to pin, and fails on any offset
+# along a channel. check-skew-tile and check-skew-top report insertion delay and skew, one session a corner;
+# the top adds the tile's own insertion from the tile's report, so the tile goes first. flat-timing times the
+# top with its tiles flat in sta, one session for each mode and corner, from the netlists and parasitics that
+# flat-netlist writes from each level's latest placed database. RTI_CHECK_WORK moves the databases read and
+# everything written to another work folder.
+RTI_OFFSET_STAGE ?= 6_final
+RTI_SKEW_STAGE ?= 6_final
+RTI_CORNER_NAMES = slow fast
+RTI_CHECK_WORK ?=
+rti_check_results = $(if $(RTI_CHECK_WORK),$(RTI_CHECK_WORK)/$(1)/results/asap7/$(1)/base,$(call rti_results,$(1)))
+rti_check_reports = $(if $(RTI_CHECK_WORK),$(RTI_CHECK_WORK),$(RTI_FLOW_ROOT)/build)/$(1)/reports/asap7/$(1)/base
+rti_check_orfs = $(call rti_orfs,$(1)) $(if $(RTI_CHECK_WORK),WORK_HOME=$(RTI_CHECK_WORK)/$(1))
+rti_latest = $(lastword $(wildcard $(addprefix $(call rti_check_results,$(1))/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+.PHONY: check-pin-offset check-skew-tile check-skew-top flat-netlist-tile flat-netlist-top flat-timing
+check-pin-offset:
+	RTI_CHECK_DB=$(call rti_check_results,rti_top)/$(RTI_OFFSET_STAGE).odb RTI_CASE=$(RTI_CASE) \
+	  $(call rti_check_orfs,rti_top) run RUN_SCRIPT=$(RTI_FLOW_ROOT)/scripts/check_pin_offset.tcl \
+	    RUN_LOG_NAME_STEM=$(if $(RTI_CASE),$(basename $(notdir $(RTI_CASE))),check_pin_offset)
+
+check-skew-tile check-skew-top: check-skew-%:
+	status=0; for corner in $(RTI_CORNER_NAMES); do \
+	  RTI_CHECK_DB=$(call rti_check_results,rti_$*)/$(RTI_SKEW_STAGE).odb RTI_CORNER=$$corner \
+	  RTI_CHECK_SDC=$(RTI_FLOW_ROOT)/constraints/rti_$*.func.sdc RTI_CASE=$(RTI_CASE) \
+	  RTI_TILE_SKEW=$(call rti_check_reports,rti_tile)/check_skew_$$corner.rpt \
+	  $(call rti_check_orfs,rti_$*) run RUN_SCRIPT=$(RTI_FLOW_ROOT)/scripts/check_skew.tcl \
+	    RUN_LOG_NAME_STEM=$(if $(RTI_CASE),$(basename $(notdir $(RTI_CASE))),check_skew)_$$corner || status=1; \
+	done; exit $$status
+
+flat-netlist-tile flat-netlist-top: flat-netlist-%:
+	RTI_CHECK_DB=$(or $(call rti_latest,rti_$*),$(error rti_$* has no placed database)) \
+	  $(call rti_check_orfs,rti_$*) run RUN_SCRIPT=$(RTI_FLOW_ROOT)/scripts/flat_netlist.tcl RUN_LOG_NAME_STEM=flat_netlist
+
+flat-timing: flat-netlist-tile flat-netlist-top
+	status=0; for mode in $(RTI_MODES); do for corner in $(RTI_CORNER_NAMES); do \
+	  RTI_FLAT_TILE=$(call rti_check_results,rti_tile)/flat RTI_FLAT_TOP=$(call rti_check_results,rti_top)/flat \
+	  RTI_CHECK_SDC=$(RTI_FLOW_ROOT)/constraints/rti_top.$$mode.sdc RTI_CORNER=$$corner RTI_CASE=$(RTI_CASE) \
+	  $(call rti_check_orfs,rti_top) run OPENROAD_EXE=$$(command -v sta) RUN_SCRIPT=$(RTI_FLOW_ROOT)/scripts/flat_timing.tcl \
+	    RUN_LOG_NAME_STEM=$(if $(RTI_CASE),$(basename $(notdir $(RTI_CASE))),flat_timing)_$${mode}_$$corner || status=1; \
+	done; done; exit $$status
+
+# BUMPS
+# The top's supply points for the IR check, from its power grid: signoff/rti_top.power.toml.
+RTI_BUMP_PITCH ?= 38.4
+RTI_BUMP_PAD ?= 16.0
+.PHONY: bump-sources
+bump-sources:
+	RTI_BUMP_DB=$(call rti_results,rti_top)/2_floorplan.odb RTI_BUMP_PITCH=$(RTI_BUMP_PITCH) RTI_BUMP_PAD=$(RTI_BUMP_PAD) \
+	  RTI_BUMP_OUT=$(RTI_FLOW_ROOT)/signoff/rti_top.power.toml openroad -exit -no_init -threads 1 \
+	  $(RTI_FLOW_ROOT)/scripts/bump_sources.tcl
 
 # LAYOUT PICTURES
 RTI_IMAGE_STAGE ?= 3_place

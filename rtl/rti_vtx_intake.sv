@@ -170,12 +170,20 @@ module rti_vtx_intake (
     end
   end
 
-  // The ready rule guarantees room for every beat 0 that takes a new entry.
+  // The ready rule guarantees room for every beat 0 that takes a new entry. The check waits for the first
+  // reset, since the state before it is arbitrary.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && pop && start && !holding_q) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !reset && pop && start && !holding_q) begin
       assert (room);
     end
   end
+`endif
 
   // TABLE UPDATES
   assign header_valid = pop && start;

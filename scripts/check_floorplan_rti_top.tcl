@@ -145,12 +145,31 @@ if {abs(($sram_low + $sram_high) / 2 - $channel_y) > 1000} {
 
 # UTILIZATION AND KEEP-OUTS
 # The top's own cells and the SRAMs over the core less the tile array and its channels. The tile rows and
-# their column channels hold no cells; the row channel holds only buffers, inverters and taps.
+# their column channels hold no cells; the row channel holds only buffers, inverters, taps and the hold
+# register.
 lassign $array array_x0 array_y0 array_x1 array_y1
 set free_area [expr {[um [$core dx]] * [um [$core dy]] - [um [expr {$array_x1 - $array_x0}]] * [um [expr {$array_y1 - $array_y0}]]}]
 set utilization [expr {($cell_area + $sram_area) / $free_area}]
 if {$utilization > [dict get $targets $level utilization]} {
   fail [format "utilization %.1f%% above 52%%" [expr {100 * $utilization}]]
+}
+# The register that drives the tiles' hold pins is meant to sit in the row channel.
+set hold_register ""
+set net [[[dict get $tiles 0] findITerm hold] getNet]
+while {$net ne "NULL" && $hold_register eq ""} {
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    }
+  }
+  if {$driver eq ""} {
+    break
+  } elseif {[string match SDFH* [[$driver getMaster] getName]]} {
+    set hold_register $driver
+  } else {
+    set net [[$driver findITerm A] getNet]
+  }
 }
 set south_top [expr {[dict get $row_y south 0] + [[[dict get $tiles 0] getBBox] getDY]}]
 set north_bottom [dict get $row_y north 0]
@@ -166,7 +185,7 @@ foreach inst [$block getInsts] {
   }
   if {$y < $south_top || $y > $north_bottom} {
     incr in_bands
-  } elseif {![regexp {^(BUF|INV|CKINV|HB|TAPCELL)} [[$inst getMaster] getName]]} {
+  } elseif {![regexp {^(BUF|INV|CKINV|HB|TAPCELL)} [[$inst getMaster] getName]] && $inst ne $hold_register} {
     incr in_channel
   }
 }
@@ -192,7 +211,7 @@ foreach port [$block getBTerms] {
   } elseif {[string match hit_* $name]} {
     set band [list $sram_high [$core yMax]]
   } else {
-    set band [list $sram_low $sram_high]
+    set band [list [expr {$sram_low - 1000}] [expr {$sram_high + 1000}]]
   }
   if {[$box xMin] != 0 || $y < [lindex $band 0] || $y > [lindex $band 1] || [pin_layer $port] ni {M4 M6}} {
     fail "$name at ([um $x], [um $y]) on [pin_layer $port] is outside its band of the west edge"

@@ -1,4 +1,4 @@
-include = "signoff/rti_top.limits.toml"
+include = ["signoff/rti_top.limits.toml", "signoff/rti_top.power.toml"]
 design = "designs/rti_top.json"
 patience = 4
 

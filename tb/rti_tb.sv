@@ -1181,6 +1181,42 @@ module rti_tb;
     return st;
   endfunction
 
+  // Two layers along z over the same half square: triangle 0 at height 10 and triangle far at height 1500. The
+  // triangles between them stand upright and those after far are collapsed, so that rays along z meet only the two.
+  function automatic subtriangle layered_subtriangle(logic [15:0] tag, int far);
+    subtriangle st;
+    st = new(tag);
+    foreach (st.grid[i]) st.grid[i] = int'($urandom_range(2000)) - 1000;
+    st.scale = 0;
+    set_vertex(st.vertex_a, 0, 0, 10);
+    set_vertex(st.vertex_b, 400, 0, 10);
+    set_vertex(st.vertex_c[0], 0, 400, 10);
+    set_vertex(st.vertex_c[1], 400, 0, 1500);
+    set_vertex(st.vertex_c[2], 0, 0, 1500);
+    for (int k = 3; k < 16; k++) begin
+      if (k < far) set_vertex(st.vertex_c[k], 0, 0, 1500);
+      else set_vertex(st.vertex_c[k], 0, 400, 1500);
+    end
+    for (int k = 2; k < 16; k++) st.exit_edge[k] = 1;
+    st.derive();
+    return st;
+  endfunction
+
+  // A ray along z through both layers, from below, where triangle 0 is nearer, or from above
+  function automatic logic [255:0] layered_ray(subtriangle st, bit from_above, logic [15:0] id);
+    logic [31:0] origin[3];
+    logic [31:0] direction[3];
+    longint local_origin[3];
+    local_origin[0] = 256 * 40 + longint'($urandom_range(256 * 120));
+    local_origin[1] = 256 * 40 + longint'($urandom_range(256 * 120));
+    local_origin[2] = from_above ? 256 * 1530 : 256 * 2;
+    foreach (origin[i]) origin[i] = fp32_exact(local_origin[i] + 256 * longint'(st.grid[i]), -8);
+    direction[0] = 32'h0000_0000;
+    direction[1] = 32'h0000_0000;
+    direction[2] = from_above ? 32'hbf80_0000 : 32'h3f80_0000;
+    return pack_ray(origin, direction, 32'h7f80_0000, id, st.tag);
+  endfunction
+
   function automatic int check_case(string name, logic [127:0] seen, logic [127:0] expected);
     /* verilator no_inline_task */
     if (seen === expected) return 0;
@@ -1592,7 +1628,7 @@ module rti_tb;
       drain(20000, what);
     endtask
 
-    static task print_rate();
+    static task print_rate(bit full_rate);
       real rate;
       if (rate_last_cycle <= rate_first_cycle) begin
         fail("the steady window for the test rate was not seen");
@@ -1604,6 +1640,9 @@ module rti_tb;
                rate_first_cycle, rate_last_cycle);
       $display("rate window: rays offered and not taken %0d cycles, not offered %0d; beats offered and not taken %0d, not offered %0d",
                ray_stalls, ray_gaps, beat_stalls, beat_gaps);
+
+      // With the decoder ahead, the interface promises a ray and a record every cycle
+      if (full_rate && rate < 100.0) fail($sformatf("the steady test rate is %0.1f%%, not one ray a cycle", rate));
     endtask
 
     // WORKLOAD
@@ -1628,7 +1667,7 @@ module rti_tb;
       rate_first_index = 16 * subtriangles / 4;
       rate_last_index = 16 * subtriangles * 3 / 4;
       drain(40000, "workload");
-      print_rate();
+      print_rate(head_start >= 200);
 
       // quiet phase: isolated rays at a resident, loaded subtriangle
       st = make_subtriangle(tag, 0);
@@ -1804,6 +1843,19 @@ module rti_tb;
       send_rays_for(st[14], 6);
       drain(20000, "r2 after reset");
       check_counters("r2 after reset");
+
+      // a ray that waits for a newer tag closes every open subtriangle, so a late ray for one of them fails at once
+      st[15] = make_subtriangle(t + 22, 0);
+      send_subtriangle(st[15]);
+      send_rays_for(st[15], 4);
+      drain(20000, "r2 before closing");
+      waiting = send_ray(plain_ray(st[15], next_id++), 0, 3);
+      waiting.tag = t + 24;
+      waiting.record[255:240] = t + 24;
+      item = send_ray(aim_ray(st[15], 7, AIM_INSIDE), 0, 2);
+      item = send_ray(aim_ray(st[15], 2, AIM_INSIDE), 0, 2);
+      drain(20000, "r2 closed by a wait");
+      check_counters("r2 closed by a wait");
     endtask
 
     // No handshake on a disabled port for a while, with both ports offered
@@ -2152,6 +2204,7 @@ module rti_tb;
       int counts[8] = '{16, 16, 16, 1, 64, 2, 16, 40};
       int lengths[11] = '{1, 2, 3, 4, 5, 6, 8, 11, 16, 23, 40};
       longint start;
+      ray_item item;
       power_on(20, 10);
       tag = 16'h8000;
       for (int n = 0; n < 64; n++) begin
@@ -2183,6 +2236,46 @@ module rti_tb;
       hit_ready_mode = 0;
       ray_idle_pct = 0;
       beat_idle_pct = 0;
+
+      // long holds in every phase of a load, with the decoder far ahead, so that the vertex intake waits for the
+      // slot being read; rays at the last two triangles show a slot refilled before its last word was read
+      hit_low_start.delete();
+      hit_low_end.delete();
+      for (int n = 0; n < 60; n++) begin
+        st = make_subtriangle(tag, 0);
+        send_subtriangle(st);
+        for (int i = 0; i < 16; i++) item = send_ray(aim_ray(st, 14 + i % 2, AIM_INSIDE));
+        tag++;
+      end
+      start = cycle + 150;
+      for (int i = 0; i < 40; i++) begin
+        hit_low_start.push_back(start);
+        hit_low_end.push_back(start + 40);
+        start += 48 + (i * 5) % 16;
+      end
+      hit_ready_mode = 1;
+      drain(40000, "r8 long holds");
+      hit_ready_mode = 0;
+
+      // holds while rays alternate between the two sides of a two-layer subtriangle, so that each compare stage
+      // holds a ray whose neighbours take the other triangle
+      hit_low_start.delete();
+      hit_low_end.delete();
+      for (int n = 0; n < 39; n++) begin
+        st = layered_subtriangle(tag, 3 + n % 13);
+        send_subtriangle(st);
+        for (int i = 0; i < 24; i++) item = send_ray(layered_ray(st, i % 2, next_id++));
+        tag++;
+      end
+      start = cycle + 150;
+      for (int i = 0; i < 78; i++) begin
+        hit_low_start.push_back(start);
+        hit_low_end.push_back(start + 20);
+        start += 26 + (i * 3) % 8;
+      end
+      hit_ready_mode = 1;
+      drain(40000, "r8 two layers");
+      hit_ready_mode = 0;
       check_counters("r8");
     endtask
 

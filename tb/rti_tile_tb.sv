@@ -16,6 +16,8 @@ module rti_tile_tb;
   import rti_pkg::ORIGIN_BITS;
   import rti_pkg::ZMAX_BITS;
   import rti_pkg::EDGE_BITS;
+  import rti_pkg::LEAD_BITS;
+  import rti_pkg::TRAIL_BITS;
   import rti_model_pkg::*;
 
   // CLOCK
@@ -31,7 +33,7 @@ module rti_tile_tb;
   logic hold = 1'b0;
   logic reset_in = 1'b1;
   logic reset_out;
-  logic [3:0] index_in = 4'd7;
+  logic [3:0] index_in = '0;
   logic [3:0] index_out;
   lead_t lead_in;
   lead_t lead_out;
@@ -69,7 +71,7 @@ module rti_tile_tb;
 
   function automatic void fail(string text);
     failures++;
-    if (reported < 30) $display("ERROR %0t ns: %s", $realtime, text);
+    if (reported < 30) $display("ERROR %0.3f ns: %s", $realtime, text);
     reported++;
   endfunction
 
@@ -158,6 +160,48 @@ module rti_tile_tb;
     value = wide_t'({$urandom, $urandom, $urandom}) & ((wide_t'(1) <<< length) - 1);
     if (value == 0) value = 1;
     return value;
+  endfunction
+
+  // Fields that no valid bit covers carry random bits, and so does every field during a reset.
+  function automatic lead_t random_lead();
+    logic [LEAD_BITS+31:0] bits;
+    for (int i = 0; i < LEAD_BITS; i += 32) bits[i+:32] = $urandom;
+    return lead_t'(bits[LEAD_BITS-1:0]);
+  endfunction
+
+  function automatic trail_t random_trail();
+    logic [TRAIL_BITS+31:0] bits;
+    for (int i = 0; i < TRAIL_BITS; i += 32) bits[i+:32] = $urandom;
+    return trail_t'(bits[TRAIL_BITS-1:0]);
+  endfunction
+
+  // An idle load field names this tile half the time, so that load.valid alone must keep it out.
+  function automatic lead_t lead_at(int at);
+    lead_t word;
+    lead_t junk;
+    junk = random_lead();
+    word = lead_word.exists(at) ? lead_word[at] : junk;
+    if (!word.ray.valid) begin
+      word.ray = junk.ray;
+      word.ray.valid = 1'b0;
+      word.edge_a = junk.edge_a;
+      word.edge_b = junk.edge_b;
+    end
+    if (!word.load.valid) begin
+      word.load = junk.load;
+      word.load.valid = 1'b0;
+      if ($urandom_range(1) == 0) word.load.index = 4'(tile_index);
+    end
+    return word;
+  endfunction
+
+  function automatic trail_t trail_at(int at);
+    trail_t word;
+    if (trail_word.exists(at)) return trail_word[at];
+    word = random_trail();
+    word.candidate.valid = 1'b0;
+    word.best.valid = 1'b0;
+    return word;
   endfunction
 
   // A candidate from an earlier tile, or nothing
@@ -323,6 +367,8 @@ module rti_tile_tb;
       if (trail_out.candidate.valid !== want_trail.candidate.valid)
         fail($sformatf("word %0d: candidate valid %0d, expected %0d", at, trail_out.candidate.valid,
                        want_trail.candidate.valid));
+      else if (want_trail.candidate.valid && trail_out.candidate.index !== 4'(tile_index))
+        fail($sformatf("word %0d: candidate labelled %0d in tile %0d", at, trail_out.candidate.index, tile_index));
       else if (want_trail.candidate.valid && trail_out.candidate !== want_trail.candidate)
         fail($sformatf("word %0d: candidate %h, expected %h", at, trail_out.candidate, want_trail.candidate));
     end else if (trail_out.candidate.valid !== 1'b0) begin
@@ -385,16 +431,67 @@ module rti_tile_tb;
     reset_sampled = reset_in;
     if (!frozen && !reset_in) begin
       active++;
-      lead_in <= lead_word.exists(active) ? lead_word[active] : '0;
-      trail_in <= trail_word.exists(active) ? trail_word[active] : '0;
+      lead_in <= lead_at(active);
+      trail_in <= trail_at(active);
     end else if (reset_in) begin
-      lead_in <= '0;
-      trail_in <= '0;
+      lead_in <= random_lead();
+      trail_in <= random_trail();
     end
-    hold <= !reset_in && $urandom_range(99) < hold_pct;
+    hold <= $urandom_range(99) < hold_pct;
     bus_in <= {$urandom, $urandom};
-    if (random_index) index_in <= 4'($urandom);
+
+    // Only this process drives index_in, because a second driver at the same edge races with it and can leave the
+    // tile on the last random index.
+    index_in <= random_index ? 4'($urandom) : 4'(tile_index);
     -> tick;
+  end
+
+  // PORT FLOPS
+  // Random inputs for the first eighth of the low phase must not move any output, and the tile must still capture
+  // the words restored before the next edge: every input goes into a flop and every output comes from one.
+  always @(negedge core_clk) begin
+    lead_t lead_kept;
+    trail_t trail_kept;
+    logic [63:0] bus_kept;
+    logic [3:0] index_kept;
+    logic hold_kept;
+    logic reset_kept;
+    lead_t lead_seen;
+    trail_t trail_seen;
+    logic [63:0] bus_seen;
+    logic [3:0] index_seen;
+    logic reset_seen;
+    if (started) begin
+      lead_kept = lead_in;
+      trail_kept = trail_in;
+      bus_kept = bus_in;
+      index_kept = index_in;
+      hold_kept = hold;
+      reset_kept = reset_in;
+      lead_seen = lead_out;
+      trail_seen = trail_out;
+      bus_seen = bus_out;
+      index_seen = index_out;
+      reset_seen = reset_out;
+
+      lead_in = random_lead();
+      trail_in = random_trail();
+      bus_in = {$urandom, $urandom};
+      index_in = 4'($urandom);
+      hold = 1'($urandom);
+      reset_in = 1'($urandom);
+      #(period_ns / 8.0);
+      if (lead_out !== lead_seen || trail_out !== trail_seen) fail("chain outputs moved between edges");
+      if (bus_out !== bus_seen) fail("bus_out moved between edges");
+      if (index_out !== index_seen || reset_out !== reset_seen) fail("index_out or reset_out moved between edges");
+
+      lead_in = lead_kept;
+      trail_in = trail_kept;
+      bus_in = bus_kept;
+      index_in = index_kept;
+      hold = hold_kept;
+      reset_in = reset_kept;
+    end
   end
 
   // RUN
@@ -427,23 +524,37 @@ module rti_tile_tb;
       random_vertex(fresh, centre, size);
       schedule_load(base + k, k, tile_index, fresh, $urandom_range(1));
     end
-    // loads for other tiles pass by without being taken
-    random_vertex(fresh, centre, size);
-    schedule_load(base + 2, 0, (tile_index + 1) % 16, fresh, 0);
-    at = base + 3;
+    // loads for the other 15 tiles pass by without being taken
+    at = base + 1;
+    for (int k = 1; k < 16; k++) begin
+      at++;
+      random_vertex(fresh, centre, size);
+      schedule_load(at, $urandom_range(1), (tile_index + k) % 16, fresh, $urandom_range(1));
+    end
     for (int i = 0; i < words; i++) begin
       at++;
       if ($urandom_range(9) == 0) begin
-        // reload one bank; the word before reads the old triangle, the word after the new one
+        // reload one bank; a ray in the same word or the word before reads the old triangle, the word after the new
         bank = $urandom_range(1);
         schedule_ray(at, bank, 1, entry_a[bank], entry_b[bank], triangle_c[bank], triangle_exit[bank]);
         at++;
-        random_vertex(fresh, centre, size);
-        schedule_load(at, bank, tile_index, fresh, $urandom_range(1));
-        if ($urandom_range(1) == 0) begin
+        if ($urandom_range(2) == 0) begin
+          schedule_ray(at, bank, 1, entry_a[bank], entry_b[bank], triangle_c[bank], triangle_exit[bank]);
+        end else if ($urandom_range(1) == 0) begin
           schedule_ray(at, 1 - bank, 1, entry_a[1 - bank], entry_b[1 - bank], triangle_c[1 - bank],
                        triangle_exit[1 - bank]);
         end
+        random_vertex(fresh, centre, size);
+        schedule_load(at, bank, tile_index, fresh, $urandom_range(1));
+        at++;
+        schedule_ray(at, bank, 1, entry_a[bank], entry_b[bank], triangle_c[bank], triangle_exit[bank]);
+        continue;
+      end
+      if ($urandom_range(7) == 0) begin
+        // a beat for another tile, then a ray that would see it if it were taken
+        bank = $urandom_range(1);
+        random_vertex(fresh, centre, size);
+        schedule_load(at, bank, (tile_index + 1 + $urandom_range(14)) % 16, fresh, $urandom_range(1));
         at++;
         schedule_ray(at, bank, 1, entry_a[bank], entry_b[bank], triangle_c[bank], triangle_exit[bank]);
         continue;
@@ -472,8 +583,12 @@ module rti_tile_tb;
 
   initial begin
     int seed;
+    int places[3];
+    int reset_hold[4];
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
+    void'($value$plusargs("index=%d", tile_index));
+    tile_index = tile_index % 16;
     lead_in = '0;
     trail_in = '0;
 
@@ -483,7 +598,6 @@ module rti_tile_tb;
     random_index = 1;
     repeat (40) @(tick);
     random_index = 0;
-    index_in <= 4'(tile_index);
     repeat (20) @(tick);
     reset_in <= 1'b0;
     repeat (4) @(tick);
@@ -496,16 +610,42 @@ module rti_tile_tb;
     hold_pct = 0;
 
     // a reset in mid-traffic flushes the chain and wins over hold; the words not yet sent are dropped
-    traffic(60, 100, 0);
-    repeat (30) @(tick);
-    hold_pct = 50;
-    reset_in <= 1'b1;
-    repeat (12) @(tick);
-    hold_pct = 0;
-    reset_in <= 1'b0;
-    forget();
-    repeat (12) @(tick);
-    traffic(200, 100);
+    // the later resets keep hold high throughout, so a frozen pipeline would keep words from before the reset
+    reset_hold[0] = 50;
+    reset_hold[1] = 100;
+    reset_hold[2] = 100;
+    reset_hold[3] = 100;
+    foreach (reset_hold[r]) begin
+      traffic(60, 100, 0);
+      repeat (30) @(tick);
+      hold_pct = reset_hold[r];
+      reset_in <= 1'b1;
+      repeat (12) @(tick);
+      hold_pct = 0;
+      reset_in <= 1'b0;
+      forget();
+      repeat (12) @(tick);
+      traffic(200, 100);
+    end
+
+    // the two ends of the chain and one more place, each set during a reset
+    places[0] = 0;
+    places[1] = 15;
+    places[2] = $urandom_range(15);
+    foreach (places[p]) begin
+      reset_in <= 1'b1;
+      random_index = 1;
+      repeat (10) @(tick);
+      random_index = 0;
+      tile_index = places[p];
+      repeat (8) @(tick);
+      reset_in <= 1'b0;
+      forget();
+      repeat (12) @(tick);
+      hold_pct = 20;
+      traffic(150, 100);
+      hold_pct = 0;
+    end
 
     // scan enable is a feedthrough
     scan_en_in = 1'b1;

@@ -11,6 +11,7 @@ RTI_RTL ?= $(RTI_ROOT)/rtl
 export VERILOG_FILES = $(RTI_RTL)/rti_pkg.sv $(filter-out %/rti_pkg.sv,$(sort $(wildcard $(RTI_RTL)/*.sv)))
 export SDC_FILE = $(RTI_ROOT)/constraints/rti_tile.func.sdc
 export RTI_SDC_FILE = $(SDC_FILE)
+export RTI_VIEW_SDC = $(SDC_FILE)
 
 # CORNERS
 # Slow corner for synthesis and setup, fast corner for hold, both repaired in every stage.
@@ -56,13 +57,23 @@ export RTI_SCAN_BUFFER = BUFx2_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(RTI_FLOW)/place_repair.tcl
 
 # CLOCK TREE
+# The scan enable gets its own buffer tree ahead of the clock tree (scan_enable_tree.tcl).
+export RTI_SCAN_EN_LEAF = 12
+export RTI_SCAN_EN_FANOUT = 24
+export RTI_SCAN_EN_LEAF_BUFFER = BUFx4_ASAP7_75t_L
+export RTI_SCAN_EN_BRANCH_BUFFER = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(RTI_FLOW)/cts_setup.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(RTI_FLOW)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 15
+export POST_CTS_TCL = $(RTI_FLOW)/tile_cts.tcl
+export RTI_PORT_CLOCK_DELAY = BUFx2_ASAP7_75t_R
+export RTI_PORT_CLOCK_OFFSET = 30
+export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(RTI_FLOW)/final_names.tcl

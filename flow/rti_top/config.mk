@@ -13,6 +13,7 @@ RTI_RTL ?= $(RTI_ROOT)/rtl
 export VERILOG_FILES = $(RTI_RTL)/rti_pkg.sv $(filter-out %/rti_pkg.sv %/rti_tile.sv,$(sort $(wildcard $(RTI_RTL)/*.sv)))
 export SDC_FILE = $(RTI_ROOT)/constraints/rti_top.func.sdc
 export RTI_SDC_FILE = $(SDC_FILE)
+export RTI_VIEW_SDC = $(SDC_FILE)
 
 # HARDENED TILE AND SRAM
 # The tile enters as its abstract: LEF and one Liberty view for each corner.
@@ -63,21 +64,42 @@ export POST_PDN_TCL = $(RTI_FLOW)/top_pins.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(RTI_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(RTI_FLOW)/top_global_place.tcl
 export RTI_SCAN_CHAINS = core_clk:scan_in[4]:scan_out[4] core_clk:scan_in[5]:scan_out[5] fabric_clk:scan_in[6]:scan_out[6]
 export RTI_SCAN_NOT_LAST = *first_q*
 export RTI_SCAN_BUFFER = BUFx2_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(RTI_FLOW)/place_repair.tcl
 
 # CLOCK TREE
-export PRE_CTS_TCL = $(RTI_FLOW)/cts_setup.tcl
+# The scan enable gets its own buffer tree ahead of the clock tree (scan_enable_tree.tcl).
+export RTI_SCAN_EN_LEAF = 12
+export RTI_SCAN_EN_FANOUT = 24
+export RTI_SCAN_EN_LEAF_BUFFER = BUFx4_ASAP7_75t_L
+export RTI_SCAN_EN_BRANCH_BUFFER = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(RTI_FLOW)/top_cts_setup.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(RTI_FLOW)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 15
+# The stock metrics report takes minutes a stage at this size and adds nothing to the project's own reports.
+export SKIP_REPORT_METRICS = 1
+export POST_CTS_TCL = $(RTI_FLOW)/top_cts.tcl
+export RTI_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
+export RTI_CLOCK_DELAY = BUFx4_ASAP7_75t_R
+export RTI_CLOCK_STEP = 80
+export RTI_CLOCK_MATCH_PS = 20
+export RTI_CLOCK_DELAY_PS = 30
+export RTI_TILE_CLOCK = $(RTI_TILE_VIEWS)/rti_tile_slow.clock
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
 # Signals route M2 to M7; M8 and M9 carry power only.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# FINISH
+# The SRAM macro has no layout in the platform, so its cell stays empty in the merged GDS.
+export ADDITIONAL_GDS = $(RTI_TILE_VIEWS)/../6_final.gds
+export GDS_ALLOW_EMPTY = fakeram7_64x256
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(RTI_FLOW)/final_names.tcl

@@ -5,6 +5,9 @@ source $::env(RTI_SDC_FILE)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# SLEW, CAPACITANCE AND FANOUT
+repair_design_helper
+
 # SETUP AND HOLD REPAIR
 repair_timing_helper
 detailed_placement

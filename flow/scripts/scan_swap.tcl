@@ -41,6 +41,41 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# CONSTANT CLOCK GATES
+# A unit synthesized on its own can gate its flops with an enable port that its user ties high (the shear
+# divider's). Such a gate gates nothing, and a timer passes no clock edge through a gate held enabled, so its
+# flops go back onto the ungated clock.
+set removed_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable [[$inst findITerm ENA] getNet]
+  set tied ""
+  foreach pin [$enable getITerms] {
+    if {[$pin isOutputSignal]} {
+      set tied [[[$pin getInst] getMaster] getName]
+    }
+  }
+  if {[string match TIELO* $tied]} {
+    utl::error FLW 904 "clock gate [$inst getName] has its enable tied low"
+  }
+  if {![string match TIEHI* $tied]} {
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  set gated [[$inst findITerm GCLK] getNet]
+  foreach pin [$gated getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin disconnect
+      $pin connect $clock
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $gated
+  incr removed_gates
+}
+
 # CLOCK GATE TEST ENABLES
 set gates 0
 foreach inst [$block getInsts] {
@@ -76,4 +111,4 @@ foreach inst [$block getInsts] {
   }
 }
 
-utl::info FLW 903 "scan swap: $swapped flops to SDFH, $gates clock gates with SE on [$scan_en getName]"
+utl::info FLW 903 "scan swap: $swapped flops to SDFH, $gates clock gates with SE on [$scan_en getName], $removed_gates held-enabled gates removed"

@@ -17,7 +17,7 @@ set stage [string index $stem 0]
 if {$stage >= 4} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(RTI_SDC_FILE)
+read_sdc $::env(RTI_VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 if {$stage >= 6 && [file exists $::env(RESULTS_DIR)/$stem.spef]} {
@@ -25,6 +25,23 @@ if {$stage >= 6 && [file exists $::env(RESULTS_DIR)/$stem.spef]} {
 } else {
   estimate_parasitics -placement
 }
+
+# INSERTION DELAY
+# The top matches its west end to the tiles' pins plus this mean arrival at the tile's registers.
+if {$stage >= 4} {
+  set_propagated_clock [all_clocks]
+}
+set late 0.0
+set early 0.0
+set registers [all_registers -clock_pins]
+foreach pin $registers {
+  set late [expr {$late + [get_property $pin arrival_max_rise]}]
+  set early [expr {$early + [get_property $pin arrival_min_rise]}]
+}
+set count [llength $registers]
+set file [open $views/$::env(DESIGN_NAME)_$corner.clock w]
+puts $file [format "insertion_max_ps %.1f insertion_min_ps %.1f registers %d" [expr {$late / $count}] [expr {$early / $count}] $count]
+close $file
 
 # VIEWS
 # The model includes the tile's own insertion delay; the top adds its tree from the pin.

@@ -7,13 +7,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # M1 and M2 rails in the rows of the west end and the turn region, stacked straight up to M7. M7 straps cross
 # every tile at the tiles' own strap pitch, and M8 and M9 carry power only. The block's supply pins are the M9
-# straps. The cut pitches keep the M6-M7 and M8-M9 via arrays within the deck's cut spacing.
+# straps, at half the bump pitch of 38.4 um, so that every bump lands on a strap of its own net. The cut pitches
+# keep the M6-M7 and M8-M9 via arrays within the deck's cut spacing.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.480 -pitch 5.376 -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 1.600 -pitch 21.504 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 1.600 -pitch 21.504 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 1.600 -pitch 19.200 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}

@@ -59,3 +59,72 @@ foreach row [$block getRows] {
 # TAPS
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+
+# HOLD REGISTER
+# The register that drives every tile's hold pin sits at the middle of the row channel, with its output
+# inverter, so that the farthest tile is half the array away (about 540 um, not 1,000 um from the west end).
+# The request reaches it from the result stage in the same cycle.
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+set chain {}
+set pin ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rti_tile"} {
+    set pin [$inst findITerm hold]
+    break
+  }
+}
+set driver [driver_of [$pin getNet]]
+while {$driver ne "" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+  lappend chain $driver
+  set driver [driver_of [[$driver findITerm A] getNet]]
+}
+if {$driver eq "" || ![string match SDFH* [[$driver getMaster] getName]]} {
+  utl::error FLW 971 "no register drives the tiles' hold pins"
+}
+lappend chain $driver
+
+set centre_x [expr {($x0 + $x1) / 2}]
+set centre_y [expr {($channel_y0 + $channel_y1) / 2}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= $centre_y && [$box yMax] > $centre_y && [$box xMin] < $centre_x && [$box xMax] > $centre_x} {
+    set hold_row $row
+  }
+}
+set row_box [$hold_row getBBox]
+set site_w [[$hold_row getSite] getWidth]
+set taken {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box yMin] == [$row_box yMin] && [$inst isPlaced]} {
+    lappend taken [list [$box xMin] [$box xMax]]
+  }
+}
+set x [expr {[$row_box xMin] + $site_w * (($centre_x - [$row_box xMin]) / $site_w)}]
+# Repair may upsize the fixed cells in place, so each keeps 3 um free beside it.
+set units [$block getDbUnitsPerMicron]
+foreach inst $chain {
+  set cell_w [[$inst getMaster] getWidth]
+  set free 0
+  while {!$free} {
+    set free 1
+    foreach span $taken {
+      if {$x < [lindex $span 1] && $x + $cell_w > [lindex $span 0]} {
+        set free 0
+        set x [expr {[$row_box xMin] + $site_w * int(ceil(([lindex $span 1] - [$row_box xMin]) / double($site_w)))}]
+      }
+    }
+  }
+  $inst setOrient [$hold_row getOrient]
+  $inst setLocation $x [$row_box yMin]
+  $inst setPlacementStatus FIRM
+  lappend taken [list $x [expr {$x + $cell_w + 3 * $units}]]
+  utl::info FLW 972 [format "top: %s fixed at (%.3f, %.3f)" [$inst getName] [expr {$x / double($units)}] [expr {[$row_box yMin] / double($units)}]]
+}

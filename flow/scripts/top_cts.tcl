@@ -1,0 +1,304 @@
+global block db units buffer_master tile_pins tile_insertion register_pins hold_sta_pin
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+set buffer_master [$db findMaster $::env(RTI_CLOCK_BUFFER)]
+set delay_master [$db findMaster $::env(RTI_CLOCK_DELAY)]
+
+proc um {value} {
+  global units
+  return [expr {$value / double($units)}]
+}
+
+proc dbu {value} {
+  global units
+  return [expr {round($value * $units)}]
+}
+
+# A clock buffer at (x, y) in um, on the nearest site of the nearest row segment at that height
+proc clock_buffer {name master input x y} {
+  global block
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  set best ""
+  set best_distance 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] > [dbu $y] || [$box yMax] <= [dbu $y]} {
+      continue
+    }
+    set distance [expr {max(0, [$box xMin] - [dbu $x], [dbu $x] - [$box xMax] + [$master getWidth])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 992 "no row at y $y um for clock buffer $name"
+  }
+  set box [$best getBBox]
+  set site [[$best getSite] getWidth]
+  set x_site [expr {[$box xMin] + $site * round(([dbu $x] - [$box xMin]) / double($site))}]
+  $inst setOrient [$best getOrient]
+  $inst setLocation [expr {min(max($x_site, [$box xMin]), [$box xMax] - [$master getWidth])}] [$box yMin]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+proc inside_macro {x y} {
+  global block
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      if {[dbu $x] >= [$box xMin] - [dbu 2.0] && [dbu $x] <= [$box xMax] + [dbu 2.0] && [dbu $y] >= [$box yMin] && [dbu $y] <= [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# ARRAY GEOMETRY
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rti_tile"} {
+    regexp {\[([0-9]+)\\?\]} [$inst getName] -> k
+    dict set tiles $k $inst
+  }
+}
+set south_top [[[dict get $tiles 0] getBBox] yMax]
+set north_bottom [[[dict get $tiles 15] getBBox] yMin]
+set channel_y [um [expr {($south_top + $north_bottom) / 2}]]
+set pair_x {}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set left [[[dict get $tiles [expr {2 * $pair}]] getBBox] xMax]
+  set right [[[dict get $tiles [expr {2 * $pair + 1}]] getBBox] xMin]
+  lappend pair_x [um [expr {($left + $right) / 2}]]
+}
+set half_x [list [expr {([lindex $pair_x 0] + [lindex $pair_x 1]) / 2}] [expr {([lindex $pair_x 2] + [lindex $pair_x 3]) / 2}]]
+set middle_x [expr {([lindex $half_x 0] + [lindex $half_x 1]) / 2}]
+
+# A run of clock buffers from the driver of a net at (x0, y) to a last buffer at (x1, y), at most
+# RTI_CLOCK_STEP um apart; it returns the last buffer's net.
+proc clock_line {name input x0 x1 y} {
+  global buffer_master
+  set count [expr {max(1, int(ceil(abs($x1 - $x0) / $::env(RTI_CLOCK_STEP))))}]
+  set net $input
+  for {set i 1} {$i <= $count} {incr i} {
+    set x [expr {$x0 + ($x1 - $x0) * $i / double($count)}]
+    while {[inside_macro $x $y]} {
+      set x [expr {$x + 1.0}]
+    }
+    set net [clock_buffer ${name}_$i $buffer_master $net $x $y]
+  }
+  return $net
+}
+
+# TRUNK
+# From the clock port to the row channel, then east along it to the middle of the array, stepping past the
+# SRAM columns.
+set port [$block findBTerm core_clk]
+set port_net [$port getNet]
+set port_box [$port getBBox]
+set port_y [um [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+set core_x0 [um [[$block getCoreArea] xMin]]
+set net [clock_buffer clock_trunk_0 $buffer_master $port_net [expr {$core_x0 + 1.0}] $port_y]
+set net [clock_line clock_trunk $net [expr {$core_x0 + 1.0}] $middle_x $channel_y]
+
+# H-TREE
+# The middle drives a line to each half of the array, each half a line to each of its column pairs, and each
+# pair a line to each of its two columns. A column's last buffer sits in the row channel at the column's
+# centre and drives the clock pins of its south and north tile, at the tiles' centres, with two stubs of
+# half a row pitch each. Lines of one level have one length, so every tile sees the same delay.
+set root [clock_buffer clock_array_root $buffer_master $net $middle_x $channel_y]
+set column_nets {}
+set taps 0
+foreach half {0 1} {
+  set half_net [clock_line clock_half_$half $root $middle_x [lindex $half_x $half] $channel_y]
+  foreach pair [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+    set pair_net [clock_line clock_pair_$pair $half_net [lindex $half_x $half] [lindex $pair_x $pair] $channel_y]
+    foreach column [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+      set box [[dict get $tiles $column] getBBox]
+      set column_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set column_net [clock_line clock_column_$column $pair_net [lindex $pair_x $pair] $column_x $channel_y]
+      dict set column_nets $column $column_net
+      foreach k [list $column [expr {15 - $column}]] {
+        set pin [[dict get $tiles $k] findITerm core_clk]
+        $pin disconnect
+        $pin connect $column_net
+        incr taps
+      }
+    }
+  }
+}
+if {$taps != 16 || [llength [[$block findNet clock_array] getITerms]] != 0} {
+  utl::error FLW 993 "the H-tree reaches $taps tiles"
+}
+odb::dbNet_destroy [$block findNet clock_array]
+
+# HOLD REGISTER
+# It takes the clock of the column beside it, and delay buffers added below bring it level with the tiles'
+# registers.
+set hold_pins [[$block findNet clock_hold] getITerms]
+if {[llength $hold_pins] != 1} {
+  utl::error FLW 988 "[llength $hold_pins] pins wait for the hold register's clock"
+}
+set hold_pin [lindex $hold_pins 0]
+set hold_box [[$hold_pin getInst] getBBox]
+set hold_column [expr {min(7, max(0, int(([$hold_box xMin] - [[[dict get $tiles 0] getBBox] xMin]) / ([[[dict get $tiles 1] getBBox] xMin] - [[[dict get $tiles 0] getBBox] xMin]))))}]
+$hold_pin disconnect
+$hold_pin connect [dict get $column_nets $hold_column]
+odb::dbNet_destroy [$block findNet clock_hold]
+
+# SRAMS ON LEAVES
+# Each SRAM takes the leaf of the registers' tree that clocks the flop nearest its clock pin, among leaves with
+# no clock gate above them.
+proc ungated {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+set sram_net [$block findNet clock_sram]
+foreach pin [$sram_net getITerms] {
+  set box [$pin getBBox]
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    set flop_box [$inst getBBox]
+    set distance [expr {abs([$flop_box xMin] - [$box xMin]) + abs([$flop_box yMin] - [$box yMin])}]
+    if {($best eq "" || $distance < $best_distance) && [ungated [$clock getNet]]} {
+      set best [$clock getNet]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 994 "no ungated leaf for [[$pin getInst] getName]"
+  }
+  $pin disconnect
+  $pin connect $best
+  utl::info FLW 995 "top: [[$pin getInst] getName] clocked by [$best getName], [format %.1f [um $best_distance]] um away"
+}
+odb::dbNet_destroy $sram_net
+detailed_placement
+global_connect
+
+# DELAY MATCHING
+# The west end's registers and the hold register must see the clock when the tiles' registers do: at the
+# tiles' pins plus the tiles' own insertion delay, which the tile's slow view records. Delay buffers go ahead
+# of whichever side is early until they are within RTI_CLOCK_MATCH_PS.
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+set tile_insertion [dict get [read [open $::env(RTI_TILE_CLOCK)]] insertion_max_ps]
+set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == rti_tile" *] -filter "name == core_clk"]
+if {[llength $tile_pins] != 16} {
+  utl::error FLW 998 "found [llength $tile_pins] tile clock pins in the timer"
+}
+set register_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] getType] ne "BLOCK"} {
+    lappend register_pins $pin
+  }
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set west_loads {}
+foreach pin [$port_net getITerms] {
+  if {[[$pin getInst] getName] ne "clock_trunk_0"} {
+    lappend west_loads $pin
+  }
+}
+set hold_sta_pin [get_pins -of_objects [get_cells [[$hold_pin getInst] getName]] -filter "name == CLK"]
+set register_pins [lsearch -all -inline -not -exact $register_pins $hold_sta_pin]
+set west_net $port_net
+set array_net $port_net
+set added 0
+set step $::env(RTI_CLOCK_DELAY_PS)
+set match $::env(RTI_CLOCK_MATCH_PS)
+proc arrivals {} {
+  global tile_pins tile_insertion register_pins hold_sta_pin
+  estimate_parasitics -placement
+  set array [expr {[mean_arrival $tile_pins] + $tile_insertion}]
+  set west [mean_arrival $register_pins]
+  set hold [get_property $hold_sta_pin arrival_max_rise]
+  utl::info FLW 996 [format "top: west end %.1f ps, hold register %.1f ps, array %.1f ps (%.1f at the pins and %.1f inside)" $west $hold $array [expr {$array - $tile_insertion}] $tile_insertion]
+  return [list $west $hold $array]
+}
+
+# West end against the array first; a delay buffer gives about RTI_CLOCK_DELAY_PS at SS, so a wide gap
+# takes several in one round.
+for {set round 0} {$round < 8} {incr round} {
+  lassign [arrivals] west hold array
+  set gap [expr {$array - $west}]
+  if {abs($gap) < $match} {
+    break
+  }
+  set count [expr {max(1, int(abs($gap) / $step - 0.5))}]
+  for {set i 0} {$i < $count} {incr i} {
+    if {$gap > 0} {
+      set box [[[lindex $west_loads 0] getInst] getBBox]
+      set west_net [clock_buffer clock_west_delay_$added $delay_master $west_net [um [$box xMin]] [um [$box yMin]]]
+      foreach pin $west_loads {
+        $pin disconnect
+        $pin connect $west_net
+      }
+    } else {
+      set first [$block findInst clock_trunk_0]
+      set box [$first getBBox]
+      set array_net [clock_buffer clock_array_delay_$added $delay_master $array_net [um [$box xMin]] [um [$box yMin]]]
+      set pin [$first findITerm A]
+      $pin disconnect
+      $pin connect $array_net
+    }
+    incr added
+  }
+}
+
+# Then the hold register, which can only be delayed
+for {set round 0} {$round < 8} {incr round} {
+  lassign [arrivals] west hold array
+  set hold_gap [expr {$array - $hold}]
+  if {$hold_gap < $match} {
+    break
+  }
+  set count [expr {max(1, int($hold_gap / $step - 0.5))}]
+  for {set i 0} {$i < $count} {incr i} {
+    set net [clock_buffer clock_hold_delay_$added $delay_master [$hold_pin getNet] [um [$hold_box xMin]] [um [$hold_box yMin]]]
+    $hold_pin disconnect
+    $hold_pin connect $net
+    incr added
+  }
+}
+lassign [arrivals] west hold array
+if {abs($array - $west) >= $match || abs($array - $hold) >= 2 * $match} {
+  utl::error FLW 997 [format "west end %.1f ps and hold register %.1f ps from the array after %d delay buffers" [expr {$array - $west}] [expr {$array - $hold}] $added]
+}
+utl::info FLW 999 "top: $added delay buffers match the west end and the hold register to the array"
+detailed_placement
+global_connect
+
+source $::env(RTI_FLOW)/cts_repair.tcl

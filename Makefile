@@ -72,10 +72,26 @@ early-ci: rti_tile-gp
 ci: signoff-ci tile-bench flow-ci early-ci check-xprop
 
 # SIGN-OFF
-signoff-tile: rti_tile-finish
-	signoff run signoff/rti_tile.toml -j $(SIGNOFF_CORES)
+# Both levels from their sources to GDS, the top on the routed tile's views, then signoff and the project's own
+# checks on each. Every step runs, and the target fails at the end if any step failed.
+signoff-tile:
+	$(MAKE) --no-print-directory rti_tile-finish rti_tile-abstract RTI_ABSTRACT_SOURCE=6_final
+	status=0; \
+	signoff run signoff/rti_tile.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory check-skew-tile || status=1; \
+	$(MAKE) --no-print-directory check-scan-tile RTI_SCAN_STAGE=6_final || status=1; \
+	exit $$status
 
-signoff-top: rti_top-finish
-	signoff run signoff/rti_top.toml -j $(SIGNOFF_CORES)
+signoff-top: signoff-tile
+	$(MAKE) --no-print-directory rti_top-finish RTI_ABSTRACT_SOURCE=6_final
+	status=0; \
+	signoff run signoff/rti_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory check-pin-offset check-skew-top flat-timing RTI_ABSTRACT_SOURCE=6_final || status=1; \
+	$(MAKE) --no-print-directory check-scan-top RTI_SCAN_STAGE=6_final RTI_ABSTRACT_SOURCE=6_final || status=1; \
+	exit $$status
 
-signoff: signoff-tile signoff-top check-xprop
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory check-xprop || status=1; \
+	exit $$status

@@ -47,12 +47,13 @@ come from a second reading of the plan and the requirements. A run named here is
      - a clock trunk running east clocked column 7 some 160 ps after column 0 at SS
      - fatal to a target
      - clock to the middle of the array, balanced H-tree, delay-matched branch for the west end
-     - skew and insertion script on the routed tree (not run yet)
+     - ``make check-skew-top`` and ``flat-timing`` (run ``rti_own_checks_first``): tiles' pins within 6.5 ps of
+       each other, but insertion about 1,100 ps and skew 158 ps at SS on the clock-tree database; open
    * - R7
      - top utilization counted over the free west-end area read 14%, whatever the width
      - serious
      - top utilization is top cells plus SRAMs over the west-end and turn areas
-     - utilization script on the placed top
+     - ``make check-floorplan-top`` on the placed top: 41.9% (run ``rti_top_placed``)
    * - R8
      - ``hold`` froze the launch registers but not the SRAM read, so a ray or load beat was lost on release
      - serious
@@ -62,7 +63,8 @@ come from a second reading of the plan and the requirements. A run named here is
      - with the tile width on a 0.192 um grid, mirrored bus pins fell half a track off
      - serious
      - tile width 0.048 n + 0.024 um, height and origins on 0.192 um
-     - pin-offset script on the placed top (not run yet)
+     - ``make check-pin-offset``: 11,346 connections, total offset 0.000 um on the placed and clock-tree top
+       (run ``rti_own_checks_first``); not yet on the routed top
    * - R10
      - three logic cycles a tile could not hold projection, edge functions and distance at SS
      - fatal to the clock target
@@ -72,12 +74,12 @@ come from a second reading of the plan and the requirements. A run named here is
      - a tile sized at 58% of its synthesized area placed at 67-77%, and the SRAM stack did not fit the south half
      - serious
      - trial floorplans from synthesized area x 1.07 x 1.2 / 0.58; SRAM columns centred on the row channel
-     - utilization script on each routed level (not run yet)
+     - signoff ``placement`` on the routed tile: 53.8% (run ``rti_tile_first_routed``); routed top not yet
    * - R12
      - the top's IR share failed with one source point a bump
      - serious
      - 0.75% in the tile and 2.25% at the top; bumps modelled as the points under each pad
-     - signoff ``ir`` at each level (not run yet)
+     - bumps at 38.4 um, ``make bump-sources`` (integration notes); signoff ``ir`` on the routed tile, top not yet
    * - S1
      - the edge functions waited for the trailing group, leaving three cycles for them and the distance
      - fatal to the clock target

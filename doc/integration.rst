@@ -262,12 +262,16 @@ The tiles route on M1 to M6 and the top level on M1 to M7, and M8 and M9 carry p
 are bump positions on M9. The static IR drop limit is 3% of the supply on each rail, of which 0.75% is allowed inside
 a tile and 2.25% from the bump positions to the tile and SRAM pins. Each SRAM is counted as 5 mW.
 
+The bumps stand on a square grid of 38.4 um, VDD and VSS alternating like a checkerboard, each over a pair of
+M9 straps (the top's M9 straps run at 19.2 um, half the bump pitch). For the IR check each bump is the set of points
+of its own net's strap under a 16 um pad. ``make bump-sources`` writes them from the top's grid; the present
+outline holds 29 by 8 bumps, 116 on each rail.
+
 The following figures come from the layout and are to be measured:
 
-- the outline, which is fixed at RTL freeze (the first estimate of about 770 by 192 um is an estimate only)
+- the outline, which is fixed at RTL freeze (the first estimate of about 770 by 192 um is an estimate only; the
+  present trial outline is 1114.176 by 293.568 um)
 - the pin coordinates of every port
-- the bump pitch and the bump positions (the plan expects a pitch of 35 to 40 um, chosen for the array's power
-  density)
-- the power at the sustained workload
+- the power at the sustained workload, against which the bump pitch is to be confirmed
 - the static IR drop on each rail
 - the clock insertion delay and skew, and the chain lengths

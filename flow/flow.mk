@@ -40,7 +40,7 @@ $(1)-from-route:
 	$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $(1)-from-finish
 $(1)-from-finish:
 	$$(call rti_orfs,$(1)) do-finish
-	$$(call rti_orfs,$(1)) gds
+	$$(call rti_orfs,$(1)) do-gds
 endef
 $(foreach level,$(RTI_LEVELS),$(eval $(call rti_from_rules,$(level))))
 
@@ -151,9 +151,10 @@ bump-sources:
 
 # LAYOUT PICTURES
 RTI_IMAGE_STAGE ?= 3_place
+RTI_IMAGE_TAG ?= placed
 .PHONY: rti_tile-image rti_top-image
 rti_tile-image rti_top-image: rti_%-image:
-	RTI_CHECK_DB=$(call rti_results,rti_$*)/$(RTI_IMAGE_STAGE).odb RTI_IMAGE=$(RTI_FLOW_ROOT)/runs/rti_$*_placed.png \
+	RTI_CHECK_DB=$(call rti_results,rti_$*)/$(RTI_IMAGE_STAGE).odb RTI_IMAGE=$(RTI_FLOW_ROOT)/runs/rti_$*_$(RTI_IMAGE_TAG).png \
 	  $(call rti_orfs,rti_$*) run RUN_SCRIPT=$(RTI_FLOW_ROOT)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=layout_image
 
 # CONTINUOUS INTEGRATION

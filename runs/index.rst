@@ -2,7 +2,9 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at SS (0.63 V, 100 C) with 5% derates and the setup
-uncertainty, in ps. Columns that a stage does not reach are left empty.
+uncertainty, in ps. Columns that a stage does not reach are left empty. ``runs/signoff.csv`` holds the main
+figures of the last recorded sign-off run of each level; ``signoff run --record`` writes it, and the check
+``record`` compares later runs with it.
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +51,78 @@ uncertainty, in ps. Columns that a stage does not reach are left empty.
      -
      -
      -
+     -
+     -
+     -
+   * - ``rti_top_placed`` (hold register at the middle)
+     - top
+     - detailed placement
+     - -0.25
+     - -0.25
+     -
+     -
+     -
+     - 1114.176 x 293.568 outline
+   * - ``rti_top_placed`` (tile views from the tile's tree)
+     - top
+     - detailed placement
+     - -3.67
+     - -8.78
+     -
+     -
+     -
+     - 260,782 with macros
+   * - ``rti_tile_first_routed`` (v1)
+     - tile
+     - GDS and full sign-off
+     - -13.8
+     - -54.4
+     - -3.5
+     - 0
+     - 0 beyond stock
+     - 7,719 cells
+   * - ``rti_tile_port_offset`` (v2)
+     - tile
+     - clock tree
+     - -8.0
+     -
+     - 4.4
+     -
+     -
+     -
+   * - ``rti_tile_port_offset`` (v3)
+     - tile
+     - clock tree
+     - -0.27
+     -
+     - 5.5
+     -
+     -
+     -
+   * - ``rti_top_clock_tree``
+     - top
+     - clock tree
+     - -64.4
+     -
+     - -113.3
+     -
+     -
+     -
+   * - ``rti_tile_v3_signoff``
+     - tile
+     - GDS and full sign-off
+     - -10.3
+     - -92.6 (flow)
+     - -23.2
+     - 0
+     - 0 beyond stock
+     - 7,539 cells
+   * - ``rti_own_checks_first``
+     - top
+     - clock tree, flat with the routed tile
+     - -271.6 (flat)
+     -
+     - -136.4 (flat)
      -
      -
      -

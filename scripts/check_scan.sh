@@ -132,7 +132,7 @@ fi
 echo "check_scan: build in $((SECONDS - start)) s"
 
 # SHIFT
-# The top's array chains are 16 tiles long, and its simulation takes about two hours.
+# The top's array chains run through 16 tiles, and its simulation takes about 95 minutes.
 limit=${RTI_SCAN_TIMEOUT:-1800}
 if [ "$level" = rti_top ]; then
   limit=${RTI_SCAN_TIMEOUT:-14400}

@@ -175,7 +175,7 @@ set all_max ""
 set all_sum 0.0
 set all_count 0
 
-proc take {name count low high sum} {
+proc take {name count low high sum {extra ""}} {
   if {$::all_min eq "" || $low < $::all_min} {
     set ::all_min $low
   }
@@ -184,8 +184,8 @@ proc take {name count low high sum} {
   }
   set ::all_sum [expr {$::all_sum + $sum}]
   incr ::all_count $count
-  lappend ::lines [format "%-12s %6d registers  min %7s  max %7s  mean %7s  skew %6s ps" $name $count \
-    [ps $low] [ps $high] [ps [expr {$sum / $count}]] [ps [expr {$high - $low}]]]
+  lappend ::lines [format "%-12s %6d registers  min %7s  max %7s  mean %7s  skew %6s ps%s" $name $count \
+    [ps $low] [ps $high] [ps [expr {$sum / $count}]] [ps [expr {$high - $low}]] $extra]
 }
 
 dict for {group times} $groups {
@@ -201,9 +201,8 @@ if {$level eq "rti_top" && $internal ne ""} {
     [ps $low] [ps $high] [ps $mean] $tile_source]
   foreach k [lsort -integer [dict keys $tile_pins]] {
     set pin_time [dict get $tile_pins $k]
-    lappend lines [format "u_tile\[%d\]   pin %7s ps, registers %7s to %7s ps" $k [ps $pin_time] \
-      [ps [expr {$pin_time + $low}]] [ps [expr {$pin_time + $high}]]]
-    take "tile $k" $count [expr {$pin_time + $low}] [expr {$pin_time + $high}] [expr {$count * ($pin_time + $mean)}]
+    take "tile $k" $count [expr {$pin_time + $low}] [expr {$pin_time + $high}] [expr {$count * ($pin_time + $mean)}] \
+      ", clock pin [ps $pin_time] ps"
   }
   set pin_times [dict values $tile_pins]
   lappend lines [format "tile pins    min %7s  max %7s ps, spread %s ps" [ps [tcl::mathfunc::min {*}$pin_times]] \

@@ -125,7 +125,7 @@ if {[dict size $counts] != 2} {
   lappend notes "parasitics: [expr {[dict get $counts unannotated] - [llength $unannotated]}] drivers without a load unannotated"
 }
 
-# Tile pins by instance and kind: chain inputs, chain outputs, bus inputs and bus outputs
+# Pins of tile k: its chain inputs, bus inputs or bus outputs
 proc pins {k kind} {
   set found {}
   foreach pin [get_pins -of_objects [get_cells [lindex $::tiles_by_index $k]]] {
@@ -133,9 +133,15 @@ proc pins {k kind} {
     set bus [string match bus_* $name]
     set chain [regexp {^(reset|index|lead|trail|scan|scan_en)_(in|out)} $name -> base direction]
     switch $kind {
-      chain_in { set take [expr {$chain && $direction eq "in"}] }
-      bus_in { set take [expr {$bus && [string match bus_in* $name]}] }
-      bus_out { set take [expr {$bus && [string match bus_out* $name]}] }
+      chain_in {
+        set take [expr {$chain && $direction eq "in"}]
+      }
+      bus_in {
+        set take [expr {$bus && [string match bus_in* $name]}]
+      }
+      bus_out {
+        set take [expr {$bus && [string match bus_out* $name]}]
+      }
     }
     if {$take} {
       lappend found $pin
@@ -176,16 +182,16 @@ proc check {label through {tile ""}} {
   set line [format "%-16s" $label]
   foreach delay {max min} {
     set result [worst $delay $through]
-    set check [expr {$delay eq "max" ? "setup" : "hold"}]
+    set kind [expr {$delay eq "max" ? "setup" : "hold"}]
     if {$result eq ""} {
-      fail "$label: no constrained $check path"
-      append line [format "  %s none" $check]
+      fail "$label: no constrained $kind path"
+      append line [format "  %s none" $kind]
       continue
     }
     lassign $result slack start end arrival clock
-    append line [format "  %s %7s ps (%s -> %s)" $check [ps $slack] $start $end]
+    append line [format "  %s %7s ps (%s -> %s)" $kind [ps $slack] $start $end]
     if {$slack < 0} {
-      fail "$label: $check slack [ps $slack] ps"
+      fail "$label: $kind slack [ps $slack] ps"
     }
     if {$delay eq "min" && $tile ne ""} {
       dict set ::hold_arrivals $tile [list $arrival $clock]
@@ -203,14 +209,14 @@ foreach delay {max min} {
       set worst_end $path_end
     }
   }
-  set check [expr {$delay eq "max" ? "setup" : "hold"}]
+  set kind [expr {$delay eq "max" ? "setup" : "hold"}]
   if {$worst_end eq ""} {
-    fail "no constrained $check path in the design"
+    fail "no constrained $kind path in the design"
     continue
   }
-  append line [format "  %s %7s ps (%s)" $check [ps [$worst_end slack]] [get_full_name [$worst_end pin]]]
+  append line [format "  %s %7s ps (%s)" $kind [ps [$worst_end slack]] [get_full_name [$worst_end pin]]]
   if {[$worst_end slack] < 0} {
-    fail "design: $check slack [ps [$worst_end slack]] ps at [get_full_name [$worst_end pin]]"
+    fail "design: $kind slack [ps [$worst_end slack]] ps at [get_full_name [$worst_end pin]]"
   }
 }
 lappend lines $line

@@ -2,6 +2,9 @@ include = ["signoff/rti_top.limits.toml", "signoff/rti_top.power.toml"]
 design = "designs/rti_top.json"
 patience = 4
 
+[vars]
+tile = "build/rti_tile/results/asap7/rti_tile/base"
+
 [files]
 synth = "build/rti_top/results/asap7/rti_top/base/1_2_yosys.v"
 odb = "build/rti_top/results/asap7/rti_top/base/6_final.odb"
@@ -19,11 +22,12 @@ sdc = ["constraints/rti_top.shift.sdc"]
 name = "fakeram7_64x256"
 model = ["model/fakeram7_64x256.sv"]
 
+# The tile's views and GDS come from its own run; -D tile=FOLDER names another run's results.
 [[macro]]
 name = "rti_tile"
-lef = "build/rti_tile/results/asap7/rti_tile/base/views/rti_tile.lef"
-gds = "build/rti_tile/results/asap7/rti_tile/base/6_final.gds"
-lib = { slow = "build/rti_tile/results/asap7/rti_tile/base/views/rti_tile_slow.lib", typical = "build/rti_tile/results/asap7/rti_tile/base/views/rti_tile_typical.lib", fast = "build/rti_tile/results/asap7/rti_tile/base/views/rti_tile_fast.lib" }
+lef = "$tile/views/rti_tile.lef"
+gds = "$tile/6_final.gds"
+lib = { slow = "$tile/views/rti_tile_slow.lib", typical = "$tile/views/rti_tile_typical.lib", fast = "$tile/views/rti_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -95,6 +95,14 @@ export SETUP_SLACK_MARGIN = 0
 # Signals route M2 to M7; M8 and M9 carry power only.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Over the tiles only M7 is free, and it runs north-south, so the global router finds no room for the last step
+# onto the clock and hold pins at the tiles' centres where an M7 strap crosses the pin's grid cell (23 nets,
+# about 3,500 cells). The detailed router reaches the 1.92 um pins beside the strap.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The incremental global route after repair did not end within 30 minutes against that overflow, so repair after
+# global routing is left to an ECO on the routed top.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(RTI_FLOW)/top_global_route.tcl
 
 # FINISH
 # The SRAM macro has no layout in the platform, so its cell stays empty in the merged GDS.

@@ -62,14 +62,21 @@ export RTI_SCAN_EN_LEAF = 12
 export RTI_SCAN_EN_FANOUT = 24
 export RTI_SCAN_EN_LEAF_BUFFER = BUFx4_ASAP7_75t_L
 export RTI_SCAN_EN_BRANCH_BUFFER = BUFx12_ASAP7_75t_L
+export RTI_SCAN_EN_PORT_BUFFER = BUFx4_ASAP7_75t_L
+# Tie cells are split before the clock tree (tie_fanout.tcl).
+export RTI_TIE_FANOUT = 8
+export RTI_TIE_SQUARE = 12
 export PRE_CTS_TCL = $(RTI_FLOW)/cts_setup.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RTI_FLOW)/tile_cts.tcl
 export RTI_PORT_CLOCK_DELAY = BUFx2_ASAP7_75t_R
 export RTI_PORT_CLOCK_OFFSET = 30
-export HOLD_SLACK_MARGIN = 6
-export SETUP_SLACK_MARGIN = 0
+export RTI_PORT_CLOCK_LEVEL = 6
+# Repair margins after the tree: with 6 ps of hold and none of setup, the routed tile (run rti_tile_v3_signoff)
+# missed hold by 23 ps at FF and setup by 10 ps at SS.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -76,6 +76,10 @@ export RTI_SCAN_EN_LEAF = 12
 export RTI_SCAN_EN_FANOUT = 24
 export RTI_SCAN_EN_LEAF_BUFFER = BUFx4_ASAP7_75t_L
 export RTI_SCAN_EN_BRANCH_BUFFER = BUFx12_ASAP7_75t_L
+export RTI_SCAN_EN_PORT_BUFFER = BUFx4_ASAP7_75t_L
+# Tie cells are split before the clock tree (tie_fanout.tcl).
+export RTI_TIE_FANOUT = 8
+export RTI_TIE_SQUARE = 12
 export PRE_CTS_TCL = $(RTI_FLOW)/top_cts_setup.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -103,6 +107,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # global routing is left to an ECO on the routed top.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(RTI_FLOW)/top_global_route.tcl
+# The platform has no antenna rules and no diode cell (GRT-0246), so the stock repair finds nothing; run after a
+# route that ended with congestion allowed, it also drops that route, and the parasitic estimate after it stopped
+# the stage (EST-0005).
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINISH
 # The SRAM macro has no layout in the platform, so its cell stays empty in the merged GDS.

@@ -96,4 +96,43 @@ set root [tree_buffer scan_en_root $branch_master $enable $root_loads]
 set box [$port getBBox]
 $root setLocation [expr {min(max([$box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - 2 * $units)}] [expr {min(max([$box yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - $units)}]
 utl::info FLW 942 "scan enable: root, $branch_count branch and $count leaf buffers"
+
+# PORT BUFFERS
+# The stock port buffering skips an input under case analysis, and the tile passes its enable on to the next
+# tile as an output. The input port gets a buffer of its own ahead of the root, and each output port on the
+# enable a buffer beside it, so that no port meets logic or another port directly.
+set port_master [$db findMaster $::env(RTI_SCAN_EN_PORT_BUFFER)]
+proc port_side {bterm} {
+  global block
+  set units [$block getDbUnitsPerMicron]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  return [list [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2 * $units)}] \
+    [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $units)}]]
+}
+set port_net [odb::dbNet_create $block scan_en_port_net]
+set input_buffer [odb::dbInst_create $block $port_master scan_en_input_buffer]
+$port disconnect
+$port connect $port_net
+[$input_buffer findITerm A] connect $port_net
+[$input_buffer findITerm Y] connect $enable
+$input_buffer setLocation {*}[port_side $port]
+$input_buffer setPlacementStatus PLACED
+set outputs 0
+foreach bterm [$enable getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set name "scan_en_output_buffer_$outputs"
+  set output_net [odb::dbNet_create $block ${name}_net]
+  set output_buffer [odb::dbInst_create $block $port_master $name]
+  $bterm disconnect
+  $bterm connect $output_net
+  [$output_buffer findITerm A] connect $enable
+  [$output_buffer findITerm Y] connect $output_net
+  $output_buffer setLocation {*}[port_side $bterm]
+  $output_buffer setPlacementStatus PLACED
+  incr outputs
+}
+utl::info FLW 944 "scan enable: port buffer on [$port getName], $outputs output port buffers"
 detailed_placement

@@ -115,10 +115,13 @@ proc leaf_groups {flops} {
 }
 
 # One more delay stage between a group's present clock net and its clock pins, at the pins' centre
-set master [$db findMaster $::env(RTI_PORT_CLOCK_DELAY)]
-set added 0
+# The hook is sourced inside a procedure, so the procedure's state is kept in the global namespace.
+set ::rti_delay_master [$db findMaster $::env(RTI_PORT_CLOCK_DELAY)]
+set ::rti_delay_added 0
 proc add_stage {pins} {
-  global block master added
+  set block $::block
+  set master $::rti_delay_master
+  set added $::rti_delay_added
   set x 0
   set y 0
   foreach pin $pins {
@@ -138,7 +141,7 @@ proc add_stage {pins} {
     $pin disconnect
     $pin connect $net
   }
-  incr added
+  incr ::rti_delay_added
 }
 
 estimate_parasitics -placement
@@ -195,7 +198,7 @@ if {$offset < $::env(RTI_PORT_CLOCK_OFFSET) || $groups_late > 0} {
     $offset $groups_late]
 }
 utl::info FLW 982 [format "tile: %d output port flops and %d input port flops, %d delay stages, offset %.1f ps at FF" \
-  [dict size $flops] [dict size $inputs] $added $offset]
+  [dict size $flops] [dict size $inputs] $::rti_delay_added $offset]
 
 # WINDOW
 # Every port register's arrival against the mean of all of them, at FF (early) and SS (late), for the log; the

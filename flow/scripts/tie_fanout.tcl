@@ -33,9 +33,9 @@ foreach inst [$block getInsts] {
         lappend loads $pin
       }
     }
-    if {[llength [$net getBTerms]] > 0} {
-      utl::error FLW 951 "tie net [$net getName] reaches a port"
-    }
+    # A tie net that reaches a port (the top's reserved hit-record bits) keeps its cell where the placer put it,
+    # for the ports, and every group of loads gets a copy.
+    set ported [expr {[llength [$net getBTerms]] > 0}]
     if {[llength $loads] <= $limit} {
       continue
     }
@@ -45,8 +45,8 @@ foreach inst [$block getInsts] {
       set box [[$pin getInst] getBBox]
       dict lappend squares "[expr {[$box xMin] / $square}] [expr {[$box yMin] / $square}]" $pin
     }
-    # The first group stays on the original cell, which moves to that group's centre.
-    set first 1
+    # The first group stays on the original cell, which moves to that group's centre, unless the net has ports.
+    set first [expr {!$ported}]
     dict for {key pins} $squares {
       set sorted [lsort -command tie_by_x $pins]
       for {set i 0} {$i < [llength $sorted]} {incr i $limit} {

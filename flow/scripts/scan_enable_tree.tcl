@@ -110,7 +110,12 @@ proc port_side {bterm} {
   return [list [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2 * $units)}] \
     [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $units)}]]
 }
-set port_net [odb::dbNet_create $block scan_en_port_net]
+# The port's net takes the port's name and the buffered net inside a name of its own (see final_names.tcl).
+set port_name [$port getName]
+if {[$enable getName] eq $port_name} {
+  $enable rename "${port_name}_int"
+}
+set port_net [odb::dbNet_create $block $port_name]
 set input_buffer [odb::dbInst_create $block $port_master scan_en_input_buffer]
 $port disconnect
 $port connect $port_net
@@ -124,7 +129,7 @@ foreach bterm [$enable getBTerms] {
     continue
   }
   set name "scan_en_output_buffer_$outputs"
-  set output_net [odb::dbNet_create $block ${name}_net]
+  set output_net [odb::dbNet_create $block "[$bterm getName]_port"]
   set output_buffer [odb::dbInst_create $block $port_master $name]
   $bterm disconnect
   $bterm connect $output_net

@@ -161,11 +161,21 @@ foreach port [$block getBTerms] {
     }
   }
 }
+# Each routed net's wire is decoded shape by shape; a database before routing has no wires and skips this.
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach layer_number [lsort -unique [lmap box [[$net getWire] getGeometry] {[[$box getTechLayer] getRoutingLevel]}]] {
+  set levels {}
+  $decoder begin [$net getWire]
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL"} {
+      lappend levels [$layer getRoutingLevel]
+    }
+  }
+  foreach layer_number [lsort -unique $levels] {
     if {$layer_number > $top_number} {
       fail "net [$net getName] is routed above $top_layer"
     }
@@ -185,12 +195,16 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  set cell_area [expr {$cell_area + $area}]
   set box [$inst getBBox]
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     incr outside_core
   }
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+  # Filler and decap cells fill what is left after routing and count neither as cells nor as used area.
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^TAPCELL} [$master getName]]} {
     continue
   }
   incr cells

@@ -47,13 +47,15 @@ come from a second reading of the plan and the requirements. A run named here is
      - a clock trunk running east clocked column 7 some 160 ps after column 0 at SS
      - fatal to a target
      - clock to the middle of the array, balanced H-tree, delay-matched branch for the west end
-     - ``make check-skew-top`` and ``flat-timing`` (run ``rti_own_checks_first``): tiles' pins within 6.5 ps of
-       each other, but insertion about 1,100 ps and skew 158 ps at SS on the clock-tree database; open
+     - ``make check-skew-top`` on the top's clock-tree database with the routed tile (run
+       ``rti_first_full_pass``): the 16 tiles' clock pins within 6.5 ps at SS and 3.9 ps at FF, but insertion
+       1,092.5 ps at SS and 671.8 ps at FF, and skew 155.8 ps at SS and 159.2 ps at FF; open
    * - R7
      - top utilization counted over the free west-end area read 14%, whatever the width
      - serious
      - top utilization is top cells plus SRAMs over the west-end and turn areas
-     - ``make check-floorplan-top`` on the placed top: 41.9% (run ``rti_top_placed``)
+     - ``make check-floorplan-top``: 41.9% placed (run ``rti_top_placed``), 45.7% of 49,731 um2 after the clock
+       tree (run ``rti_first_full_pass``); not run on a routed top, which does not exist yet
    * - R8
      - ``hold`` froze the launch registers but not the SRAM read, so a ray or load beat was lost on release
      - serious
@@ -64,22 +66,27 @@ come from a second reading of the plan and the requirements. A run named here is
      - serious
      - tile width 0.048 n + 0.024 um, height and origins on 0.192 um
      - ``make check-pin-offset``: 11,346 connections, total offset 0.000 um on the placed and clock-tree top
-       (run ``rti_own_checks_first``); not yet on the routed top
+       (runs ``rti_own_checks_first``, ``rti_first_full_pass``); seen to fail on a tile moved by one track
+       (``tests/cases/check_pin_offset_moved_tile.tcl``); not on a routed top, which does not exist yet
    * - R10
      - three logic cycles a tile could not hold projection, edge functions and distance at SS
      - fatal to the clock target
      - two field groups four cycles apart, seven logic cycles a tile, stages budgeted from bit widths
-     - placed slow-corner timing of the tile; ``FIGURE latency_cycles`` of run ``workload``
+     - signoff ``slack`` on the routed tile: setup -5.3 ps at SS on 6 of 7,913 endpoints, all in the distance
+       divider (run ``rti_tile_v4_signoff``); ``FIGURE latency_cycles`` of run ``workload``: 105
    * - R11
      - a tile sized at 58% of its synthesized area placed at 67-77%, and the SRAM stack did not fit the south half
      - serious
      - trial floorplans from synthesized area x 1.07 x 1.2 / 0.58; SRAM columns centred on the row channel
-     - signoff ``placement`` on the routed tile: 53.8% (run ``rti_tile_first_routed``); routed top not yet
+     - routed tile 52.7% by ``make check-floorplan-tile`` and signoff (run ``rti_tile_v4_signoff``); the outline
+       that 58% of the routed area gives is proposed in the README; routed top not yet
    * - R12
      - the top's IR share failed with one source point a bump
      - serious
      - 0.75% in the tile and 2.25% at the top; bumps modelled as the points under each pad
-     - bumps at 38.4 um, ``make bump-sources`` (integration notes); signoff ``ir`` on the routed tile, top not yet
+     - bumps at 38.4 um, ``make bump-sources`` (integration notes); signoff ``ir`` on the routed tile v3 passed
+       (run ``rti_tile_v3_signoff``); on tile v4 it was ended by the machine's memory limit and run again alone
+       (run ``rti_tile_v4_signoff``); the top is not routed, so its ``ir`` has not run
    * - S1
      - the edge functions waited for the trailing group, leaving three cycles for them and the distance
      - fatal to the clock target

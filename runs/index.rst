@@ -126,3 +126,30 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      -
      -
      -
+   * - ``rti_tile_v4_signoff``
+     - tile
+     - GDS and full sign-off
+     - -5.3
+     - -15.9
+     - 0.05
+     - 0
+     - 0 beyond stock
+     - 7,558 cells
+   * - ``rti_first_full_pass`` (placed-tile views)
+     - top
+     - clock tree, stopped (FLW-0997)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``rti_first_full_pass``
+     - top
+     - first pass of detailed routing, stopped
+     - -61.3
+     -
+     - -29.4
+     - 40,657
+     - 78,750 after the first pass
+     - 126,373 cells at the clock tree

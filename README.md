@@ -7,15 +7,18 @@ one hardened tile (`rti_tile`, one micro-triangle each, chained) and a top level
 `fakeram7_64x256` SRAMs, the ray and vertex intakes, the launcher, the result stage and a 32-bit AHB-Lite register
 slave. The load-store unit's 512-bit return bus passes through the tiles from the north edge to the south edge.
 
-![placed top](runs/rti_top_placed.png)
+![top after its clock tree](runs/rti_top_clock_tree.png)
 
-The placed top: the west end with its two SRAM columns, two rows of eight tiles and the turn region at the east
-end (run `rti_top_placed`). The routed tile is in `runs/rti_tile_routed.png`.
+The top after its clock tree: the west end with its two SRAM columns, two rows of eight tiles and the turn region
+at the east end (run `rti_first_full_pass`). The routed tile is in `runs/rti_tile_routed.png`.
 
-**Status: not signed off.** This is the first full pass. Both levels are synthesized at full size. The tile is
-routed to GDS, and a whole `signoff run` on it reads FAIL with 23 checks passed and slack, clocks and electrical
-open (run `rti_tile_v3_signoff`). The top is placed and has its clock tree; its routing on the tile's views was not
-finished for this landing. The misses stand in `signoff/pending` and in the table below.
+**Status: not signed off.** This is the first full pass. The tile is routed to GDS, and a whole `signoff run` on it
+reads FAIL: 20 checks pass, slack (setup -5.3 ps at SS on 6 endpoints) and clocks (the port window at SS and TT)
+are open, and routing, power and IR were ended by the machine's memory limit in that run (run
+`rti_tile_v4_signoff`). The top has its clock tree on the tile's views, but it is not routed: global routing ended
+with overflow over the tiles, and detailed routing was stopped after its first pass with 78,750 violations (run
+`rti_first_full_pass`). So the top has no GDS and no `signoff run` yet. The misses stand in `signoff/pending` and in
+the table below. RTL freeze is not declared.
 
 ## Targets and results
 
@@ -23,22 +26,22 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile placed -2.3 ps; top placed -3.7 ps (TNS -8.8 ps); tile routed -10.3 ps at sign-off | `rti_tile_slvt_and_placed_repair`, `rti_top_placed`, `rti_tile_v3_signoff` |
-| hold at FF | 0 | tile routed -23.2 ps on 166 input port flops at sign-off; top after its tree -113 ps at the ray inputs | `rti_tile_v3_signoff`, `rti_top_clock_tree` |
+| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile routed -5.3 ps at sign-off (6 endpoints); top -61.3 ps after its clock tree (flow estimate) | `rti_tile_v4_signoff`, `rti_first_full_pass` |
+| hold at FF | 0 | tile routed +0.05 ps at sign-off (met at every corner); top -29.4 ps after its clock tree | `rti_tile_v4_signoff`, `rti_first_full_pass` |
 | ray-triangle tests per tile-cycle | 100% | 100% with the decoder ahead; 57% without (open) | bench `workload` |
 | ray entry to hit record | at most 110 cycles | 105 | bench `workload` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | signoff `--only mutants` |
 | coverage | 90% of lines and branches | 100% and 100% | signoff `--only coverage` |
-| tile cells | estimate 24,000, limit 48,000 | 50,819 synthesized; 61,249 placed after the tree and repair in the first routed run; signoff `size` passes | `rti_tile_first_routed`, `rti_tile_v3_signoff` |
-| top cells of its own | estimate 16,000, limit 32,000 | 106,839 synthesized, macros and tile instances included | first top synthesis |
-| clock insertion delay | at most 595 ps | about 1,100 ps at SS from the port to the tiles' registers (top clock-tree database) | `rti_top_clock_tree`, `rti_own_checks_first` |
-| clock skew | at most 100 ps | top 158 ps at SS, 170 ps at FF (clock-tree database); tile 121 ps at SS | `rti_own_checks_first` |
-| port flop offset in the tile | inputs 30 ps before outputs at FF | 31.1 ps between the group means; every hop holds with at least 56 ps at FF in flat timing; port registers 81.5 ps from the mean at SS against sign-off's 44.4 ps | `rti_tile_port_offset`, `rti_own_checks_first`, `rti_tile_v3_signoff` |
-| SLVT share | at most 28% | tile 2.6% at placement | `rti_tile_slvt_and_placed_repair` |
-| utilization | tile 58%, top 52% | tile 53% routed; top 41.9% of the west end placed | `rti_tile_v3_signoff`, `rti_top_placed` |
+| tile cells | estimate 24,000, limit 48,000 | 50,819 synthesized; 59,105 placed in the routed tile; signoff `size` passes | `rti_tile_v4_signoff` |
+| top cells of its own | estimate 16,000, limit 32,000 | 107,027 synthesized, macros and tile instances included; 126,373 after the clock tree | `rti_first_full_pass` |
+| clock insertion delay | at most 595 ps | 1,092.5 ps at SS, 671.8 ps at FF from the port to the last register, tiles included (top clock-tree database, routed tile) | `rti_first_full_pass` |
+| clock skew | at most 100 ps | top 155.8 ps at SS, 159.2 ps at FF over 76,498 registers (clock-tree database); tile 118.0 ps at SS, 61.6 ps at FF (routed) | `rti_first_full_pass`, `rti_tile_v4_signoff` |
+| port flop offset in the tile | inputs 30 ps before outputs at FF | 37.1 ps between the group means; port registers 75.1 ps from the mean at SS and 52.4 ps at TT against sign-off's 44.4 ps | `rti_tile_v4_signoff` |
+| SLVT share | at most 28% | tile 5.1% routed; top 0.8% after its clock tree | `rti_tile_v4_signoff`, `rti_first_full_pass` |
+| utilization | tile 58%, top 52% | tile 52.7% routed; top 45.7% of the west end, turn and strips after its clock tree | `rti_tile_v4_signoff`, `rti_first_full_pass` |
 | power at the workload | | tile 24.9 mW at TT | `rti_tile_v3_signoff` |
 | IR drop | tile 0.75%, top 2.25% | tile within its share (signoff `ir` passes); top not run, bumps at 38.4 um | `rti_tile_v3_signoff` |
-| pin offsets | 0 | 0.000 um over 11,346 connections (placed and clock-tree top) | `rti_own_checks_first` |
+| pin offsets | 0 | 0.000 um over 11,346 connections (top clock-tree database); not on a routed top | `rti_first_full_pass` |
 | flat timing, hops | met | setup at least 299 ps at SS, hold at least 56 ps at FF (clock-tree top, routed tile) | `rti_own_checks_first` |
 
 Both cell counts are far above the estimates. The tile's count is dominated by its eleven Booth multipliers and
@@ -47,6 +50,27 @@ added or removed to move them. The sizing rule (the allowed `TILES` whose total 
 with these counts. We keep `TILES = 16`, because the requirements also fix the return bus at 64 bits through each of
 eight tile columns, which two rows of six or seven tiles cannot carry. That conflict is open and listed in
 `signoff/pending`.
+
+### RTL freeze and proposed outlines
+
+RTL freeze is not declared. The runs of this pass still call for changes that may reach the RTL or the
+constraints: the tile's port window at SS (the offset at FF and the window pull against each other), clock
+insertion and skew at the top, and a top that is not yet routed. Coverage stays out of CI until freeze.
+
+The outlines that the routed areas give, by the plan's rules (arithmetic by hand from the figures of the runs
+named):
+
+- Tile: the routed tile's cells and taps take 7,618 um2 (52.7% of a 107.514 x 134.460 um core, run
+  `rti_tile_v4_signoff`). At 58% the core is 13,134 um2; with the height 1.25 times the width the core width is
+  102.50 um; adding the 1.08 um edge margins and rounding the width to 0.048 n + 0.024 um (n = 2,180) and the
+  height to the 0.192 um grid gives **104.664 x 130.368 um, 13,645 um2** (now 109.704 x 136.704 um, 14,997 um2).
+- Top: with that tile and 9.912 um and 9.984 um channels, the pitch is 114.576 x 140.352 um and the array
+  906.696 x 270.720 um. The outline's height is two pitches and 0.192 um, 280.896 um. The top's cells and SRAMs
+  after its clock tree take 22,727 um2 (45.7% of 49,731 um2, run `rti_first_full_pass`); at 52% they need
+  43,706 um2 outside the array. The turn region (30.234 um wide) and the strips above and below the array keep
+  their widths and take 11,574 um2, which leaves the west end 117.28 um wide (the SRAM columns need 100.72 um), so
+  the array starts at x = 120.192 um. This gives **1,060.032 x 280.896 um, 297,759 um2, 3.77:1** (now
+  1,114.176 x 293.568 um, 327,086 um2). The top's area will grow by its repair after routing, which has not run.
 
 ## Using the repository
 

@@ -167,3 +167,12 @@ flow-ci:
 .PHONY: rti_tile-clean rti_top-clean
 rti_tile-clean rti_top-clean: rti_%-clean:
 	rm -rf $(RTI_FLOW_ROOT)/build/rti_$*
+
+# ECO
+# Setup repair on the routed tile with extracted parasitics, then finish and GDS again from it.
+RTI_ECO_SETUP_MARGIN ?= 3
+.PHONY: rti_tile-eco
+rti_tile-eco:
+	RTI_ECO_SETUP_MARGIN=$(RTI_ECO_SETUP_MARGIN) $(call rti_orfs,rti_tile) run \
+	  RUN_SCRIPT=$(RTI_FLOW_ROOT)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) rti_tile-from-finish

@@ -89,3 +89,20 @@ What the remaining misses come from:
   flops are the late end.
 - The six setup misses are in the distance divider's numerator sum, reached from the depth registers; no repair
   after routing has been run.
+
+ECO probe
+---------
+
+``flow/scripts/tile_eco.tcl`` (``make rti_tile-eco``) repairs setup on the routed database with OpenROAD's own
+extraction and routes the touched nets again. Its first run, on a copy of run v4's work folder, stopped by hand
+after the repair found nothing to do:
+
+.. code-block:: text
+
+   [INFO FLW-0964] eco: before repair, worst setup 14.2 ps, worst hold -46.8 ps (extracted)
+   [INFO RSZ-0098] No setup violations found
+
+The sign-off's timing of the same database gives setup -5.3 ps and hold +0.05 ps. The two views differ by about
+20 ps in setup and 47 ps in hold, so a repair in the flow cannot aim at the sign-off's endpoints until the cause
+is found (parasitics, the port budgets as re-read after the tree, or the corners that the flow's session
+loads). This is listed as a weakness; the ECO stage has not changed the tile.

@@ -77,3 +77,30 @@ insides:
    check_skew rti_top 4_cts fast: insertion 512.6 to 671.8 ps, skew 159.2 ps; tile clock pins 471.0 to 475.0 ps: FAIL
 
 The layout picture of the clock-tree database is ``runs/rti_top_clock_tree.png``.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the top's clock-tree database (parasitics estimated from placement) with the routed
+tile v4 (extracted parasitics) in every tile, read by instance. Functional mode, SS (``flat_timing_func_slow``,
+about 17 minutes and 16 GB in sta on one thread):
+
+.. code-block:: text
+
+   hop 3->4          setup   338.1 ps  hold    79.6 ps
+   hop 11->12        setup   350.1 ps  hold    67.6 ps
+   hops (others)     setup   360.6 to 371.7 ps, hold 90.1 to 105.9 ps
+   turn 7->8         setup   227.5 ps  hold   254.3 ps
+   entry ->0         setup   -80.6 ps (scan_in[0] -> u_tile[0]/trail_q[0]$_DFFE_PP_/SI)
+   lsu_in ->15..8    setup    -3.7 to 6.2 ps (three columns below zero), hold at least 113.6 ps
+   bus 15->0 ...     setup   544.0 ps, hold 109.3 ps; bus ->lsu_out setup at least 331.2 ps
+   hold into 0..15   data 1,160.3 to 1,308.4 ps, capture clock 1,050.0 to 1,138.0 ps; spread 148.0 ps and 88.0 ps
+   FAIL: design: setup slack -235.7 ps at u_tile[8]/hold_q$_DFF_P_/D
+   FAIL: design: hold slack -6.2 ps at u_ray_intake/query_tag[10]$_DFFE_PP_/D
+   FAIL: 1 drivers have parasitics on part of their net only, such as {scan_en to scan_en_root/A}
+   flat_timing func slow: FAIL (7)
+
+The hold request still misses setup at the far tiles, by 235.7 ps at tile 8. The entry into tile 0 misses setup
+on its scan input, and three LSU input columns miss setup by up to 3.7 ps. The scan enable's port net on this
+database still has the name that the final netlist fixes, so its parasitics are only partly read. The FF and
+shift-mode sessions had not finished when this record was written.

@@ -42,7 +42,7 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 | power at the workload | | tile 24.9 mW at TT | `rti_tile_v3_signoff` |
 | IR drop | tile 0.75%, top 2.25% | tile within its share (signoff `ir` passes); top not run, bumps at 38.4 um | `rti_tile_v3_signoff` |
 | pin offsets | 0 | 0.000 um over 11,346 connections (top clock-tree database); not on a routed top | `rti_first_full_pass` |
-| flat timing, hops | met | setup at least 299 ps at SS, hold at least 56 ps at FF (clock-tree top, routed tile) | `rti_own_checks_first` |
+| flat timing, hops | met | hops: setup at least 338.1 ps, hold at least 67.6 ps at SS (clock-tree top, routed tile v4); the design: hold request -235.7 ps setup at tile 8, entry into tile 0 -80.6 ps | `rti_first_full_pass` |
 
 Both cell counts are far above the estimates. The tile's count is dominated by its eleven Booth multipliers and
 their buffering, and the top's by the conversion and result dividers. They are reported as they are; nothing was

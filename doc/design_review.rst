@@ -85,8 +85,8 @@ come from a second reading of the plan and the requirements. A run named here is
      - serious
      - 0.75% in the tile and 2.25% at the top; bumps modelled as the points under each pad
      - bumps at 38.4 um, ``make bump-sources`` (integration notes); signoff ``ir`` on the routed tile v3 passed
-       (run ``rti_tile_v3_signoff``); on tile v4 it was ended by the machine's memory limit and run again alone
-       (run ``rti_tile_v4_signoff``); the top is not routed, so its ``ir`` has not run
+       (run ``rti_tile_v3_signoff``); on tile v4, run again alone after the machine's memory limit ended it, 0.31% (run
+       ``rti_tile_v4_signoff``); the top is not routed, so its ``ir`` has not run
    * - S1
      - the edge functions waited for the trailing group, leaving three cycles for them and the distance
      - fatal to the clock target

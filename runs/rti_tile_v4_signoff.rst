@@ -36,8 +36,14 @@ A first run on the same database before the port net names were fixed (``build/s
 
 ``routing``, ``power`` and ``ir`` did not run to a result: the machine ran out of memory while the top's detailed
 routing held 33 to 40 GB, and the kernel ended the sign-off's Verilator build and one OpenROAD session (signal 9).
-They were started again alone (``build/signoff/rti_tile_v4_power``, ``build/signoff/rti_tile_v4_routing``); their
-results are below where they ended within this session.
+They were started again alone (``build/signoff/rti_tile_v4_power``, ``build/signoff/rti_tile_v4_routing``):
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed, 1997 s   power_mw=24.619 (internal 15.5, switching 9.0, leakage 0.08)
+   PASS  ir           2 of 2 items passed, 2101 s   ir_drop_pct=0.306 (2.14 mV), static, VDD over 24 pin shapes on M6
+
+The ``routing`` rerun had not ended when this record was written.
 
 .. list-table::
    :header-rows: 1

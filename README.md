@@ -14,8 +14,8 @@ at the east end (run `rti_first_full_pass`). The routed tile is in `runs/rti_til
 
 **Status: not signed off.** This is the first full pass. The tile is routed to GDS, and a whole `signoff run` on it
 reads FAIL: 20 checks pass, slack (setup -5.3 ps at SS on 6 endpoints) and clocks (the port window at SS and TT)
-are open, and routing, power and IR were ended by the machine's memory limit in that run (run
-`rti_tile_v4_signoff`). The top has its clock tree on the tile's views, but it is not routed: global routing ended
+are open, and routing, power and IR were ended by the machine's memory limit in that run; power and IR, run
+again alone, pass (run `rti_tile_v4_signoff`). The top has its clock tree on the tile's views, but it is not routed: global routing ended
 with overflow over the tiles, and detailed routing was stopped after its first pass with 78,750 violations (run
 `rti_first_full_pass`). So the top has no GDS and no `signoff run` yet. The misses stand in `signoff/pending` and in
 the table below. RTL freeze is not declared.
@@ -39,8 +39,8 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 | port flop offset in the tile | inputs 30 ps before outputs at FF | 37.1 ps between the group means; port registers 75.1 ps from the mean at SS and 52.4 ps at TT against sign-off's 44.4 ps | `rti_tile_v4_signoff` |
 | SLVT share | at most 28% | tile 5.1% routed; top 0.8% after its clock tree | `rti_tile_v4_signoff`, `rti_first_full_pass` |
 | utilization | tile 58%, top 52% | tile 52.7% routed; top 45.7% of the west end, turn and strips after its clock tree | `rti_tile_v4_signoff`, `rti_first_full_pass` |
-| power at the workload | | tile 24.9 mW at TT | `rti_tile_v3_signoff` |
-| IR drop | tile 0.75%, top 2.25% | tile within its share (signoff `ir` passes); top not run, bumps at 38.4 um | `rti_tile_v3_signoff` |
+| power at the workload | | tile 24.6 mW at TT (15.5 internal, 9.0 switching, 0.08 leakage; clock 6.3) | `rti_tile_v4_signoff` |
+| IR drop | tile 0.75%, top 2.25% | tile 0.31% (2.14 mV, static); top not run, bumps at 38.4 um | `rti_tile_v4_signoff` |
 | pin offsets | 0 | 0.000 um over 11,346 connections (top clock-tree database); not on a routed top | `rti_first_full_pass` |
 | flat timing, hops | met | hops: setup at least 338.1 ps, hold at least 67.6 ps at SS (clock-tree top, routed tile v4); the design: hold request -235.7 ps setup at tile 8, entry into tile 0 -80.6 ps | `rti_first_full_pass` |
 

@@ -100,7 +100,22 @@ about 17 minutes and 16 GB in sta on one thread):
    FAIL: 1 drivers have parasitics on part of their net only, such as {scan_en to scan_en_root/A}
    flat_timing func slow: FAIL (7)
 
+Functional mode, FF (``flat_timing_func_fast``):
+
+.. code-block:: text
+
+   hop 3->4          setup   574.5 ps  hold    25.8 ps
+   hop 11->12        setup   580.2 ps  hold    20.0 ps
+   turn 7->8         setup   508.9 ps  hold   157.9 ps
+   entry ->0         hold    -28.2 ps (u_launch/edge_3_q[8]$_DFFE_PN_/QN -> u_tile[0]/trail_q[282]$_DFFE_PP_/D)
+   lsu_in ->15..8    hold     10.6 ps and more
+   hold spread       data   166.0 ps, capture clock    46.0 ps over 16 tiles
+   FAIL: design: hold slack -39.2 ps at hit_data[52]
+   FAIL: entry ->0: hold slack -28.2 ps
+   flat_timing func fast: FAIL (3)
+
 The hold request still misses setup at the far tiles, by 235.7 ps at tile 8. The entry into tile 0 misses setup
-on its scan input, and three LSU input columns miss setup by up to 3.7 ps. The scan enable's port net on this
-database still has the name that the final netlist fixes, so its parasitics are only partly read. The FF and
-shift-mode sessions had not finished when this record was written.
+at SS on its scan input and hold at FF from the launcher. Three LSU input columns miss setup by up to 3.7 ps at
+SS. The hops that straddle the root hold with the least margin, 20.0 ps and 25.8 ps at FF, as the plan expected.
+The scan enable's port net on this database still has the name that the final netlist fixes, so its parasitics
+are only partly read. The shift-mode sessions had not finished when this record was written.

@@ -43,7 +43,10 @@ They were started again alone (``build/signoff/rti_tile_v4_power``, ``build/sign
    PASS  power        3 of 3 items passed, 1997 s   power_mw=24.619 (internal 15.5, switching 9.0, leakage 0.08)
    PASS  ir           2 of 2 items passed, 2101 s   ir_drop_pct=0.306 (2.14 mV), static, VDD over 24 pin shapes on M6
 
-The ``routing`` rerun had not ended when this record was written.
+   PASS  routing      6 of 6 items passed, 632 s
+
+With these, the checks of tile v4 that fail are slack and clocks, both on the pending list, and the stale pending
+row under electrical, which is removed.
 
 .. list-table::
    :header-rows: 1

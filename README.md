@@ -14,8 +14,8 @@ at the east end (run `rti_first_full_pass`). The routed tile is in `runs/rti_til
 
 **Status: not signed off.** This is the first full pass. The tile is routed to GDS, and a whole `signoff run` on it
 reads FAIL: 20 checks pass, slack (setup -5.3 ps at SS on 6 endpoints) and clocks (the port window at SS and TT)
-are open, and routing, power and IR were ended by the machine's memory limit in that run; power and IR, run
-again alone, pass (run `rti_tile_v4_signoff`). The top has its clock tree on the tile's views, but it is not routed: global routing ended
+are open, and routing, power and IR were ended by the machine's memory limit in that run; run again alone,
+they pass (run `rti_tile_v4_signoff`). The top has its clock tree on the tile's views, but it is not routed: global routing ended
 with overflow over the tiles, and detailed routing was stopped after its first pass with 78,750 violations (run
 `rti_first_full_pass`). So the top has no GDS and no `signoff run` yet. The misses stand in `signoff/pending` and in
 the table below. RTL freeze is not declared.
@@ -42,7 +42,7 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 | power at the workload | | tile 24.6 mW at TT (15.5 internal, 9.0 switching, 0.08 leakage; clock 6.3) | `rti_tile_v4_signoff` |
 | IR drop | tile 0.75%, top 2.25% | tile 0.31% (2.14 mV, static); top not run, bumps at 38.4 um | `rti_tile_v4_signoff` |
 | pin offsets | 0 | 0.000 um over 11,346 connections (top clock-tree database); not on a routed top | `rti_first_full_pass` |
-| flat timing, hops | met | hops: setup at least 338.1 ps, hold at least 67.6 ps at SS (clock-tree top, routed tile v4); the design: hold request -235.7 ps setup at tile 8, entry into tile 0 -80.6 ps | `rti_first_full_pass` |
+| flat timing, hops | met | hops: setup at least 338.1 ps at SS, hold at least 20.0 ps at FF (11 to 12; clock-tree top, routed tile v4); the design: hold request -235.7 ps setup at tile 8, hit_data -39.2 ps hold at FF, entry into tile 0 -80.6 ps setup and -28.2 ps hold | `rti_first_full_pass` |
 
 Both cell counts are far above the estimates. The tile's count is dominated by its eleven Booth multipliers and
 their buffering, and the top's by the conversion and result dividers. They are reported as they are; nothing was

@@ -95,7 +95,8 @@ OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the ASAP7 platf
 
 `make ci` runs `signoff run --only lock,design,bench,mutants`, the tile bench, the tile's flow through global
 placement with the project's placement and floorplan checks, `signoff run --early` on each level, and the
-four-state check. From a fresh clone it passed in 53 minutes on three cores, with other runs sharing the machine.
+four-state check. From a fresh clone of commit `5c73607` it passed in 48 minutes on three cores, with an empty HOME
+and other runs sharing the machine.
 Coverage joins it at RTL freeze, which has not been declared.
 
 `signoff` is a required tool: it is the project's sign-off, and only its SIGNOFF PASS counts. The project's own

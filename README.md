@@ -95,7 +95,7 @@ OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the ASAP7 platf
 
 `make ci` runs `signoff run --only lock,design,bench,mutants`, the tile bench, the tile's flow through global
 placement with the project's placement and floorplan checks, `signoff run --early` on each level, and the
-four-state check. From a fresh clone of commit `5c73607` it passed in 48 minutes on three cores, with an empty HOME
+four-state check. From a fresh clone of commit `b3eab8f` it passed in 48 minutes on three cores, with an empty HOME
 and other runs sharing the machine.
 Coverage joins it at RTL freeze, which has not been declared.
 

@@ -70,17 +70,26 @@ export PRE_CTS_TCL = $(RTI_FLOW)/cts_setup.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RTI_FLOW)/tile_cts.tcl
-export RTI_PORT_CLOCK_DELAY = BUFx2_ASAP7_75t_R
+# The delay stages are SLVT: their delay grows 1.73 times from FF to SS, against 1.91 for RVT, so the offset set
+# at FF takes less of the window at SS (run rti_tile_v4_signoff: 39.5 ps at FF became 80 ps at SS with RVT).
+export RTI_PORT_CLOCK_DELAY = BUFx2_ASAP7_75t_SL
 export RTI_PORT_CLOCK_OFFSET = 30
 export RTI_PORT_CLOCK_LEVEL = 6
 # Repair margins after the tree: with 6 ps of hold and none of setup, the routed tile (run rti_tile_v3_signoff)
 # missed hold by 23 ps at FF and setup by 10 ps at SS.
+# With a setup margin of 5 ps, the routed tile v4 read +14.2 ps in the flow's extraction and -5.3 ps at
+# sign-off (run rti_tile_v4_signoff), so the margin is 20 ps.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+# M6 stays free of the tile's wiring in a corridor along the vertical centre line, so that the top's M7 stubs
+# reach the clock and hold pins; the abstract leaves the corridor out of its M6 obstruction (tile_corridor.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(RTI_FLOW)/tile_corridor.tcl
+export RTI_CORRIDOR_WIDTH = 6.0
+export RTI_CORRIDOR_WINDOW = 0.2
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(RTI_FLOW)/final_names.tcl

@@ -49,4 +49,11 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $views/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+  # The corridor's blockages are made at global routing; an abstract of an earlier database keeps the whole M6
+  # obstruction, and a top built on it has no way to the clock and hold pins on M7.
+  if {$stage >= 5} {
+    source $::env(RTI_FLOW)/tile_abstract_corridor.tcl
+  } else {
+    utl::warn FLW 917 "tile abstract: $stem is not routed, so the M6 obstruction covers the corridor"
+  }
 }

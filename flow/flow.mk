@@ -169,10 +169,24 @@ rti_tile-clean rti_top-clean: rti_%-clean:
 	rm -rf $(RTI_FLOW_ROOT)/build/rti_$*
 
 # ECO
-# Setup repair on the routed tile with extracted parasitics, then finish and GDS again from it.
+# On the routed tile: the hold endpoints under the margin at FF alone (tile_eco_hold.tcl), then setup and slew
+# repair and delay buffers at those endpoints, with extracted parasitics (tile_eco.tcl); then finish and GDS
+# again from it.
 RTI_ECO_SETUP_MARGIN ?= 3
+RTI_ECO_SPLIT_NETS ?= scan_en_root_net
+RTI_ECO_HOLD_MARGIN ?= 5
+RTI_ECO_HOLD_STEP ?= 10
+RTI_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
+RTI_ECO_HOLD_LIST = $(call rti_results,rti_tile)/eco_hold.txt
+# Sign-off's FF parasitics of the routed tile, from the folder of the run that the ECO answers
+RTI_ECO_SPEF ?= $(RTI_FLOW_ROOT)/build/signoff/rti_tile/parasitics/FF.spef
+rti_eco_vars = RTI_ECO_SETUP_MARGIN=$(RTI_ECO_SETUP_MARGIN) RTI_ECO_SPLIT_NETS=$(RTI_ECO_SPLIT_NETS) \
+  RTI_ECO_HOLD_MARGIN=$(RTI_ECO_HOLD_MARGIN) RTI_ECO_HOLD_STEP=$(RTI_ECO_HOLD_STEP) \
+  RTI_ECO_HOLD_BUFFER=$(RTI_ECO_HOLD_BUFFER) RTI_ECO_HOLD_LIST=$(RTI_ECO_HOLD_LIST) RTI_ECO_SPEF=$(RTI_ECO_SPEF)
 .PHONY: rti_tile-eco
 rti_tile-eco:
-	RTI_ECO_SETUP_MARGIN=$(RTI_ECO_SETUP_MARGIN) $(call rti_orfs,rti_tile) run \
+	$(rti_eco_vars) $(call rti_orfs,rti_tile) run \
+	  RUN_SCRIPT=$(RTI_FLOW_ROOT)/flow/scripts/tile_eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold
+	$(rti_eco_vars) $(call rti_orfs,rti_tile) run \
 	  RUN_SCRIPT=$(RTI_FLOW_ROOT)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) rti_tile-from-finish

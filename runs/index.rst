@@ -153,3 +153,21 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      - 40,657
      - 78,750 after the first pass
      - 126,373 cells at the clock tree
+   * - ``rti_top_corridor`` (global routes of single nets)
+     - top
+     - global route, experiments
+     -
+     -
+     -
+     - 867, then 0 with the corridor
+     -
+     -
+   * - ``rti_tile_v5_signoff``
+     - tile
+     - GDS and full sign-off
+     - 14.6
+     - 0
+     - -8.5
+     - 0
+     - 0 beyond stock
+     - 7,559 cells

@@ -30,6 +30,80 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(RTI_ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+
+# SLEW
+# The routed tile v5 broke the 320 ps slew limit at SS on two scan-enable branch buffers' inputs by up to 16 ps
+# (run rti_tile_v5_signoff): the scan-enable root at the west edge drives fourteen branch buffers spread over the
+# whole tile. repair_design stopped here on a net whose global route it could not rebuild (RSZ-0074), so each
+# net named in RTI_ECO_SPLIT_NETS has its farther half of loads moved behind a new buffer of the driver's kind,
+# placed at their centre.
+foreach net_name $::env(RTI_ECO_SPLIT_NETS) {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    utl::error FLW 928 "eco: no net $net_name to split"
+  }
+  set driver ""
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver $pin
+    } else {
+      lappend loads $pin
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2} {
+    utl::error FLW 929 "eco: net $net_name has no driver or fewer than two loads"
+  }
+  lassign [$driver getAvgXY] - dx dy
+  set ranked {}
+  foreach pin $loads {
+    lassign [$pin getAvgXY] - x y
+    lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $pin $x $y]
+  }
+  set far [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
+  set sx 0
+  set sy 0
+  set pins {}
+  foreach item $far {
+    lassign $item - pin x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    lappend pins [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+  }
+  set units [$block getDbUnitsPerMicron]
+  set location [list [expr {$sx / double([llength $far]) / $units}] [expr {$sy / double([llength $far]) / $units}]]
+  insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -load_pins $pins -location $location \
+    -buffer_name ${net_name}_split -net_name ${net_name}_far
+  utl::info FLW 930 "eco: [llength $far] of [llength $loads] loads of $net_name moved behind a buffer at $location um"
+}
+
+# HOLD
+# Each endpoint that tile_eco_hold.tcl found under the margin at FF alone gets delay buffers at its pin, one for
+# every RTI_ECO_HOLD_STEP ps that it lacks. The flow's own two-corner view of hold is not used here (see there).
+set hold_list [open $::env(RTI_ECO_HOLD_LIST)]
+set hold_lines [split [string trim [read $hold_list]] "\n"]
+close $hold_list
+set hold_buffers 0
+foreach line $hold_lines {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+    utl::error FLW 919 "eco: unreadable line in the hold list: $line"
+  }
+  lassign $line pin_name slack
+  set pin [get_pins $pin_name]
+  if {[llength $pin] != 1} {
+    utl::error FLW 920 "eco: no pin $pin_name"
+  }
+  set stages [expr {int(ceil(($::env(RTI_ECO_HOLD_MARGIN) - $slack) / $::env(RTI_ECO_HOLD_STEP)))}]
+  for {set i 0} {$i < $stages} {incr i} {
+    insert_buffer -buffer_cell $::env(RTI_ECO_HOLD_BUFFER) -load_pins $pin -buffer_name eco_hold_$hold_buffers \
+      -net_name eco_hold_${hold_buffers}_net
+    incr hold_buffers
+  }
+}
+utl::info FLW 926 "eco: $hold_buffers hold buffers at [llength $hold_lines] endpoints"
 detailed_placement
 global_route -end_incremental
 

@@ -1,0 +1,35 @@
+# HOLD ENDPOINTS FOR THE ECO, AT FF ALONE
+# The flow's sessions read the SDC before the parasitics, so its port budgets count from another reference
+# register: the routed tile v5 read -68 ps of hold at index_out[3] there, where sign-off read -8.5 ps (run
+# rti_tile_v5_signoff). So the endpoints to mend are taken here from a session with the fast libraries alone,
+# sign-off's FF parasitics of the routed database, and the committed SDC read after them as sign-off reads it. Every endpoint whose hold
+# slack is under RTI_ECO_HOLD_MARGIN is written with its slack to RTI_ECO_HOLD_LIST for tile_eco.tcl.
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/5_route.odb
+# Sign-off's own FF parasitics of the same database, as its ECO rounds are read (RTI_ECO_SPEF).
+if {![file exists $::env(RTI_ECO_SPEF)]} {
+  utl::error FLW 927 "eco: no parasitics at $::env(RTI_ECO_SPEF)"
+}
+read_spef $::env(RTI_ECO_SPEF)
+# The SDC counts the port budgets from the register nearest the mean clock arrival, which it picks when it is
+# read, so it is read after the parasitics, as sign-off reads it.
+set ::clock_tree_built 1
+read_sdc $::env(RTI_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set margin [expr {$::env(RTI_ECO_HOLD_MARGIN) * 1e-12}]
+set count 0
+set file [open $::env(RTI_ECO_HOLD_LIST) w]
+foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+  set pin [get_property $path endpoint]
+  set slack [get_property $path slack]
+  puts $file [format "%s %.2f" [get_full_name $pin] $slack]
+  incr count
+}
+close $file
+utl::info FLW 918 [format "eco: %d endpoints under %.1f ps of hold at FF alone, worst %.1f ps" $count \
+  $::env(RTI_ECO_HOLD_MARGIN) [expr {[sta::worst_slack_cmd min] * 1e12}]]

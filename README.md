@@ -12,13 +12,15 @@ slave. The load-store unit's 512-bit return bus passes through the tiles from th
 The top after its clock tree: the west end with its two SRAM columns, two rows of eight tiles and the turn region
 at the east end (run `rti_first_full_pass`). The routed tile is in `runs/rti_tile_routed.png`.
 
-**Status: not signed off.** This is the first full pass. The tile is routed to GDS, and a whole `signoff run` on it
-reads FAIL: 20 checks pass, slack (setup -5.3 ps at SS on 6 endpoints) and clocks (the port window at SS and TT)
-are open, and routing, power and IR were ended by the machine's memory limit in that run; run again alone,
-they pass (run `rti_tile_v4_signoff`). The top has its clock tree on the tile's views, but it is not routed: global routing ended
-with overflow over the tiles, and detailed routing was stopped after its first pass with 78,750 violations (run
-`rti_first_full_pass`). So the top has no GDS and no `signoff run` yet. The misses stand in `signoff/pending` and in
-the table below. RTL freeze is not declared.
+**Status: not signed off.** This is the first full pass. The tile is routed to GDS (run `rti_tile_v5_signoff`),
+and a whole `signoff run` on it reads FAIL: 23 checks pass; electrical fails on the scan-enable slew at two
+pins; slack (hold -8.5 ps at FF on 11 paths from input ports) and clocks (the port window at SS and TT) are open.
+A scripted ECO stage for the hold and slew misses (`make rti_tile-eco`) is written, but its detailed route was
+ended twice by the machine's memory limit beside the top's routing, so it has no result yet. The top's global
+routing overflowed over the tiles in the first try; with an M6 corridor kept free over each tile's clock and hold
+pins it routes globally with no overflow (`rti_top_corridor`, run `rti_top_v2`). Its detailed routing has not
+finished, so the top has no GDS and no `signoff run` yet. The misses stand in `signoff/pending` and in the table
+below. RTL freeze is not declared.
 
 ## Targets and results
 
@@ -26,21 +28,21 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile routed -5.3 ps at sign-off (6 endpoints); top -61.3 ps after its clock tree (flow estimate) | `rti_tile_v4_signoff`, `rti_first_full_pass` |
-| hold at FF | 0 | tile routed +0.05 ps at sign-off (met at every corner); top -29.4 ps after its clock tree | `rti_tile_v4_signoff`, `rti_first_full_pass` |
+| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile routed +14.6 ps at sign-off; top -61.3 ps after its clock tree (flow estimate) | `rti_tile_v5_signoff`, `rti_top_v2` |
+| hold at FF | 0 | tile routed -8.5 ps at sign-off on 11 input port paths (ECO stage written, not completed); top -29.4 ps after its clock tree | `rti_tile_v5_signoff`, `rti_top_v2` |
 | ray-triangle tests per tile-cycle | 100% | 100% with the decoder ahead; 57% without (open) | bench `workload` |
 | ray entry to hit record | at most 110 cycles | 105 | bench `workload` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | signoff `--only mutants` |
 | coverage | 90% of lines and branches | 100% and 100% | signoff `--only coverage` |
-| tile cells | estimate 24,000, limit 48,000 | 50,819 synthesized; 59,105 placed in the routed tile; signoff `size` passes | `rti_tile_v4_signoff` |
+| tile cells | estimate 24,000, limit 48,000 | 50,819 synthesized; 59,106 placed in the routed tile; signoff `size` passes | `rti_tile_v5_signoff` |
 | top cells of its own | estimate 16,000, limit 32,000 | 107,027 synthesized, macros and tile instances included; 126,373 after the clock tree | `rti_first_full_pass` |
 | clock insertion delay | at most 595 ps | 1,092.5 ps at SS, 671.8 ps at FF from the port to the last register, tiles included (top clock-tree database, routed tile) | `rti_first_full_pass` |
-| clock skew | at most 100 ps | top 155.8 ps at SS, 159.2 ps at FF over 76,498 registers (clock-tree database); tile 118.0 ps at SS, 61.6 ps at FF (routed) | `rti_first_full_pass`, `rti_tile_v4_signoff` |
-| port flop offset in the tile | inputs 30 ps before outputs at FF | 37.1 ps between the group means; port registers 75.1 ps from the mean at SS and 52.4 ps at TT against sign-off's 44.4 ps | `rti_tile_v4_signoff` |
-| SLVT share | at most 28% | tile 5.1% routed; top 0.8% after its clock tree | `rti_tile_v4_signoff`, `rti_first_full_pass` |
-| utilization | tile 58%, top 52% | tile 52.7% routed; top 45.7% of the west end, turn and strips after its clock tree | `rti_tile_v4_signoff`, `rti_first_full_pass` |
-| power at the workload | | tile 24.6 mW at TT (15.5 internal, 9.0 switching, 0.08 leakage; clock 6.3) | `rti_tile_v4_signoff` |
-| IR drop | tile 0.75%, top 2.25% | tile 0.31% (2.14 mV, static); top not run, bumps at 38.4 um | `rti_tile_v4_signoff` |
+| clock skew | at most 100 ps | top 155.8 ps at SS, 159.2 ps at FF over 76,498 registers (clock-tree database); tile 101.5 ps at SS, 60.1 ps at FF (routed) | `rti_first_full_pass`, `rti_tile_v5_signoff` |
+| port flop offset in the tile | inputs 30 ps before outputs at FF | 37.9 ps between the group means (routed); port registers 61.6 ps from the mean at SS and 46.9 ps at TT against sign-off's 44.4 ps | `rti_tile_v5_signoff` |
+| SLVT share | at most 28% | tile 5.1% routed (v4); top 0.8% after its clock tree | `rti_tile_v4_signoff`, `rti_first_full_pass` |
+| utilization | tile 58%, top 52% | tile 52.7% routed; top 45.7% of the west end, turn and strips after its clock tree | `rti_tile_v5_signoff`, `rti_first_full_pass` |
+| power at the workload | | tile 25.1 mW at TT (15.9 internal, 9.1 switching, 0.11 leakage; clock 6.7) | `rti_tile_v5_signoff` |
+| IR drop | tile 0.75%, top 2.25% | tile 0.31% (2.17 mV, static); top not run, bumps at 38.4 um | `rti_tile_v5_signoff` |
 | pin offsets | 0 | 0.000 um over 11,346 connections (top clock-tree database); not on a routed top | `rti_first_full_pass` |
 | flat timing, hops | met | hops: setup at least 338.1 ps at SS, hold at least 20.0 ps at FF (11 to 12; clock-tree top, routed tile v4); the design: hold request -235.7 ps setup at tile 8, hit_data -39.2 ps hold at FF, entry into tile 0 -80.6 ps setup and -28.2 ps hold | `rti_first_full_pass` |
 

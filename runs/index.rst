@@ -171,3 +171,12 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      - 0
      - 0 beyond stock
      - 7,559 cells
+   * - ``rti_top_v2``
+     - top
+     - detailed routing, first try ended by the memory limit in its ninth pass
+     - -61.3
+     -
+     - -29.4
+     - 0
+     - 39 after the fifth pass
+     - 126,373 cells at the clock tree

@@ -97,5 +97,14 @@ the SDC read after them gave the same 11 endpoints and the same -8.5 ps as sign-
    [INFO FLW-0965] eco: 69 nets routed again
 
 ``repair_design`` was tried first for the slew and stopped on a net whose global route it could not rebuild
-(``RSZ-0074``); a first ECO run was ended by the kernel (out of memory) in its detailed route while the top's
-detailed routing held 40 GB.
+(``RSZ-0074``). Two runs of the stage were ended by the kernel (out of memory) in their detailed route while the
+top's detailed routing held 40 GB. A third, with eight threads beside the top's second routing try, reached the
+end of detailed routing and then crashed (signal 11) after ``checkConnectivity break`` on 642 nets, far more
+than the 69 whose wires it had removed. So the ECO stage has no result; the routed v5 database, its GDS and its
+views are unchanged, and the hold, slew and window misses above stand. The cause of the broken nets has not been
+found; the kit's closing notes give a fallback, routing every signal net again from the kept guides (about
+20 minutes at this size), which has not been tried.
+
+The project's checks on ``6_final`` (v5, before any ECO): ``check_floorplan`` PASS, 59,106 cells, SLVT 10.1%
+(5.1% in v4: the delay stages and the larger setup margin), scan flops 3,955 on four chains of 988 to 989,
+utilization 52.7%; the scan shift simulation passes through every chain (``check-scan-tile``, 10 s).

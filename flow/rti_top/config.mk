@@ -112,6 +112,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(RTI_FLOW)/top_global_route.tcl
 # the stage (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The router's passes after the seventh hunt the last few violations tile by tile; in run rti_top_v2 they held 39
+# violations and grew from 39 to 49 GB until the kernel ended the run, which left no database. The router stops
+# after its seventh pass, and what is left goes to an ECO on the routed database.
+export DETAILED_ROUTE_END_ITERATION = 7
 
 # FINISH
 # The SRAM macro has no layout in the platform, so its cell stays empty in the merged GDS.

@@ -1,0 +1,39 @@
+Top: run v2, on the tile's corridor abstract
+============================================
+
+Run v2 of ``rti_top`` was built from synthesis with commit ``6b72cdb`` in a work folder of its own (six threads to
+global routing, eight for detailed routing). Its tile views were the LEF with the M6 corridor cut out
+(``rti_top_corridor``) and, up to global routing, the Liberty views of the tile's clock-tree database of run v4
+(the same as in ``rti_first_full_pass``). The routed tile v5's abstract, written later, has the same LEF text, so
+the database fits tile v5; its Liberty views were put in place before detailed routing, which does not time.
+
+.. code-block:: text
+
+   1_synth 25 s, 2_floorplan 2 min, 3_3_place_gp 11 min, 3_4 and 3_5 5 min, 4_1_cts 18 min, 5_1_grt 14 min
+   [INFO FLW-0996] top: west end 1057.3 ps, hold register 1069.4 ps, array 1060.7 ps (762.1 at the pins and 298.6 inside)
+   [INFO FLW-0999] top: 28 delay buffers match the west end and the hold register to the array
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 340 hold buffers.
+   worst slack max -61.29, worst slack min -29.44            4_1_cts (as in rti_first_full_pass)
+   Total overflow 0 (M2 to M7), usage 12.25%                 5_1_grt
+
+Detailed routing, eight threads:
+
+.. code-block:: text
+
+   iteration   violations   time     memory
+   0           50,462       35 min   39.1 GB peak
+   1            7,945       41 min   42.8 GB peak
+   2            6,653       about 30 min
+   3              414       17 min
+   4              106        6 min
+   5               63        3 min
+   6               39        2 min   (guides tiles)
+   7               39        1 min   (guides tiles)
+   8                         ended by the kernel 14 min in (stubborn tiles): 46 to 49 GB, out of memory
+
+The 39 violations left after the fifth pass were 48 metal spacing, 7 shorts and 6 end-of-line keep-outs in the
+report of the fifth pass, nearly all on M3 between a scan-enable leaf net and VSS in the west end (x under
+110 um). The router writes no database until it ends, so this try left none. Detailed routing was started again
+with its last iteration set to 7 (``DETAILED_ROUTE_END_ITERATION = 7`` in the configuration), so that it ends before the stubborn-tile
+passes.

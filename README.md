@@ -15,8 +15,9 @@ at the east end (run `rti_first_full_pass`). The routed tile is in `runs/rti_til
 **Status: not signed off.** This is the first full pass. The tile is routed to GDS (run `rti_tile_v5_signoff`),
 and a whole `signoff run` on it reads FAIL: 23 checks pass; electrical fails on the scan-enable slew at two
 pins; slack (hold -8.5 ps at FF on 11 paths from input ports) and clocks (the port window at SS and TT) are open.
-A scripted ECO stage for the hold and slew misses (`make rti_tile-eco`) is written, but its detailed route was
-ended twice by the machine's memory limit beside the top's routing, so it has no result yet. The top's global
+A scripted ECO stage for the hold and slew misses (`make rti_tile-eco`) is written, but it has no result yet:
+its detailed route was ended twice by the machine's memory limit beside the top's routing, and a third run
+crashed after finding 642 broken nets (`rti_tile_v5_signoff`). The top's global
 routing overflowed over the tiles in the first try; with an M6 corridor kept free over each tile's clock and hold
 pins it routes globally with no overflow (`rti_top_corridor`, run `rti_top_v2`). Its detailed routing has not
 finished, so the top has no GDS and no `signoff run` yet. The misses stand in `signoff/pending` and in the table
@@ -39,7 +40,7 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 | clock insertion delay | at most 595 ps | 1,092.5 ps at SS, 671.8 ps at FF from the port to the last register, tiles included (top clock-tree database, routed tile) | `rti_first_full_pass` |
 | clock skew | at most 100 ps | top 155.8 ps at SS, 159.2 ps at FF over 76,498 registers (clock-tree database); tile 101.5 ps at SS, 60.1 ps at FF (routed) | `rti_first_full_pass`, `rti_tile_v5_signoff` |
 | port flop offset in the tile | inputs 30 ps before outputs at FF | 37.9 ps between the group means (routed); port registers 61.6 ps from the mean at SS and 46.9 ps at TT against sign-off's 44.4 ps | `rti_tile_v5_signoff` |
-| SLVT share | at most 28% | tile 5.1% routed (v4); top 0.8% after its clock tree | `rti_tile_v4_signoff`, `rti_first_full_pass` |
+| SLVT share | at most 28% | tile 10.1% routed; top 0.8% after its clock tree | `rti_tile_v5_signoff`, `rti_first_full_pass` |
 | utilization | tile 58%, top 52% | tile 52.7% routed; top 45.7% of the west end, turn and strips after its clock tree | `rti_tile_v5_signoff`, `rti_first_full_pass` |
 | power at the workload | | tile 25.1 mW at TT (15.9 internal, 9.1 switching, 0.11 leakage; clock 6.7) | `rti_tile_v5_signoff` |
 | IR drop | tile 0.75%, top 2.25% | tile 0.31% (2.17 mV, static); top not run, bumps at 38.4 um | `rti_tile_v5_signoff` |

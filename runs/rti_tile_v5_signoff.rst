@@ -102,8 +102,11 @@ top's detailed routing held 40 GB. A third, with eight threads beside the top's 
 end of detailed routing and then crashed (signal 11) after ``checkConnectivity break`` on 642 nets, far more
 than the 69 whose wires it had removed. So the ECO stage has no result; the routed v5 database, its GDS and its
 views are unchanged, and the hold, slew and window misses above stand. The cause of the broken nets has not been
-found; the kit's closing notes give a fallback, routing every signal net again from the kept guides (about
-20 minutes at this size), which has not been tried.
+proven. That run began with a fresh global route of the whole routed tile; the stage now follows the ECO round
+of the kit's closing notes instead: the incremental global route starts from the routed wires, and the touched
+nets lose their wires before it ends. A fourth run in that form was ended by the memory limit again before its
+detailed route finished, so it is untried. The notes' fallback, routing every signal net again from the kept
+guides (about 20 minutes at this size), has not been tried either.
 
 The project's checks on ``6_final`` (v5, before any ECO): ``check_floorplan`` PASS, 59,106 cells, SLVT 10.1%
 (5.1% in v4: the delay stages and the larger setup margin), scan flops 3,955 on four chains of 988 to 989,

@@ -21,9 +21,11 @@ proc extracted_slack {label} {
 extracted_slack "before repair"
 
 # The repair needs room, so the fillers go and come back at the end.
+# The incremental global route starts from the routed wires, as the kit's closing notes give an ECO round; a
+# fresh global route here (the stage's first form) left 642 nets broken after the detailed route, which then
+# crashed (run rti_tile_v5_signoff).
 remove_fillers
 source $::env(FASTROUTE_TCL)
-global_route {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -105,9 +107,9 @@ foreach line $hold_lines {
 }
 utl::info FLW 926 "eco: $hold_buffers hold buffers at [llength $hold_lines] endpoints"
 detailed_placement
-global_route -end_incremental
 
-# Every net on a cell that is new, resized or moved loses its wire and is routed again.
+# Every net on a cell that is new, resized or moved loses its wire before the incremental global route ends, and
+# is routed again.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -126,6 +128,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
+global_route -end_incremental
 utl::info FLW 965 "eco: [dict size $touched] nets routed again"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)

@@ -10,7 +10,7 @@ slave. The load-store unit's 512-bit return bus passes through the tiles from th
 ![top after its clock tree](runs/rti_top_clock_tree.png)
 
 The top after its clock tree: the west end with its two SRAM columns, two rows of eight tiles and the turn region
-at the east end (run `rti_first_full_pass`). The routed tile is in `runs/rti_tile_routed.png`.
+at the east end (run `rti_first_full_pass`). The routed tile (run `rti_tile_v5_signoff`) is in `runs/rti_tile_routed.png`.
 
 **Status: not signed off.** This is the first full pass. The tile is routed to GDS (run `rti_tile_v5_signoff`),
 and a whole `signoff run` on it reads FAIL: 23 checks pass; electrical fails on the scan-enable slew at two

@@ -111,3 +111,6 @@ guides (about 20 minutes at this size), has not been tried either.
 The project's checks on ``6_final`` (v5, before any ECO): ``check_floorplan`` PASS, 59,106 cells, SLVT 10.1%
 (5.1% in v4: the delay stages and the larger setup margin), scan flops 3,955 on four chains of 988 to 989,
 utilization 52.7%; the scan shift simulation passes through every chain (``check-scan-tile``, 10 s).
+
+The layout picture ``runs/rti_tile_routed.png`` is of this database (``make rti_tile-image RTI_IMAGE_STAGE=6_final
+RTI_IMAGE_TAG=routed``).

@@ -88,6 +88,7 @@ OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the ASAP7 platf
 | `make check-xprop` | the four-state reset simulation in Icarus |
 | `make rti_tile-place`, `make rti_top-place` | the flow of one level up to a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `finish`) |
 | `make rti_top-from-cts` | that stage and every later one from the saved databases, for inputs that changed in content only |
+| `make rti_tile-eco` | the ECO stage on the routed tile: hold endpoints from sign-off's FF parasitics (`RTI_ECO_SPEF`), delay buffers at them, the scan-enable root net split, then finish and GDS again; it has not yet run to its end |
 | `make rti_tile-abstract` | the tile's LEF and one Liberty view for each corner, each from a session of its own |
 | `make bump-sources` | the top's supply points for the IR check (`signoff/rti_top.power.toml`) |
 | `make check-scan-tile`, `check-scan-top` | the scan shift simulation through every chain (`RTI_SCAN_STAGE`, `RTI_SCAN_CASE`) |

@@ -104,8 +104,9 @@ than the 69 whose wires it had removed. So the ECO stage has no result; the rout
 views are unchanged, and the hold, slew and window misses above stand. The cause of the broken nets has not been
 proven. That run began with a fresh global route of the whole routed tile; the stage now follows the ECO round
 of the kit's closing notes instead: the incremental global route starts from the routed wires, and the touched
-nets lose their wires before it ends. A fourth run in that form was ended by the memory limit again before its
-detailed route finished, so it is untried. The notes' fallback, routing every signal net again from the kept
+nets lose their wires before it ends. A fourth run in that form was ended by the memory limit again. A fifth,
+after the top's routing had ended, stopped the same way as the third: ``checkConnectivity break`` on 646 nets as
+the detailed router read the database, then signal 11. So the breaks do not come from the fresh global route. The notes' fallback, routing every signal net again from the kept
 guides (about 20 minutes at this size), has not been tried either.
 
 The project's checks on ``6_final`` (v5, before any ECO): ``check_floorplan`` PASS, 59,106 cells, SLVT 10.1%

@@ -37,3 +37,10 @@ report of the fifth pass, nearly all on M3 between a scan-enable leaf net and VS
 110 um). The router writes no database until it ends, so this try left none. Detailed routing was started again
 with its last iteration set to 7 (``DETAILED_ROUTE_END_ITERATION = 7`` in the configuration), so that it ends before the stubborn-tile
 passes.
+
+Second try, with the router stopping after its seventh pass (eight threads, 2 h 12 min, 42.0 GB peak): the same
+passes gave the same counts, 50,462 down to 39, and the router wrote its database with 39 violations (33 metal
+spacing and 1 short on M3, 2 shorts and 3 end-of-line keep-outs on M6), 848,858 um of wire and 1,258,107 vias.
+The finish stage then stopped in the final report's drop analysis (``PSM-0021``: M8 and M9 have no resistance in
+the platform); the top's final report hook now gives them the extraction rules' values
+(``top_final_report.tcl``), and the finish stage was started again on the routed database.

@@ -123,4 +123,4 @@ export ADDITIONAL_GDS = $(RTI_TILE_VIEWS)/../6_final.gds
 export GDS_ALLOW_EMPTY = fakeram7_64x256
 
 # FINAL REPORT
-export PRE_FINAL_REPORT_TCL = $(RTI_FLOW)/final_names.tcl
+export PRE_FINAL_REPORT_TCL = $(RTI_FLOW)/top_final_report.tcl

@@ -16,11 +16,12 @@ at the east end (run `rti_first_full_pass`). The routed tile (run `rti_tile_v5_s
 and a whole `signoff run` on it reads FAIL: 23 checks pass; electrical fails on the scan-enable slew at two
 pins; slack (hold -8.5 ps at FF on 11 paths from input ports) and clocks (the port window at SS and TT) are open.
 A scripted ECO stage for the hold and slew misses (`make rti_tile-eco`) is written, but it has no result yet:
-its detailed route was ended twice by the machine's memory limit beside the top's routing, and a third run
-crashed after finding 642 broken nets (`rti_tile_v5_signoff`). The top's global
+its detailed route was ended twice by the machine's memory limit beside the top's routing, and two runs
+crashed after reading some 640 nets as broken (`rti_tile_v5_signoff`). The top's global
 routing overflowed over the tiles in the first try; with an M6 corridor kept free over each tile's clock and hold
-pins it routes globally with no overflow (`rti_top_corridor`, run `rti_top_v2`). Its detailed routing has not
-finished, so the top has no GDS and no `signoff run` yet. The misses stand in `signoff/pending` and in the table
+pins it routes globally with no overflow (`rti_top_corridor`, run `rti_top_v2`), and its detailed routing ends
+with 39 violations after seven passes. Its finish stage and GDS had not completed at the landing, so the top has
+no `signoff run` yet. The misses stand in `signoff/pending` and in the table
 below. RTL freeze is not declared.
 
 ## Targets and results

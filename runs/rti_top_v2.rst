@@ -44,3 +44,21 @@ spacing and 1 short on M3, 2 shorts and 3 end-of-line keep-outs on M6), 848,858 
 The finish stage then stopped in the final report's drop analysis (``PSM-0021``: M8 and M9 have no resistance in
 the platform); the top's final report hook now gives them the extraction rules' values
 (``top_final_report.tcl``), and the finish stage was started again on the routed database.
+
+The finish stage then ran through (``6_report`` with the drop analysis, merge, 6_final.gds): 321,921 instances
+in the final database, 187,160 of them filler, 26,658 timing repair buffers, 2,486 clock buffers, 20 macros.
+This is the top's first GDS; it holds the routed tile v5 and its 39 routing violations.
+
+A first sign-off run of a few checks on it (``signoff run signoff/rti_top.toml -D tile=FOLDER --only
+lock,placement,size,structure,routing``, folder ``build/signoff/rti_top_v2_partial``, FOLDER the tile v5 views and
+GDS), at the end of the session:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  structure    7 of 7 items passed
+   OPEN  size         1 of 2 items passed: 96,219 cells (at most 48,000), buffers and ties aside; pending
+
+The rest of the top's sign-off (routing had not ended when this was written; timing, clocks, power, IR, drc and
+lvs not started), the top's own checks on the routed database and the ECO of its 39 violations are still to run.

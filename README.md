@@ -20,8 +20,8 @@ its detailed route was ended twice by the machine's memory limit beside the top'
 crashed after reading some 640 nets as broken (`rti_tile_v5_signoff`). The top's global
 routing overflowed over the tiles in the first try; with an M6 corridor kept free over each tile's clock and hold
 pins it routes globally with no overflow (`rti_top_corridor`, run `rti_top_v2`), and its detailed routing ends
-with 39 violations after seven passes. Its finish stage and GDS had not completed at the landing, so the top has
-no `signoff run` yet. The misses stand in `signoff/pending` and in the table
+with 39 violations after seven passes. Its finish stage wrote the top's first GDS at the end of the session; only lock,
+placement, structure (pass) and size (open, 96,219 cells) of its sign-off have run. The misses stand in `signoff/pending` and in the table
 below. RTL freeze is not declared.
 
 ## Targets and results

@@ -60,5 +60,8 @@ GDS), at the end of the session:
    PASS  structure    7 of 7 items passed
    OPEN  size         1 of 2 items passed: 96,219 cells (at most 48,000), buffers and ties aside; pending
 
-The rest of the top's sign-off (routing had not ended when this was written; timing, clocks, power, IR, drc and
-lvs not started), the top's own checks on the routed database and the ECO of its 39 violations are still to run.
+   FAIL  routing      4 of 9 items passed, 1,542 s: the router's 39 violations (33 M3 spacing, VSS to scan-enable
+                      leaf nets in the west end; a short VSS to net12480 on M3; a short and 3 end-of-line keep-outs
+                      on M6 between tile_trail_in[2795] and [2825] at u_tile[7]'s east edge, 1080.8, 117.3 um)
+
+The rest of the top's sign-off (timing, clocks, power, IR, drc and lvs not started), the top's own checks on the routed database and the ECO of its 39 violations are still to run.

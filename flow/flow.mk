@@ -22,10 +22,17 @@ define rti_level_rules
 .PHONY: $(1)-$(2) $(1)-redo-$(2)
 $(1)-$(2):
 	$$(call rti_orfs,$(1)) $(2)
+	$$(if $$(filter finish,$(2)),$$(call rti_gds_again,$(1)))
 $(1)-redo-$(2):
 	$$(call rti_orfs,$(1)) clean_$(2)
 	$$(call rti_orfs,$(1)) $(2)
+	$$(if $$(filter finish,$(2)),$$(call rti_gds_again,$(1)))
 endef
+# GDS FROM THE FINAL DEF
+# KLayout's DEF reader draws a wire's short last segment without the database's extension (def_short_ends.py);
+# such end points are dropped from 6_final.def and the GDS is streamed again.
+rti_gds_again = python3 $(RTI_FLOW_ROOT)/flow/scripts/def_short_ends.py $(call rti_results,$(1))/6_final.def && \
+  $(call rti_orfs,$(1)) do-gds
 $(foreach level,$(RTI_LEVELS),$(foreach stage,$(RTI_STAGES),$(eval $(call rti_level_rules,$(level),$(stage)))))
 
 # rti_top-from-cts and the like run that stage and every later one from the saved databases, without checking
@@ -40,6 +47,7 @@ $(1)-from-route:
 	$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $(1)-from-finish
 $(1)-from-finish:
 	$$(call rti_orfs,$(1)) do-finish
+	python3 $(RTI_FLOW_ROOT)/flow/scripts/def_short_ends.py $$(call rti_results,$(1))/6_final.def
 	$$(call rti_orfs,$(1)) do-gds
 endef
 $(foreach level,$(RTI_LEVELS),$(eval $(call rti_from_rules,$(level))))
@@ -177,12 +185,14 @@ RTI_ECO_SPLIT_NETS ?= scan_en_root_net
 RTI_ECO_HOLD_MARGIN ?= 5
 RTI_ECO_HOLD_STEP ?= 10
 RTI_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
+RTI_ECO_REROUTE_ALL ?= 1
 RTI_ECO_HOLD_LIST = $(call rti_results,rti_tile)/eco_hold.txt
 # Sign-off's FF parasitics of the routed tile, from the folder of the run that the ECO answers
 RTI_ECO_SPEF ?= $(RTI_FLOW_ROOT)/build/signoff/rti_tile/parasitics/FF.spef
 rti_eco_vars = RTI_ECO_SETUP_MARGIN=$(RTI_ECO_SETUP_MARGIN) RTI_ECO_SPLIT_NETS=$(RTI_ECO_SPLIT_NETS) \
   RTI_ECO_HOLD_MARGIN=$(RTI_ECO_HOLD_MARGIN) RTI_ECO_HOLD_STEP=$(RTI_ECO_HOLD_STEP) \
-  RTI_ECO_HOLD_BUFFER=$(RTI_ECO_HOLD_BUFFER) RTI_ECO_HOLD_LIST=$(RTI_ECO_HOLD_LIST) RTI_ECO_SPEF=$(RTI_ECO_SPEF)
+  RTI_ECO_HOLD_BUFFER=$(RTI_ECO_HOLD_BUFFER) RTI_ECO_HOLD_LIST=$(RTI_ECO_HOLD_LIST) RTI_ECO_SPEF=$(RTI_ECO_SPEF) \
+  RTI_ECO_REROUTE_ALL=$(RTI_ECO_REROUTE_ALL)
 .PHONY: rti_tile-eco
 rti_tile-eco:
 	$(rti_eco_vars) $(call rti_orfs,rti_tile) run \
@@ -190,3 +200,36 @@ rti_tile-eco:
 	$(rti_eco_vars) $(call rti_orfs,rti_tile) run \
 	  RUN_SCRIPT=$(RTI_FLOW_ROOT)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) rti_tile-from-finish
+
+# TOP ECO
+# On the routed top: timing repair with sign-off's parasitics, rail feeds under the SRAM halos, and the supply via
+# stacks and signal nets under the router's last violations (top_eco.tcl); then finish and GDS again from it.
+RTI_TOP_ECO_DRC ?= $(RTI_FLOW_ROOT)/build/rti_top/reports/asap7/rti_top/base/5_route_drc.rpt
+# Sign-off's SS and FF parasitics of the routed top, from the folder of the run that the ECO answers
+RTI_TOP_ECO_SPEF_DIR ?= $(RTI_FLOW_ROOT)/build/signoff/rti_top/parasitics
+RTI_TOP_ECO_REACH ?= 0.05
+RTI_TOP_ECO_ITERATIONS ?= 10
+RTI_TOP_ECO_SETUP_MARGIN ?= 5
+RTI_TOP_ECO_HOLD_MARGIN ?= 5
+RTI_TOP_ECO_MAX_FEEDS ?= 400
+rti_top_eco_vars = RTI_TOP_ECO_DRC=$(RTI_TOP_ECO_DRC) RTI_TOP_ECO_SPEF_DIR=$(RTI_TOP_ECO_SPEF_DIR) \
+  RTI_TOP_ECO_REACH=$(RTI_TOP_ECO_REACH) RTI_TOP_ECO_ITERATIONS=$(RTI_TOP_ECO_ITERATIONS) \
+  RTI_TOP_ECO_SETUP_MARGIN=$(RTI_TOP_ECO_SETUP_MARGIN) RTI_TOP_ECO_HOLD_MARGIN=$(RTI_TOP_ECO_HOLD_MARGIN) \
+  RTI_TOP_ECO_MAX_FEEDS=$(RTI_TOP_ECO_MAX_FEEDS)
+.PHONY: rti_top-eco rti_top-eco-repair
+rti_top-eco:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) rti_top-eco-repair
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) rti_top-eco-route
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) rti_top-from-finish
+rti_top-eco-repair:
+	$(rti_top_eco_vars) $(call rti_orfs,rti_top) run \
+	  RUN_SCRIPT=$(RTI_FLOW_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+# The detailed route of the ECO, tried again while it stops on a pin without an access point (FLW-0957).
+RTI_TOP_ECO_ROUTE_TRIES ?= 4
+.PHONY: rti_top-eco-route
+rti_top-eco-route:
+	for try in $$(seq $(RTI_TOP_ECO_ROUTE_TRIES)); do \
+	  $(rti_top_eco_vars) $(call rti_orfs,rti_top) run \
+	    RUN_SCRIPT=$(RTI_FLOW_ROOT)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$try && exit 0; \
+	  grep -q FLW-0957 $(RTI_FLOW_ROOT)/build/rti_top/logs/asap7/rti_top/base/5_5_eco_route_$$try.log || exit 1; \
+	done; exit 1

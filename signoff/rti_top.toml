@@ -65,8 +65,8 @@ reason = "four-phase request of the register handshake, a level held until the a
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.core_acknowledge"]
-reason = "four-phase acknowledge of the register handshake, a level that follows the request"
+from = ["u_regs.u_core.acknowledge"]
+reason = "four-phase acknowledge of the register handshake, a level that follows the request (the register's name in the flattened final netlist)"
 
 [[crossing]]
 scheme = "qualified"
@@ -76,9 +76,9 @@ reason = "index, write flag and write data are loaded with the request and held 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.core_read_data"]
+from = ["u_regs.u_core.read_data"]
 gated_by = ["u_regs.acknowledge"]
-reason = "read data is loaded with the acknowledge and held until the next access"
+reason = "read data is loaded with the acknowledge and held until the next access (the registers' name in the flattened final netlist)"
 
 # PORT BUDGETS
 # The specification's budgets by interface are in the limits. Scan ports take the ray budget in functional mode,

@@ -129,7 +129,25 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
-utl::info FLW 965 "eco: [dict size $touched] nets routed again"
+utl::info FLW 965 "eco: [dict size $touched] nets touched by the repair"
+
+# FULL DETAILED ROUTE
+# In both earlier forms of this stage the detailed router read some 640 untouched nets of the routed tile as
+# broken (checkConnectivity) and then crashed (run rti_tile_v5_signoff). With RTI_ECO_REROUTE_ALL = 1 every
+# signal wire is destroyed here and the router routes the whole tile again from the kept guides.
+if {$::env(RTI_ECO_REROUTE_ALL)} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 967 "eco: every signal wire destroyed ($destroyed nets); the detailed route starts from the guides"
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 check_placement

@@ -1,0 +1,302 @@
+# ECO ON THE ROUTED TOP
+# One round on the routed database, in this order:
+# - TIMING: electrical, setup and hold repair with sign-off's own parasitics of the routed top (RTI_TOP_ECO_SPEF_DIR,
+#   SS and FF), the SDC read after them as sign-off reads it. Sign-off of run rti_top_v2 found scan-enable branch
+#   inputs at 1.41 ns of slew, setup -131.9 ps at SS into the SRAMs' write data, and hold -94.2 ps on input ports
+#   into the vertex intake, none of which the flow's own sessions had left.
+# - RAIL FEEDS: pdngen puts no via stack from an M7 strap to an M2 rail inside an SRAM's grid halo, so the rows
+#   under each SRAM's halo were fed only from beyond it: sign-off read 37.5 mV of drop there (run rti_top_v2). Each
+#   missing stack is added, as a copy of one of the grid's own stacks of the same net.
+# - ROUTING: detailed routing of run rti_top_v2 stopped after its seventh pass with 39 violations, from its own
+#   report (RTI_TOP_ECO_DRC). A violation on M3 between a supply and a signal lies at the M3 landing of a via stack
+#   from an M7 strap to the M2 rail: that one stack is taken out, and the strap stays joined to the rail on every
+#   other row. Every other violation names signal nets, whose wires are destroyed and routed again.
+# Then the incremental global route. It reads 5_route_pre_eco.odb (made from 5_route.odb on the first run) and
+# writes 5_4_eco.odb, which top_eco_route.tcl routes in detail.
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+set results $::env(RESULTS_DIR)
+if {![file exists $results/5_route_pre_eco.odb]} {
+  file copy $results/5_route.odb $results/5_route_pre_eco.odb
+}
+
+# LOADING
+# Both corners in one session serve repair; the block's views are written elsewhere, one corner a session.
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $results/5_route_pre_eco.odb
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set spef_dir $::env(RTI_TOP_ECO_SPEF_DIR)
+foreach {corner file} {slow SS.spef fast FF.spef} {
+  if {![file exists $spef_dir/$file]} {
+    utl::error FLW 945 "top eco: no parasitics at $spef_dir/$file"
+  }
+  read_spef -corner $corner $spef_dir/$file
+}
+# The SDC counts the port budgets from the register nearest the mean clock arrival, which it picks when it is read,
+# so it is read after the parasitics, as sign-off reads it.
+set ::clock_tree_built 1
+read_sdc $::env(RTI_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+proc eco_slack {label} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  utl::info FLW 946 [format "top eco: %s, worst setup %.1f ps, worst hold %.1f ps" $label [expr {$setup * 1e12}] \
+    [expr {$hold * 1e12}]]
+}
+eco_slack "before repair"
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+
+# TIMING
+# The functional SDC holds scan_en at 0, so repair would leave the enable's tree bare; its case is lifted for the
+# electrical repair only.
+unset_case_analysis [get_ports $::env(RTI_SCAN_EN)]
+repair_design -verbose
+set_case_analysis 0 [get_ports $::env(RTI_SCAN_EN)]
+repair_timing -setup -setup_margin $::env(RTI_TOP_ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $::env(RTI_TOP_ECO_HOLD_MARGIN) -verbose
+eco_slack "after repair (placement estimates on the new nets)"
+detailed_placement
+check_placement
+
+# RAIL FEEDS
+set ::macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend ::macros [$inst getBBox]
+  }
+}
+proc inside_macro {x y} {
+  foreach box $::macros {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+set added 0
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set straps {}
+  set rails {}
+  set stacks {}
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via ne "NULL" && [string match VIA23* [$via getName]]} {
+          lassign [$sbox getViaXY] vx vy
+          dict set stacks "$vx $vy" $swire
+        }
+        continue
+      }
+      set layer [[$sbox getTechLayer] getName]
+      if {$layer eq "M7" && [$sbox getWireShapeType] eq "STRIPE"} {
+        lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      } elseif {$layer eq "M2" && [$sbox getWireShapeType] eq "FOLLOWPIN"} {
+        lappend rails [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  if {[dict size $stacks] == 0} {
+    utl::error FLW 947 "top eco: no M2 to M7 stack of $name to copy"
+  }
+  # The template: every via and landing of one of the grid's stacks, centred on its M2 to M3 via.
+  set reference [lindex [dict keys $stacks] [expr {[dict size $stacks] / 2}]]
+  lassign $reference rx ry
+  set template {}
+  foreach sbox [[dict get $stacks $reference] getWires] {
+    set cx [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+    set cy [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+    if {$cx != $rx || $cy != $ry} {
+      continue
+    }
+    if {[$sbox isVia]} {
+      lassign [$sbox getViaXY] vx vy
+      set via [$sbox getBlockVia]
+      set tech_via [$sbox getTechVia]
+      lappend template [list via [expr {$via ne "NULL" ? $via : $tech_via}] [expr {$vx - $rx}] [expr {$vy - $ry}] \
+        [$sbox getWireShapeType]]
+    } elseif {[$sbox getWireShapeType] eq "DRCFILL"} {
+      lappend template [list box [$sbox getTechLayer] [expr {[$sbox xMin] - $rx}] [expr {[$sbox yMin] - $ry}] \
+        [expr {[$sbox xMax] - $rx}] [expr {[$sbox yMax] - $ry}]]
+    }
+  }
+  if {[llength $template] < 5} {
+    utl::error FLW 948 "top eco: the stack of $name at $reference has only [llength $template] shapes"
+  }
+  set swire [dict get $stacks $reference]
+  set net_added 0
+  foreach rail $rails {
+    lassign $rail rx0 ry0 rx1 ry1
+    set y [expr {($ry0 + $ry1) / 2}]
+    foreach strap $straps {
+      lassign $strap sx0 sy0 sx1 sy1
+      if {$sx0 < $rx0 || $sx1 > $rx1 || $sy0 > $ry0 || $sy1 < $ry1} {
+        continue
+      }
+      set x [expr {($sx0 + $sx1) / 2}]
+      if {[dict exists $stacks "$x $y"] || [inside_macro $x $y]} {
+        continue
+      }
+      foreach shape $template {
+        if {[lindex $shape 0] eq "via"} {
+          lassign $shape - via dx dy type
+          odb::dbSBox_create $swire $via [expr {$x + $dx}] [expr {$y + $dy}] $type
+        } else {
+          lassign $shape - layer x0 y0 x1 y1
+          odb::dbSBox_create $swire $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] DRCFILL
+        }
+      }
+      incr net_added
+    }
+  }
+  utl::info FLW 949 "top eco: $net_added via stacks added from M7 to M2 rails of $name ([llength $template] shapes each)"
+  incr added $net_added
+}
+if {$added > $::env(RTI_TOP_ECO_MAX_FEEDS)} {
+  utl::error FLW 950 "top eco: $added rail feeds is more than RTI_TOP_ECO_MAX_FEEDS; the grid is not what this stage expects"
+}
+
+# ROUTING MARKERS
+if {![file exists $::env(RTI_TOP_ECO_DRC)]} {
+  utl::error FLW 933 "top eco: no routing report at $::env(RTI_TOP_ECO_DRC)"
+}
+set report [open $::env(RTI_TOP_ECO_DRC)]
+set markers {}
+set type ""
+set sources {}
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^violation type: (.*)$} $line - type]} {
+    set sources {}
+  } elseif {[regexp {^\s*srcs: (.*)$} $line - text]} {
+    set sources [regexp -all -inline {(?:net|inst|pin|obs):\S+} $text]
+  } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $line - \
+      x0 y0 x1 y1 layer]} {
+    lappend markers [list $type $sources [list $x0 $y0 $x1 $y1] $layer]
+  } elseif {[string trim $line] ne ""} {
+    utl::error FLW 934 "top eco: unread line in the routing report: $line"
+  }
+}
+close $report
+utl::info FLW 935 "top eco: [llength $markers] violations in $::env(RTI_TOP_ECO_DRC)"
+
+# The stack under a marker is found from its M3 landing: the supply's M3 shape within RTI_TOP_ECO_REACH um of the
+# marker. Every via and landing of that net in the strap's width over that landing's rows goes; the strap and the
+# rails (wire shapes longer than one row) stay.
+proc near {box x0 y0 x1 y1 reach} {
+  expr {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach && [$box yMax] >= $y0 - $reach &&
+        [$box yMin] <= $y1 + $reach}
+}
+set reach [expr {round($::env(RTI_TOP_ECO_REACH) * $units)}]
+set row [expr {round(0.27 * $units)}]
+set stacks {}
+set reroute {}
+foreach marker $markers {
+  lassign $marker type sources box layer
+  lassign [lmap v $box {expr {round($v * $units)}}] x0 y0 x1 y1
+  set supply ""
+  set signals {}
+  foreach source $sources {
+    lassign [split $source :] kind name
+    if {$kind ne "net"} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 936 "top eco: no net $name in the database"
+    }
+    if {[$net getSigType] in {POWER GROUND}} {
+      set supply $net
+    } else {
+      lappend signals $net
+    }
+  }
+  if {$supply ne "" && $layer eq "M3"} {
+    set landing ""
+    foreach swire [$supply getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M3"} {
+          continue
+        }
+        if {[near $sbox $x0 $y0 $x1 $y1 $reach]} {
+          set landing $sbox
+        }
+      }
+    }
+    if {$landing eq ""} {
+      utl::error FLW 937 "top eco: no M3 landing of [$supply getName] near the $type at $box"
+    }
+    dict set stacks [list [$supply getName] [$landing xMin] [$landing yMin] [$landing xMax] [$landing yMax]] $supply
+  } elseif {[llength $signals] > 0} {
+    foreach net $signals {
+      dict set reroute [$net getName] $net
+    }
+  } else {
+    utl::error FLW 938 "top eco: no net to mend for the $type at $box on $layer"
+  }
+}
+
+set removed 0
+dict for {key supply} $stacks {
+  lassign $key - lx0 ly0 lx1 ly1
+  foreach swire [$supply getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox xMin] < $lx0 - $row || [$sbox xMax] > $lx1 + $row || [$sbox yMin] < $ly0 - $row / 2 ||
+          [$sbox yMax] > $ly1 + $row / 2} {
+        continue
+      }
+      if {![$sbox isVia] && [$sbox getWireShapeType] ne "DRCFILL"} {
+        continue
+      }
+      odb::dbSBox_destroy $sbox
+      incr removed
+    }
+  }
+}
+utl::info FLW 939 "top eco: [dict size $stacks] supply via stacks taken out ($removed shapes)"
+
+# NETS ROUTED AGAIN
+# Every net on a cell that is new, resized or moved, and every signal net that a violation names, loses its wire.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $reroute {
+  dict set touched $name $net
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 940 "top eco: [dict size $touched] signal nets routed again, [dict size $reroute] of them named by violations"
+global_route -end_incremental
+# The detailed route needs the whole machine's memory at the top (some 40 GB), so it runs in a session of its own
+# (top_eco_route.tcl) from this database and its guides.
+orfs_write_db $results/5_4_eco.odb

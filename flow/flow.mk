@@ -199,6 +199,7 @@ rti_tile-eco:
 	  RUN_SCRIPT=$(RTI_FLOW_ROOT)/flow/scripts/tile_eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold
 	$(rti_eco_vars) $(call rti_orfs,rti_tile) run \
 	  RUN_SCRIPT=$(RTI_FLOW_ROOT)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) rti_tile-eco-route
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) rti_tile-from-finish
 
 # TOP ECO
@@ -208,14 +209,14 @@ RTI_TOP_ECO_DRC ?= $(RTI_FLOW_ROOT)/build/rti_top/reports/asap7/rti_top/base/5_r
 # Sign-off's SS and FF parasitics of the routed top, from the folder of the run that the ECO answers
 RTI_TOP_ECO_SPEF_DIR ?= $(RTI_FLOW_ROOT)/build/signoff/rti_top/parasitics
 RTI_TOP_ECO_REACH ?= 0.05
-RTI_TOP_ECO_ITERATIONS ?= 10
 RTI_TOP_ECO_SETUP_MARGIN ?= 5
 RTI_TOP_ECO_HOLD_MARGIN ?= 5
 RTI_TOP_ECO_MAX_FEEDS ?= 400
+RTI_TOP_ECO_REROUTE_ALL ?= 0
 rti_top_eco_vars = RTI_TOP_ECO_DRC=$(RTI_TOP_ECO_DRC) RTI_TOP_ECO_SPEF_DIR=$(RTI_TOP_ECO_SPEF_DIR) \
-  RTI_TOP_ECO_REACH=$(RTI_TOP_ECO_REACH) RTI_TOP_ECO_ITERATIONS=$(RTI_TOP_ECO_ITERATIONS) \
+  RTI_TOP_ECO_REACH=$(RTI_TOP_ECO_REACH) \
   RTI_TOP_ECO_SETUP_MARGIN=$(RTI_TOP_ECO_SETUP_MARGIN) RTI_TOP_ECO_HOLD_MARGIN=$(RTI_TOP_ECO_HOLD_MARGIN) \
-  RTI_TOP_ECO_MAX_FEEDS=$(RTI_TOP_ECO_MAX_FEEDS)
+  RTI_TOP_ECO_MAX_FEEDS=$(RTI_TOP_ECO_MAX_FEEDS) RTI_TOP_ECO_REROUTE_ALL=$(RTI_TOP_ECO_REROUTE_ALL)
 .PHONY: rti_top-eco rti_top-eco-repair
 rti_top-eco:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) rti_top-eco-repair
@@ -224,12 +225,18 @@ rti_top-eco:
 rti_top-eco-repair:
 	$(rti_top_eco_vars) $(call rti_orfs,rti_top) run \
 	  RUN_SCRIPT=$(RTI_FLOW_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-# The detailed route of the ECO, tried again while it stops on a pin without an access point (FLW-0957).
-RTI_TOP_ECO_ROUTE_TRIES ?= 4
-.PHONY: rti_top-eco-route
-rti_top-eco-route:
-	for try in $$(seq $(RTI_TOP_ECO_ROUTE_TRIES)); do \
-	  $(rti_top_eco_vars) $(call rti_orfs,rti_top) run \
-	    RUN_SCRIPT=$(RTI_FLOW_ROOT)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$try && exit 0; \
-	  grep -q FLW-0957 $(RTI_FLOW_ROOT)/build/rti_top/logs/asap7/rti_top/base/5_5_eco_route_$$try.log || exit 1; \
+# The detailed route of an ECO in a session of its own (eco_route.tcl), tried again while it stops on a pin
+# without an access point (DRT-1231), with that pin's instance's nets routed again too.
+RTI_ECO_ROUTE_TRIES ?= 4
+RTI_ECO_ROUTE_ITERATIONS_rti_tile ?= 64
+RTI_ECO_ROUTE_ITERATIONS_rti_top ?= 10
+.PHONY: rti_tile-eco-route rti_top-eco-route
+rti_tile-eco-route rti_top-eco-route: rti_%-eco-route:
+	for try in $$(seq $(RTI_ECO_ROUTE_TRIES)); do \
+	  RTI_ECO_ROUTE_ITERATIONS=$(RTI_ECO_ROUTE_ITERATIONS_rti_$*) $(call rti_orfs,rti_$*) run \
+	    RUN_SCRIPT=$(RTI_FLOW_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$try && exit 0; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \
+	    $(RTI_FLOW_ROOT)/build/rti_$*/logs/asap7/rti_$*/base/5_5_eco_route_$$try.log | head -1); \
+	  [ -n "$$pin" ] || exit 1; \
+	  echo "$$pin" >> $(call rti_results,rti_$*)/5_4_eco_access.txt; \
 	done; exit 1

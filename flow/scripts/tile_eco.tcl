@@ -2,10 +2,13 @@
 # The routed tile v4 missed setup at SS by 5.3 ps on six endpoints of the distance divider (run
 # rti_tile_v4_signoff), after the flow's last repair, which ran on global-route parasitics. This stage repairs
 # setup on the routed database with extracted parasitics, and routes again only the nets that the repair
-# touched. It reads and writes 5_route.odb; the database before it is kept as 5_route_pre_eco.odb.
+# touched. It reads 5_route_pre_eco.odb (made from 5_route.odb on the first run) and writes 5_4_eco.odb for
+# eco_route.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
+if {![file exists $::env(RESULTS_DIR)/5_route_pre_eco.odb]} {
+  file copy $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
+}
+load_design 5_route_pre_eco.odb 5_route.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -134,7 +137,8 @@ utl::info FLW 965 "eco: [dict size $touched] nets touched by the repair"
 # FULL DETAILED ROUTE
 # In both earlier forms of this stage the detailed router read some 640 untouched nets of the routed tile as
 # broken (checkConnectivity) and then crashed (run rti_tile_v5_signoff). With RTI_ECO_REROUTE_ALL = 1 every
-# signal wire is destroyed here and the router routes the whole tile again from the kept guides.
+# signal wire is destroyed here and the tile is routed again from the kept guides, in a session of its own
+# (eco_route.tcl).
 if {$::env(RTI_ECO_REROUTE_ALL)} {
   set destroyed 0
   foreach net [$block getNets] {
@@ -148,11 +152,4 @@ if {$::env(RTI_ECO_REROUTE_ALL)} {
   }
   utl::info FLW 967 "eco: every signal wire destroyed ($destroyed nets); the detailed route starts from the guides"
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-check_placement
-lassign [extracted_slack "after repair"] setup hold
-if {$hold < 0} {
-  utl::warn FLW 966 [format "eco: hold %.1f ps after the setup repair" [expr {$hold * 1e12}]]
-}
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

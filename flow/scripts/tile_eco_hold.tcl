@@ -9,7 +9,12 @@ source_env_var_if_exists PLATFORM_TCL
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/5_route.odb
+# The routed database before any ECO round, which the ECO also starts from
+if {[file exists $::env(RESULTS_DIR)/5_route_pre_eco.odb]} {
+  read_db $::env(RESULTS_DIR)/5_route_pre_eco.odb
+} else {
+  read_db $::env(RESULTS_DIR)/5_route.odb
+}
 # Sign-off's own FF parasitics of the same database, as its ECO rounds are read (RTI_ECO_SPEF).
 if {![file exists $::env(RTI_ECO_SPEF)]} {
   utl::error FLW 927 "eco: no parasitics at $::env(RTI_ECO_SPEF)"

@@ -290,6 +290,16 @@ foreach inst [$block getInsts] {
 dict for {name net} $reroute {
   dict set touched $name $net
 }
+# With RTI_TOP_ECO_REROUTE_ALL = 1 every signal net is routed again from its guides, as the tile's ECO does: in
+# the ECO's route with the other wiring kept, the router found no access point at pins whose neighbours' wires
+# stayed (DRT-1231, run rti_top_eco).
+if {$::env(RTI_TOP_ECO_REROUTE_ALL)} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

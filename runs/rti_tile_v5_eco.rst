@@ -1,0 +1,59 @@
+Tile: the ECO on routed run v5 and its sign-off
+===============================================
+
+The ECO stage of ``rti_tile_v5_signoff`` had crashed five times before its detailed route had run through. This
+record is of its sixth run and what followed. It is the ECO of the kit's closing notes, in the fallback form they
+give: every signal wire is destroyed after the repair, and the tile is routed again from the kept guides
+(``RTI_ECO_REROUTE_ALL = 1``, commit ``eef0fa4``, eight threads, 27 minutes in all).
+
+.. code-block:: text
+
+   [INFO FLW-0918] eco: 11 endpoints under 5.0 ps of hold at FF alone, worst -8.5 ps
+   [INFO FLW-0964] eco: before repair, worst setup 70.4 ps, worst hold -87.6 ps (extracted)
+   [INFO RSZ-0098] No setup violations found
+   [INFO FLW-0930] eco: 7 of 14 loads of scan_en_root_net moved behind a buffer at 83.88 69.14 um
+   [INFO FLW-0926] eco: 12 hold buffers at 11 endpoints
+   [INFO FLW-0965] eco: 69 nets touched by the repair
+   [INFO FLW-0967] eco: every signal wire destroyed (59359 nets); the detailed route starts from the guides
+   [INFO DRT-0199]   Number of violations = 10927.     iteration 0, 6 min 25 s, 17.2 GB peak
+   [INFO DRT-0199]   Number of violations = 0.         iteration 4
+   Total wire length = 293997 um (after iteration 1)
+
+No net was read as broken, so the crash of the earlier runs came from the router reading the routed wires that
+the stage kept. The finish stage and the abstract (``RTI_ABSTRACT_SOURCE = 6_final``) then ran: the LEF is the
+same text as v5's, and the abstract's corridor check passed (``FLW-0916``: 2 M6 shapes in the corridor, all in
+the window). The mean insertion at the registers in the views is 282.4 ps at SS, 209.5 ps at TT and 167.8 ps at
+FF (late).
+
+Sign-off
+--------
+
+``signoff run signoff/rti_tile.toml -j 3``, every check, 31 minutes (``build/signoff/rti_tile_v5_eco``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL rti_tile (not signed off): 21 passed; failed: routing, drc, lvs, slack, electrical; open: clocks
+
+- ``slack`` and ``electrical`` now pass every item; each fails only on its ``signoff/pending`` row, which has
+  nothing left to hold (``nothing fails under the pending row``). Setup +14.8 ps at SS, hold +0.33 ps at FF
+  (``record``: setup_slack_ns 0.01479, hold_slack_ns 0.000329). The hold ECO and the split of the scan-enable
+  root did what they were for.
+- ``clocks`` is open as before: port registers 61.6 ps from the mean at SS (571 of 1,362 over) and 47.0 ps at TT
+  (14 over), against 44.4 ps.
+- ``routing`` fails: 14,147 M2, 725 M3, 461 M4 and 130 M5 minimum-area violations, and 511 M2, 3,351 M3, 434 M4
+  and 11 M5 corner-spacing violations. ``drc`` fails on the same kind (161 M2.S.6, 931 M3.S.6 corner-to-corner).
+  The routed database of this ECO holds no patch at all (``RECT`` in its DEF: 0, against 89,512 in v5's), though
+  the router counted 0 violations: in the ECO's session, right after its incremental global route, the router
+  did not keep to the minimum area. The flow's own routing of the same tile, in a session of its own, has none.
+- ``lvs`` and ``drc`` also failed on 11 M2 wire ends missing from the GDS. Each is a wire whose last segment is
+  3 nm long and has no extension; KLayout's DEF reader joins it into the path and draws the path's end without
+  the database's extension (one ``Joining path ... short-edged`` warning for each). ``def_short_ends.py`` now drops
+  such end points from ``6_final.def`` before the GDS is streamed (11 dropped here, 0 warnings after).
+- every other check passes: power 25.1 mW at TT, IR drop within its limit, coverage, gatesim, equiv, rtl,
+  crossings, sdc, constrained and exceptions.
+
+The project's own checks on this ``6_final``: skew 101.7 ps at SS (limit 100, fail) and 60.3 ps at FF;
+insertion mean 263.3 ps at SS and 156.9 ps at FF (limit 595); the scan shift simulation passes through every chain
+(``check-scan-tile``, 10 s).
+
+Next: the ECO's detailed route moves to a session of its own (``eco_route.tcl``), as the top's already does.

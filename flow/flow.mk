@@ -31,8 +31,18 @@ endef
 # GDS FROM THE FINAL DEF
 # KLayout's DEF reader draws a wire's short last segment without the database's extension (def_short_ends.py);
 # such end points are dropped from 6_final.def and the GDS is streamed again.
-rti_gds_again = python3 $(RTI_FLOW_ROOT)/flow/scripts/def_short_ends.py $(call rti_results,$(1))/6_final.def && \
-  $(call rti_orfs,$(1)) do-gds
+# The tile's via cells then take its name (gds_own_vias.py), so that the top's merge cannot add the top's
+# same-named vias to them.
+RTI_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+RTI_PYTHON = $(or $(PYTHON_EXE),python3)
+rti_def_fix = python3 $(RTI_FLOW_ROOT)/flow/scripts/def_short_ends.py $(call rti_results,$(1))/6_final.def $(RTI_TECH_LEF)
+rti_gds_fix = $(if $(filter rti_tile,$(1)),$(RTI_PYTHON) $(RTI_FLOW_ROOT)/flow/scripts/gds_own_vias.py \
+  $(call rti_results,$(1))/6_final.gds rti_tile_,true)
+rti_gds_again = $(call rti_def_fix,$(1)) && $(call rti_orfs,$(1)) do-gds && $(call rti_gds_fix,$(1))
+# rti_top-gds streams the top's GDS again from its final DEF, for a new tile GDS.
+.PHONY: rti_tile-gds rti_top-gds
+rti_tile-gds rti_top-gds: rti_%-gds:
+	$(call rti_gds_again,rti_$*)
 $(foreach level,$(RTI_LEVELS),$(foreach stage,$(RTI_STAGES),$(eval $(call rti_level_rules,$(level),$(stage)))))
 
 # rti_top-from-cts and the like run that stage and every later one from the saved databases, without checking
@@ -47,8 +57,7 @@ $(1)-from-route:
 	$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $(1)-from-finish
 $(1)-from-finish:
 	$$(call rti_orfs,$(1)) do-finish
-	python3 $(RTI_FLOW_ROOT)/flow/scripts/def_short_ends.py $$(call rti_results,$(1))/6_final.def
-	$$(call rti_orfs,$(1)) do-gds
+	$$(call rti_gds_again,$(1))
 endef
 $(foreach level,$(RTI_LEVELS),$(eval $(call rti_from_rules,$(level))))
 

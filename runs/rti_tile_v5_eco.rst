@@ -43,8 +43,10 @@ Sign-off
 - ``routing`` fails: 14,147 M2, 725 M3, 461 M4 and 130 M5 minimum-area violations, and 511 M2, 3,351 M3, 434 M4
   and 11 M5 corner-spacing violations. ``drc`` fails on the same kind (161 M2.S.6, 931 M3.S.6 corner-to-corner).
   The routed database of this ECO holds no patch at all (``RECT`` in its DEF: 0, against 89,512 in v5's), though
-  the router counted 0 violations: in the ECO's session, right after its incremental global route, the router
-  did not keep to the minimum area. The flow's own routing of the same tile, in a session of its own, has none.
+  the router counted 0 violations, and its wires are written as one chain of vias and turns each. The stage
+  extracted parasitics in the same session after the route, for its closing slack figure; the extraction's
+  reordering of the wires is the likely cause. Routed again in a session of its own, with nothing extracted
+  after it (below), the same ECO kept 90,030 patches.
 - ``lvs`` and ``drc`` also failed on 11 M2 wire ends missing from the GDS. Each is a wire whose last segment is
   3 nm long and has no extension; KLayout's DEF reader joins it into the path and draws the path's end without
   the database's extension (one ``Joining path ... short-edged`` warning for each). ``def_short_ends.py`` now drops
@@ -56,4 +58,14 @@ The project's own checks on this ``6_final``: skew 101.7 ps at SS (limit 100, fa
 insertion mean 263.3 ps at SS and 156.9 ps at FF (limit 595); the scan shift simulation passes through every chain
 (``check-scan-tile``, 10 s).
 
-Next: the ECO's detailed route moves to a session of its own (``eco_route.tcl``), as the top's already does.
+Routed again in a session of its own
+------------------------------------
+
+The stage now writes ``5_4_eco.odb`` after its repair, and ``eco_route.tcl`` routes it in a session of its own
+(commit ``5127483``; the repair session of this second run made the same 12 hold buffers and the same split).
+Eight threads, 20 min 31 s, 17.3 GB peak, beside the CI rehearsal: 10,927 violations after the first pass, then
+1,373, 775, 25, 1, 1 and 0, as in the first run; 90,030 patches in the routed wires. The script file was edited
+while the run read it, so after writing ``5_route.odb`` the session stopped on a stray line (``invalid command
+name "-verbose"``) and the Makefile's chain ended there; ``make rti_tile-from-finish`` and ``make
+rti_tile-abstract RTI_ABSTRACT_SOURCE=6_final`` were then run on that database. The finish stage dropped the short
+wire ends (``def_short_ends.py``) and streamed the GDS.

@@ -145,8 +145,8 @@ if {abs(($sram_low + $sram_high) / 2 - $channel_y) > 1000} {
 
 # UTILIZATION AND KEEP-OUTS
 # The top's own cells and the SRAMs over the core less the tile array and its channels. The tile rows and
-# their column channels hold no cells; the row channel holds only buffers, inverters, taps and the hold
-# register.
+# their column channels hold no cells; the row channel holds only buffers, inverters, taps, the hold register
+# and, once the layout is finished, filler and decap cells, which hold no logic.
 lassign $array array_x0 array_y0 array_x1 array_y1
 set free_area [expr {[um [$core dx]] * [um [$core dy]] - [um [expr {$array_x1 - $array_x0}]] * [um [expr {$array_y1 - $array_y0}]]}]
 set utilization [expr {($cell_area + $sram_area) / $free_area}]
@@ -185,7 +185,7 @@ foreach inst [$block getInsts] {
   }
   if {$y < $south_top || $y > $north_bottom} {
     incr in_bands
-  } elseif {![regexp {^(BUF|INV|CKINV|HB|TAPCELL)} [[$inst getMaster] getName]] && $inst ne $hold_register} {
+  } elseif {![regexp {^(BUF|INV|CKINV|HB|TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]] && $inst ne $hold_register} {
     incr in_channel
   }
 }

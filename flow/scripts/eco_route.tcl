@@ -1,8 +1,9 @@
 # DETAILED ROUTE OF AN ECO
 # Routes 5_4_eco.odb (tile_eco.tcl or top_eco.tcl) in detail, in a session of its own, with whatever wiring the
-# ECO kept, then fill; writes 5_route.odb. The tile's ECO first routed in its own session, right after its
-# incremental global route: the router then made no patch for minimum area, and sign-off read 14,147 M2 area
-# violations on that tile (run rti_tile_v5_eco), where the flow's own routing of the same tile has none.
+# ECO kept, then fill; writes 5_route.odb. The tile's ECO first routed inside its repair session and then
+# extracted parasitics there: that database held no patch at all (no RECT in its DEF), and sign-off read 14,147
+# M2 minimum-area violations (run rti_tile_v5_eco). The same route in this session of its own, with no
+# extraction after it, kept its 90,030 patches. Nothing here extracts.
 # The router can stop at the start with DRT-1231 (a pin without an access point) on a net that the ECO did not
 # touch, as the kit's closing notes say of ECO routes; the first run of this stage stopped so on one scan-enable
 # pin of the top, and a second try stopped so in its second pass, on another. Each such pin is added to

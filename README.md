@@ -7,22 +7,25 @@ one hardened tile (`rti_tile`, one micro-triangle each, chained) and a top level
 `fakeram7_64x256` SRAMs, the ray and vertex intakes, the launcher, the result stage and a 32-bit AHB-Lite register
 slave. The load-store unit's 512-bit return bus passes through the tiles from the north edge to the south edge.
 
-![top after its clock tree](runs/rti_top_clock_tree.png)
+![the routed top](runs/rti_top_routed.png)
 
-The top after its clock tree: the west end with its two SRAM columns, two rows of eight tiles and the turn region
-at the east end (run `rti_first_full_pass`). The routed tile (run `rti_tile_v5_signoff`) is in `runs/rti_tile_routed.png`.
+The routed top (run `rti_top_v2`): the west end with its two SRAM columns, two rows of eight tiles with the row
+channel between them, and the turn region at the east end; the M7 to M9 supply straps cover the picture. The
+routed tile is in `runs/rti_tile_routed.png` (run `rti_tile_v5_signoff`), the top after its clock tree in
+`runs/rti_top_clock_tree.png`.
 
-**Status: not signed off.** This is the first full pass. The tile is routed to GDS (run `rti_tile_v5_signoff`),
-and a whole `signoff run` on it reads FAIL: 23 checks pass; electrical fails on the scan-enable slew at two
-pins; slack (hold -8.5 ps at FF on 11 paths from input ports) and clocks (the port window at SS and TT) are open.
-A scripted ECO stage for the hold and slew misses (`make rti_tile-eco`) is written, but it has no result yet:
-its detailed route was ended twice by the machine's memory limit beside the top's routing, and two runs
-crashed after reading some 640 nets as broken (`rti_tile_v5_signoff`). The top's global
-routing overflowed over the tiles in the first try; with an M6 corridor kept free over each tile's clock and hold
-pins it routes globally with no overflow (`rti_top_corridor`, run `rti_top_v2`), and its detailed routing ends
-with 39 violations after seven passes. Its finish stage wrote the top's first GDS at the end of the session; only lock,
-placement, structure (pass) and size (open, 96,219 cells) of its sign-off have run. The misses stand in `signoff/pending` and in the table
-below. RTL freeze is not declared.
+**Status: not signed off.** This is the first full pass.
+
+- Tile: routed to GDS and taken through an ECO on the routed database (run `rti_tile_v5_eco`). With it, slack
+  (setup +14.8 ps at SS, hold +0.33 ps at FF), electrical and routing pass. Clocks stays open: the port registers
+  lie up to 61.6 ps from the mean arrival at SS against 44.4 ps. The tile's own skew check reads 101.7 ps at SS
+  against 100 ps.
+- Top: routed to GDS in run `rti_top_v2`, and every check of its sign-off but `drc` has run on it (runs
+  `rti_top_v2_signoff`, `rti_top_v2_full`). Slack, electrical, IR, routing (39 violations), rtl and lvs fail,
+  and size is open. The ECO stage written for them (`make rti_top-eco`) ran its repair, but its detailed route
+  stopped twice on pins without access points (run `rti_top_eco`). So the top's databases are still those of
+  run v2.
+- Every miss stands in `signoff/pending` and in the table below. RTL freeze is not declared.
 
 ## Targets and results
 
@@ -30,23 +33,23 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile routed +14.6 ps at sign-off; top -61.3 ps after its clock tree (flow estimate) | `rti_tile_v5_signoff`, `rti_top_v2` |
-| hold at FF | 0 | tile routed -8.5 ps at sign-off on 11 input port paths (ECO stage written, not completed); top -29.4 ps after its clock tree | `rti_tile_v5_signoff`, `rti_top_v2` |
+| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile +14.8 ps at sign-off (routed, after its ECO); top -131.9 ps at sign-off, into the SRAMs' write data (routed v2) | `rti_tile_v5_eco`, `rti_top_v2_signoff` |
+| hold | 0 at every corner | tile +0.33 ps at FF at sign-off; top -94.2 ps at SS and -74.2 ps at FF at sign-off, vertex data ports into the vertex intake | `rti_tile_v5_eco`, `rti_top_v2_signoff` |
 | ray-triangle tests per tile-cycle | 100% | 100% with the decoder ahead; 57% without (open) | bench `workload` |
 | ray entry to hit record | at most 110 cycles | 105 | bench `workload` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | signoff `--only mutants` |
-| coverage | 90% of lines and branches | 100% and 100% | signoff `--only coverage` |
-| tile cells | estimate 24,000, limit 48,000 | 50,819 synthesized; 59,106 placed in the routed tile; signoff `size` passes | `rti_tile_v5_signoff` |
-| top cells of its own | estimate 16,000, limit 32,000 | 107,027 synthesized, macros and tile instances included; 126,373 after the clock tree | `rti_first_full_pass` |
-| clock insertion delay | at most 595 ps | 1,092.5 ps at SS, 671.8 ps at FF from the port to the last register, tiles included (top clock-tree database, routed tile) | `rti_first_full_pass` |
-| clock skew | at most 100 ps | top 155.8 ps at SS, 159.2 ps at FF over 76,498 registers (clock-tree database); tile 101.5 ps at SS, 60.1 ps at FF (routed) | `rti_first_full_pass`, `rti_tile_v5_signoff` |
-| port flop offset in the tile | inputs 30 ps before outputs at FF | 37.9 ps between the group means (routed); port registers 61.6 ps from the mean at SS and 46.9 ps at TT against sign-off's 44.4 ps | `rti_tile_v5_signoff` |
-| SLVT share | at most 28% | tile 10.1% routed; top 0.8% after its clock tree | `rti_tile_v5_signoff`, `rti_first_full_pass` |
-| utilization | tile 58%, top 52% | tile 52.7% routed; top 45.7% of the west end, turn and strips after its clock tree | `rti_tile_v5_signoff`, `rti_first_full_pass` |
-| power at the workload | | tile 25.1 mW at TT (15.9 internal, 9.1 switching, 0.11 leakage; clock 6.7) | `rti_tile_v5_signoff` |
-| IR drop | tile 0.75%, top 2.25% | tile 0.31% (2.17 mV, static); top not run, bumps at 38.4 um | `rti_tile_v5_signoff` |
-| pin offsets | 0 | 0.000 um over 11,346 connections (top clock-tree database); not on a routed top | `rti_first_full_pass` |
-| flat timing, hops | met | hops: setup at least 338.1 ps at SS, hold at least 20.0 ps at FF (11 to 12; clock-tree top, routed tile v4); the design: hold request -235.7 ps setup at tile 8, hit_data -39.2 ps hold at FF, entry into tile 0 -80.6 ps setup and -28.2 ps hold | `rti_first_full_pass` |
+| coverage | 90% of lines and branches | tile 100% and 100% (171 lines, 76 branches) | `rti_tile_v5_eco` |
+| tile cells | estimate 24,000, limit 48,000 | 50,819 synthesized; 59,119 in the routed tile after its ECO; signoff `size` passes | `rti_tile_v5_eco` |
+| top cells of its own | estimate 16,000, limit 32,000 | 96,219 in the routed top, buffers and ties aside (signoff `size`, open); 126,373 cells in all | `rti_top_v2_signoff`, `rti_top_eco` |
+| clock insertion delay | at most 595 ps | tile 263.3 ps at SS, 156.9 ps at FF (routed); top 1,078.0 ps at SS and 616.1 ps at FF from the port to the last register, tiles included (routed v2 with the tile after its ECO) | `rti_tile_v5_eco`, `rti_top_eco` |
+| clock skew | at most 100 ps | tile 101.7 ps at SS, 60.3 ps at FF (routed); top 242.3 ps at SS and 114.1 ps at FF over 76,498 registers (routed v2: the top's flops arrive 923 to 1,078 ps at SS, the tiles' registers 836 to 956 ps) | `rti_tile_v5_eco`, `rti_top_eco` |
+| port flop offset in the tile | inputs 30 ps before outputs at FF | 37.9 ps between the group means (routed v5); port registers 61.6 ps from the mean at SS and 47.0 ps at TT against sign-off's 44.4 ps | `rti_tile_v5_signoff`, `rti_tile_v5_eco` |
+| SLVT share | at most 28% | tile 10.1%, top 0.8% (routed) | `rti_tile_v5_eco`, `rti_top_eco` |
+| utilization | tile 58%, top 52% | tile 52.7%, top 45.7% of the west end, turn and strips (routed) | `rti_tile_v5_eco`, `rti_top_eco` |
+| power at the workload | | tile 25.1 mW at TT (15.9 internal, 9.1 switching, 0.11 leakage); top's own cells and SRAMs 65.9 mW in sign-off's instance table, each tile counted at 25.1 mW | `rti_tile_v5_eco`, `rti_top_v2_signoff` |
+| IR drop | tile 0.75%, top 2.25% | tile 0.31% (2.17 mV); top 5.35% on VDD and 3.40% on VSS, at rows under the SRAM halos that the grid leaves unfed (static, bumps at 38.4 um) | `rti_tile_v5_eco`, `rti_top_v2_signoff` |
+| pin offsets | 0 | 0.000 um over 11,346 connections (routed top) | `rti_top_eco` |
+| flat timing, hops | met | hops: setup at least 338.1 ps at SS, hold at least 20.0 ps at FF (11 to 12; clock-tree top, routed tile v4); the design: hold request -235.7 ps setup at tile 8, hit_data -39.2 ps hold at FF, entry into tile 0 -80.6 ps setup and -28.2 ps hold; not run on the routed top | `rti_first_full_pass` |
 
 Both cell counts are far above the estimates. The tile's count is dominated by its eleven Booth multipliers and
 their buffering, and the top's by the conversion and result dividers. They are reported as they are; nothing was
@@ -57,9 +60,12 @@ eight tile columns, which two rows of six or seven tiles cannot carry. That conf
 
 ### RTL freeze and proposed outlines
 
-RTL freeze is not declared. The runs of this pass still call for changes that may reach the RTL or the
-constraints: the tile's port window at SS (the offset at FF and the window pull against each other), clock
-insertion and skew at the top, and a top that is not yet routed. Coverage stays out of CI until freeze.
+RTL freeze is not declared. The runs of this pass still call for changes that may reach the RTL, the synthesis
+settings or the constraints: the tile's port window at SS (the offset at FF and the window pull against each
+other), clock insertion and skew at the top, the top's hold at the vertex data ports, and the top's `rtl` check,
+which matched 506 of 12,892 registers of the RTL to nothing or to a different next state in the final netlist
+(run `rti_top_v2_signoff`; the first of them are registers that synthesis renamed or merged, which has not been
+proven for all). Coverage stays out of CI until freeze.
 
 The outlines that the routed areas give, by the plan's rules (arithmetic by hand from the figures of the runs
 named):
@@ -89,7 +95,9 @@ OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the ASAP7 platf
 | `make check-xprop` | the four-state reset simulation in Icarus |
 | `make rti_tile-place`, `make rti_top-place` | the flow of one level up to a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `finish`) |
 | `make rti_top-from-cts` | that stage and every later one from the saved databases, for inputs that changed in content only |
-| `make rti_tile-eco` | the ECO stage on the routed tile: hold endpoints from sign-off's FF parasitics (`RTI_ECO_SPEF`), delay buffers at them, the scan-enable root net split, then finish and GDS again; it has not yet run to its end |
+| `make rti_tile-eco` | the ECO stage on the routed tile: hold endpoints from sign-off's FF parasitics (`RTI_ECO_SPEF`), delay buffers at them, the scan-enable root net split, every net routed again from its guides in a session of its own, then finish and GDS again |
+| `make rti_top-eco` | the ECO stage on the routed top: repair with sign-off's SS and FF parasitics (`RTI_TOP_ECO_SPEF_DIR`), rail feeds under the SRAM halos, the router's last violations, then the detailed route in a session of its own; its route has not yet run to its end |
+| `make rti_tile-gds`, `make rti_top-gds` | the GDS streamed again from the final DEF (short wire ends fixed; the tile's via cells take its name) |
 | `make rti_tile-abstract` | the tile's LEF and one Liberty view for each corner, each from a session of its own |
 | `make bump-sources` | the top's supply points for the IR check (`signoff/rti_top.power.toml`) |
 | `make check-scan-tile`, `check-scan-top` | the scan shift simulation through every chain (`RTI_SCAN_STAGE`, `RTI_SCAN_CASE`) |
@@ -100,8 +108,8 @@ OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the ASAP7 platf
 
 `make ci` runs `signoff run --only lock,design,bench,mutants`, the tile bench, the tile's flow through global
 placement with the project's placement and floorplan checks, `signoff run --early` on each level, and the
-four-state check. From a fresh clone of commit `b3eab8f` it passed in 48 minutes on three cores, with an empty HOME
-and other runs sharing the machine.
+four-state check. From a fresh clone of commit `5127483` it passed in 45 minutes (2,685 s) on three cores, with an
+empty HOME and other runs sharing the machine.
 Coverage joins it at RTL freeze, which has not been declared.
 
 `signoff` is a required tool: it is the project's sign-off, and only its SIGNOFF PASS counts. The project's own

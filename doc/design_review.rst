@@ -49,13 +49,16 @@ come from a second reading of the plan and the requirements. A run named here is
      - clock to the middle of the array, balanced H-tree, delay-matched branch for the west end
      - ``make check-skew-top`` on the top's clock-tree database with the routed tile (run
        ``rti_first_full_pass``): the 16 tiles' clock pins within 6.5 ps at SS and 3.9 ps at FF, but insertion
-       1,092.5 ps at SS and 671.8 ps at FF, and skew 155.8 ps at SS and 159.2 ps at FF; open
+       1,092.5 ps at SS and 671.8 ps at FF, and skew 155.8 ps at SS and 159.2 ps at FF; on the routed top v2 with
+       the tile after its ECO (run ``rti_top_eco``): tile clock pins 612.6 to 631.0 ps at SS, insertion 1,078.0 ps at
+       SS and 616.1 ps at FF, skew 242.3 ps at SS and 114.1 ps at FF, the tiles' registers about 100 ps before the
+       top's flops; open
    * - R7
      - top utilization counted over the free west-end area read 14%, whatever the width
      - serious
      - top utilization is top cells plus SRAMs over the west-end and turn areas
      - ``make check-floorplan-top``: 41.9% placed (run ``rti_top_placed``), 45.7% of 49,731 um2 after the clock
-       tree (run ``rti_first_full_pass``); not run on a routed top, which does not exist yet
+       tree (run ``rti_first_full_pass``) and on the routed top v2 (run ``rti_top_eco``)
    * - R8
      - ``hold`` froze the launch registers but not the SRAM read, so a ray or load beat was lost on release
      - serious
@@ -67,26 +70,31 @@ come from a second reading of the plan and the requirements. A run named here is
      - tile width 0.048 n + 0.024 um, height and origins on 0.192 um
      - ``make check-pin-offset``: 11,346 connections, total offset 0.000 um on the placed and clock-tree top
        (runs ``rti_own_checks_first``, ``rti_first_full_pass``); seen to fail on a tile moved by one track
-       (``tests/cases/check_pin_offset_moved_tile.tcl``); not on a routed top, which does not exist yet
+       (``tests/cases/check_pin_offset_moved_tile.tcl``); 0.000 um over the same 11,346 connections on the routed
+       top v2 (run ``rti_top_eco``)
    * - R10
      - three logic cycles a tile could not hold projection, edge functions and distance at SS
      - fatal to the clock target
      - two field groups four cycles apart, seven logic cycles a tile, stages budgeted from bit widths
      - signoff ``slack`` on the routed tile: setup -5.3 ps at SS on 6 of 7,913 endpoints, all in the distance
-       divider (run ``rti_tile_v4_signoff``); ``FIGURE latency_cycles`` of run ``workload``: 105
+       divider (run ``rti_tile_v4_signoff``); after the routed tile's ECO, +14.8 ps at SS and +0.33 ps of hold at
+       FF, every item passed (run ``rti_tile_v5_eco``); ``FIGURE latency_cycles`` of run ``workload``: 105
    * - R11
      - a tile sized at 58% of its synthesized area placed at 67-77%, and the SRAM stack did not fit the south half
      - serious
      - trial floorplans from synthesized area x 1.07 x 1.2 / 0.58; SRAM columns centred on the row channel
-     - routed tile 52.7% by ``make check-floorplan-tile`` and signoff (run ``rti_tile_v4_signoff``); the outline
-       that 58% of the routed area gives is proposed in the README; routed top not yet
+     - routed tile 52.7% by ``make check-floorplan-tile`` and signoff (runs ``rti_tile_v4_signoff``,
+       ``rti_tile_v5_eco``); the outline that 58% of the routed area gives is proposed in the README; routed top
+       v2 45.7% of its free area (run ``rti_top_eco``)
    * - R12
      - the top's IR share failed with one source point a bump
      - serious
      - 0.75% in the tile and 2.25% at the top; bumps modelled as the points under each pad
      - bumps at 38.4 um, ``make bump-sources`` (integration notes); signoff ``ir`` on the routed tile v3 passed
        (run ``rti_tile_v3_signoff``); on tile v4, run again alone after the machine's memory limit ended it, 0.31% (run
-       ``rti_tile_v4_signoff``); the top is not routed, so its ``ir`` has not run
+       ``rti_tile_v4_signoff``), 0.31% after its ECO (run ``rti_tile_v5_eco``); the routed top v2 read 5.35% on
+       VDD and 3.40% on VSS against 2.25%, from rows under the SRAM halos without via stacks (run
+       ``rti_top_v2_signoff``); the ECO that adds the stacks has not run to its end; open
    * - S1
      - the edge functions waited for the trailing group, leaving three cycles for them and the distance
      - fatal to the clock target

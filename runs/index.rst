@@ -180,3 +180,30 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      - 0
      - 39 after the fifth pass
      - 126,373 cells at the clock tree
+   * - ``rti_tile_v5_eco``
+     - tile
+     - ECO on routed v5, GDS and full sign-off
+     - 14.8
+     - 0
+     - 0.33
+     - 0
+     - 0 beyond stock
+     - 7,560 cells
+   * - ``rti_top_v2_signoff``
+     - top
+     - sign-off of routed v2, every check but drc
+     - -131.9
+     - -27,020
+     - -94.2
+     - 0
+     - 39 (router)
+     - 126,373 cells
+   * - ``rti_top_eco``
+     - top
+     - ECO repair on routed v2; its detailed route stopped twice (DRT-1231)
+     - -55.3 (estimate)
+     -
+     - -94.4
+     -
+     - 16,708 after its first pass
+     -

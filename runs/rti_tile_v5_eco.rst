@@ -69,3 +69,27 @@ while the run read it, so after writing ``5_route.odb`` the session stopped on a
 name "-verbose"``) and the Makefile's chain ended there; ``make rti_tile-from-finish`` and ``make
 rti_tile-abstract RTI_ABSTRACT_SOURCE=6_final`` were then run on that database. The finish stage dropped the short
 wire ends (``def_short_ends.py``) and streamed the GDS.
+
+Sign-off of the final tile
+--------------------------
+
+The short ends gave way to one more kind: two one-point paths (``NEW M2 ( 60990 48411 )``), which the database
+draws as a square of the wire's width and KLayout not at all, so lvs and drc read 2 M2 wires missing.
+``def_short_ends.py`` now also writes such a path as that square (9 here), and ``gds_own_vias.py`` gives the tile's
+via cells its own name (see ``rti_top_v2_signoff``). ``make rti_tile-gds`` streamed the GDS again, and a whole run
+followed (``signoff run signoff/rti_tile.toml -j 3 --record``, 31 minutes, folder
+``build/signoff/rti_tile_v5_eco_final``, with the pending rows for slack and electrical removed):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7      PASS  electrical   13 of 13     PASS  slack        30 of 30
+   PASS  routing      6 of 6      PASS  drc          3 of 3       PASS  ir           2 of 2
+   OPEN  clocks       8 of 10: port registers 61.6 ps from the mean at SS (571 of 1,362 over), 47.0 ps at TT
+   SIGNOFF OPEN rti_tile (not signed off): 25 passed; open: clocks; not applicable: frozen, macros, antenna,
+   rebuilt, levels, goals, faults, record
+
+Figures (``runs/signoff.csv``): setup +14.8 ps at SS, hold +0.33 ps at FF, 21,221 timed endpoints, cell area
+7,560 um2, wire 293,830 um, power 25.1 mW at TT, IR drop 0.31% (2.17 mV). ``drc`` ran the kit's deck on 36 of the
+die's 154 windows, as sign-off draws them; 10,963 markers in 14 rules that stock blocks break too are not judged.
+``make check-floorplan-tile RTI_CHECK_STAGE=6_final``: 59,119 cells, SLVT 10.1%, 3,955 scan flops on four chains of
+988 to 989, utilization 52.7%, PASS.

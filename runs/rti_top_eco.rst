@@ -74,3 +74,17 @@ Own checks on the routed top (run ``rti_top_v2``)
   channel``.
 - The layout picture ``runs/rti_top_routed.png`` is of this database (``make rti_top-image RTI_IMAGE_STAGE=6_final
   RTI_IMAGE_TAG=routed``).
+- ``make check-skew-top`` on ``6_final`` with the tile after its ECO (its own skew reports of that run), one
+  corner a session:
+
+  .. code-block:: text
+
+     slow: flop 13214 registers 923.4 to 1078.0 ps (mean 980.9); SRAM 1002.4 to 1020.7 ps;
+           tiles' clock pins 612.6 to 631.0 ps, their registers 263.3 ps after the pin on average
+           insertion 76498 registers 835.7 to 1078.0 ps, skew 242.3 ps: FAIL (limits 595 and 100 ps)
+     fast: flop 13214 registers 502.0 to 615.0 ps; SRAM 540.5 to 555.8 ps;
+           insertion 76498 registers 502.0 to 616.1 ps, skew 114.1 ps: FAIL
+
+  In run ``rti_first_full_pass`` (clock-tree top, tile v4) the skew was 155.8 ps at SS. The top was balanced to
+  the tile's clock-tree views of run v4; the routed tile's registers now sit about 100 ps earlier than the top's
+  flops at SS.

@@ -16,10 +16,10 @@ routed tile is in `runs/rti_tile_routed.png` (run `rti_tile_v5_signoff`), the to
 
 **Status: not signed off.** This is the first full pass.
 
-- Tile: routed to GDS and taken through an ECO on the routed database (run `rti_tile_v5_eco`). With it, slack
-  (setup +14.8 ps at SS, hold +0.33 ps at FF), electrical and routing pass. Clocks stays open: the port registers
-  lie up to 61.6 ps from the mean arrival at SS against 44.4 ps. The tile's own skew check reads 101.7 ps at SS
-  against 100 ps.
+- Tile: routed to GDS and taken through an ECO on the routed database (run `rti_tile_v5_eco`). A whole
+  `signoff run` on it reads SIGNOFF OPEN: 25 checks pass, among them slack (setup +14.8 ps at SS, hold +0.33 ps
+  at FF), electrical, routing, drc and lvs. Clocks is open and pending: the port registers lie up to 61.6 ps from
+  the mean arrival at SS against 44.4 ps. The tile's own skew check reads 101.7 ps at SS against 100 ps.
 - Top: routed to GDS in run `rti_top_v2`, and every check of its sign-off but `drc` has run on it (runs
   `rti_top_v2_signoff`, `rti_top_v2_full`). Slack, electrical, IR, routing (39 violations), rtl and lvs fail,
   and size is open. The ECO stage written for them (`make rti_top-eco`) ran its repair, but its detailed route

@@ -49,3 +49,40 @@ power
 
 The ECO stage of the top (``top_eco.tcl``) answers the slack, electrical and IR findings on the routed database,
 with this run's SS and FF parasitics.
+
+The whole run, on the tile after its ECO
+----------------------------------------
+
+``signoff run signoff/rti_top.toml --only`` every check but ``drc``, ``-j 4``, on the same top database and GDS
+(the GDS merged again with the tile after its ECO), the tile's folder the one of run ``rti_tile_v5_eco``, the
+crossing entries naming the final registers; 67 minutes, beside the tile's sign-off and the top's scan shift
+simulation (folder ``build/signoff/rti_top_v2_full``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL rti_top (not signed off): 19 passed; failed: rtl, routing, ir, lvs, slack, clocks, electrical,
+   levels, record; open: size; not applicable: frozen, antenna, rebuilt, faults; not run: drc
+
+- Pass: lock, design, bench, coverage (100% of 1,044 lines and 399 branches), mutants, gatesim (20 of 20),
+  equiv, structure, crossings (10 of 10), placement, macros, grid, parasitics, corners, power (85.9 mW at TT at the
+  workload; the tiles and SRAMs count only with what their Liberty states), sdc, constrained, exceptions, goals.
+- slack, electrical and ir: as in the first run above (setup -131.9 ps at SS on 1,016 endpoints, -27.0 ns in all;
+  setup +62.7 ps at TT; hold -94.2 ps at SS, -73.9 ps at TT, -74.2 ps at FF; 105 slew pins; 5.35% and 3.40%).
+- clocks: 21 of 1,176 port registers lie up to 97.2 ps from the mean arrival at SS (87.8 at TT, 81.5 at FF)
+  against 44.4 ps; the worst is ``u_vtx_intake/beat_q[0][0]``, on the same gated branch as the hold misses.
+- routing: the router's 39 violations, nothing more (0 of 138,629 signal nets open).
+- rtl: 506 of 12,892 registers. 379 registers of the RTL have no register of their name in the final netlist
+  (99 in the ray intake's conversion, 94 in the result stage, 84 in its output queue, 56 in the slot table, 24 in
+  the launcher's loader), 669 registers of the netlist have no name in the RTL, 127 registers of the slot table
+  have a different next state downstream of them, and 35 stayed undecided. Synthesis renames and merges equal
+  registers; that this accounts for all 506 is not proven.
+- lvs: ``rti_tile is not drawn as in its library``, so the connections were not traced. The top's GDS merge reads
+  the tile's GDS into a layout where the top's own via cell ``VIA_VIA45_1_2_58_58`` is already drawn, with a
+  120 x 96 nm M4 landing, and KLayout adds the tile's cell of the same name (104 x 24 nm) to it: each tile in the
+  top's GDS carried 9,980 M4 landings more than the tile's own GDS (compared cell by cell in KLayout). The tile's
+  via cells now take its name (``gds_own_vias.py``, 10 cells), and the top's GDS was merged again
+  (``make rti_top-gds``).
+- levels: ``no run of its own has judged this GDS`` for ``rti_tile``. The tile's whole run on this GDS ended
+  with SIGNOFF OPEN four minutes before this check; why it does not count is not yet read from ``signoff help
+  levels``.
+- record: ``runs/signoff.csv`` has no row for the top yet; the next whole run of the top takes ``--record``.

@@ -4,6 +4,7 @@ patience = 4
 
 [vars]
 tile = "build/rti_tile/results/asap7/rti_tile/base"
+tile_report = "build/signoff/rti_tile/report.json"
 
 [files]
 synth = "build/rti_top/results/asap7/rti_top/base/1_2_yosys.v"
@@ -22,9 +23,12 @@ sdc = ["constraints/rti_top.shift.sdc"]
 name = "fakeram7_64x256"
 model = ["model/fakeram7_64x256.sv"]
 
-# The tile's views and GDS come from its own run; -D tile=FOLDER names another run's results.
+# The tile's views and GDS come from its own run; -D tile=FOLDER names another run's results, and
+# -D tile_report=FILE the report of the tile's whole sign-off run on that GDS (by default the one that
+# 'signoff run signoff/rti_tile.toml' writes).
 [[macro]]
 name = "rti_tile"
+report = "$tile_report"
 lef = "$tile/views/rti_tile.lef"
 gds = "$tile/6_final.gds"
 lib = { slow = "$tile/views/rti_tile_slow.lib", typical = "$tile/views/rti_tile_typical.lib", fast = "$tile/views/rti_tile_fast.lib" }

@@ -88,3 +88,25 @@ Own checks on the routed top (run ``rti_top_v2``)
   In run ``rti_first_full_pass`` (clock-tree top, tile v4) the skew was 155.8 ps at SS. The top was balanced to
   the tile's clock-tree views of run v4; the routed tile's registers now sit about 100 ps earlier than the top's
   flops at SS.
+- ``make flat-timing`` on the routed top v2 and the tile after its ECO (both ``6_final``, extracted by the flow's
+  rules; 8,236 drivers without a load unannotated), one session for each mode and corner, 17 minutes and 16 GB
+  each:
+
+  .. code-block:: text
+
+                        func SS              func FF              shift SS
+     whole design       setup -131.9 ps      setup +86.9 ps       setup -4,778.2 ps (scan_en to u_regs SE)
+                        hold  -163.6 ps      hold  -59.1 ps       hold  -163.6 ps
+     hops, worst        setup +358.3 (3->4)  setup +589.7 (3->4)
+                        hold  +94.2 (11->12) hold  +30.6 (11->12)
+     turn 7->8          +196.9 / +251.8      +465.1 / +144.2
+     entry into tile 0  setup -6.9 ps (scan_in[1] to SI)   hold +20.0 ps at FF
+     LSU input columns  setup -20.5 ps at SS (lsu_in[244] into tile 12); +243.1 ps at FF
+     hold request       data 1,063.9 to 1,115.0 ps, capture clock 933.8 to 1,023.9 ps at SS: no miss
+
+  The worst hold of the design is the vertex data port into ``u_vtx_intake/beat_q``, as at sign-off, but worse
+  flat (-163.6 ps at SS against -94.2 ps): with the tiles' registers flat, the SDC's reference register at the
+  mean arrival is another one, and the port budgets count from it. The hold request's setup miss of run
+  ``rti_first_full_pass`` (-235.7 ps at tile 8) is gone. Each hop and the turn meet setup and hold at both
+  corners; the entry into tile 0 misses setup by 6.9 ps at SS in functional mode (scan input into SI), and four
+  LSU input columns miss setup by up to 20.5 ps at SS.

@@ -82,7 +82,27 @@ simulation (folder ``build/signoff/rti_top_v2_full``):
   top's GDS carried 9,980 M4 landings more than the tile's own GDS (compared cell by cell in KLayout). The tile's
   via cells now take its name (``gds_own_vias.py``, 10 cells), and the top's GDS was merged again
   (``make rti_top-gds``).
-- levels: ``no run of its own has judged this GDS`` for ``rti_tile``. The tile's whole run on this GDS ended
-  with SIGNOFF OPEN four minutes before this check; why it does not count is not yet read from ``signoff help
-  levels``.
+- levels: ``no run of its own has judged this GDS`` for ``rti_tile``. The check looks for the tile's whole run
+  under ``build/signoff`` or at the macro's ``report``, and the tile's runs of this session wrote to folders of
+  their own. The tile's ``[[macro]]`` now names that report (``tile_report``, by default the folder that
+  ``signoff run signoff/rti_tile.toml`` writes). With it, ``--only levels,power`` (folder
+  ``build/signoff/rti_top_v2_levels``) reads levels OPEN (``build/signoff/rti_tile_v5_eco_final/report.json says
+  OPEN``), and power 487.6 mW at TT at the workload, each tile counted with its own run's 25.1 mW.
 - record: ``runs/signoff.csv`` has no row for the top yet; the next whole run of the top takes ``--record``.
+
+drc and lvs again
+-----------------
+
+``--only drc,lvs`` on the top's GDS merged again with the tile's renamed via cells (folder
+``build/signoff/rti_top_v2_drc``) was ended by the kernel (out of memory, its sign-off process at 10 GB with
+``oom_score_adj`` 1000) beside the flat timing run, with no result.
+
+``--only lvs`` alone then ran (``-j 1``, 9 minutes, folder ``build/signoff/rti_top_v2_lvs``) on the same GDS:
+
+.. code-block:: text
+
+   OPEN  lvs          6 of 7 items passed, 548 s
+           fail shorts: 2 shorts: VSS to net12480, tile_trail_in[2795] to tile_trail_in[2825]
+
+The tile cell is now drawn as in the tile's GDS, the connections were traced, and the only shorts are the
+router's two. ``drc`` has not run on the top.

@@ -49,7 +49,7 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 | power at the workload | | tile 25.1 mW at TT (15.9 internal, 9.1 switching, 0.11 leakage); top's own cells and SRAMs 65.9 mW in sign-off's instance table, each tile counted at 25.1 mW | `rti_tile_v5_eco`, `rti_top_v2_signoff` |
 | IR drop | tile 0.75%, top 2.25% | tile 0.31% (2.17 mV); top 5.35% on VDD and 3.40% on VSS, at rows under the SRAM halos that the grid leaves unfed (static, bumps at 38.4 um) | `rti_tile_v5_eco`, `rti_top_v2_signoff` |
 | pin offsets | 0 | 0.000 um over 11,346 connections (routed top) | `rti_top_eco` |
-| flat timing, hops | met | hops: setup at least 338.1 ps at SS, hold at least 20.0 ps at FF (11 to 12; clock-tree top, routed tile v4); the design: hold request -235.7 ps setup at tile 8, hit_data -39.2 ps hold at FF, entry into tile 0 -80.6 ps setup and -28.2 ps hold; not run on the routed top | `rti_first_full_pass` |
+| flat timing, hops | met | routed top: every hop and the turn meet setup (at least 358.3 ps at SS) and hold (at least 30.6 ps at FF); the design: setup -131.9 ps at SS into the SRAMs' write data, hold -163.6 ps at SS and -59.1 ps at FF at the vertex data ports, entry into tile 0 -6.9 ps setup at SS, LSU input columns up to -20.5 ps setup at SS; shift mode -4.78 ns setup from scan_en | `rti_top_eco` |
 
 Both cell counts are far above the estimates. The tile's count is dominated by its eleven Booth multipliers and
 their buffering, and the top's by the conversion and result dividers. They are reported as they are; nothing was

@@ -94,9 +94,10 @@ Own checks on the routed top (run ``rti_top_v2``)
 
   .. code-block:: text
 
-                        func SS              func FF              shift SS
-     whole design       setup -131.9 ps      setup +86.9 ps       setup -4,778.2 ps (scan_en to u_regs SE)
-                        hold  -163.6 ps      hold  -59.1 ps       hold  -163.6 ps
+                        func SS              func FF              shift SS             shift FF
+     whole design       setup -131.9 ps      setup +86.9 ps       setup -4,778.2 ps    setup -4,251.1 ps
+                        hold  -163.6 ps      hold  -59.1 ps       hold  -163.6 ps      hold  -59.1 ps
+                        (shift: scan_en to u_regs/ahb_hrdata[16] SE)
      hops, worst        setup +358.3 (3->4)  setup +589.7 (3->4)
                         hold  +94.2 (11->12) hold  +30.6 (11->12)
      turn 7->8          +196.9 / +251.8      +465.1 / +144.2

@@ -38,7 +38,7 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 | ray-triangle tests per tile-cycle | 100% | 100% with the decoder ahead; 57% without (open) | bench `workload` |
 | ray entry to hit record | at most 110 cycles | 105 | bench `workload` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | signoff `--only mutants` |
-| coverage | 90% of lines and branches | tile 100% and 100% (171 lines, 76 branches) | `rti_tile_v5_eco` |
+| coverage | 90% of lines and branches | tile 100% and 100% (171 lines, 76 branches); top 100% and 100% (1,044 lines, 399 branches) | `rti_tile_v5_eco`, `rti_top_v2_signoff` |
 | tile cells | estimate 24,000, limit 48,000 | 50,819 synthesized; 59,119 in the routed tile after its ECO; signoff `size` passes | `rti_tile_v5_eco` |
 | top cells of its own | estimate 16,000, limit 32,000 | 96,219 in the routed top, buffers and ties aside (signoff `size`, open); 126,373 cells in all | `rti_top_v2_signoff`, `rti_top_eco` |
 | clock insertion delay | at most 595 ps | tile 263.3 ps at SS, 156.9 ps at FF (routed); top 1,078.0 ps at SS and 616.1 ps at FF from the port to the last register, tiles included (routed v2 with the tile after its ECO) | `rti_tile_v5_eco`, `rti_top_eco` |
@@ -46,7 +46,7 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 | port flop offset in the tile | inputs 30 ps before outputs at FF | 37.9 ps between the group means (routed v5); port registers 61.6 ps from the mean at SS and 47.0 ps at TT against sign-off's 44.4 ps | `rti_tile_v5_signoff`, `rti_tile_v5_eco` |
 | SLVT share | at most 28% | tile 10.1%, top 0.8% (routed) | `rti_tile_v5_eco`, `rti_top_eco` |
 | utilization | tile 58%, top 52% | tile 52.7%, top 45.7% of the west end, turn and strips (routed) | `rti_tile_v5_eco`, `rti_top_eco` |
-| power at the workload | | tile 25.1 mW at TT (15.9 internal, 9.1 switching, 0.11 leakage); top's own cells and SRAMs 65.9 mW in sign-off's instance table, each tile counted at 25.1 mW | `rti_tile_v5_eco`, `rti_top_v2_signoff` |
+| power at the workload | | tile 25.1 mW at TT (15.9 internal, 9.1 switching, 0.11 leakage); top 487.6 mW at TT, each tile counted with its own run's 25.1 mW (the top's own cells and SRAMs 65.9 mW) | `rti_tile_v5_eco`, `rti_top_v2_signoff` |
 | IR drop | tile 0.75%, top 2.25% | tile 0.31% (2.17 mV); top 5.35% on VDD and 3.40% on VSS, at rows under the SRAM halos that the grid leaves unfed (static, bumps at 38.4 um) | `rti_tile_v5_eco`, `rti_top_v2_signoff` |
 | pin offsets | 0 | 0.000 um over 11,346 connections (routed top) | `rti_top_eco` |
 | flat timing, hops | met | routed top: every hop and the turn meet setup (at least 358.3 ps at SS) and hold (at least 30.6 ps at FF); the design: setup -131.9 ps at SS into the SRAMs' write data, hold -163.6 ps at SS and -59.1 ps at FF at the vertex data ports, entry into tile 0 -6.9 ps setup at SS, LSU input columns up to -20.5 ps setup at SS; shift mode -4.78 ns setup from scan_en | `rti_top_eco` |

@@ -21,10 +21,11 @@ routed tile is in `runs/rti_tile_routed.png` (run `rti_tile_v5_signoff`), the to
   at FF), electrical, routing, drc and lvs. Clocks is open and pending: the port registers lie up to 61.6 ps from
   the mean arrival at SS against 44.4 ps. The tile's own skew check reads 101.7 ps at SS against 100 ps.
 - Top: routed to GDS in run `rti_top_v2`, and every check of its sign-off but `drc` has run on it (run
-  `rti_top_v2_signoff`): SIGNOFF FAIL, 19 checks pass; slack, electrical, clocks, IR, routing (39 violations),
-  rtl, lvs, levels and record fail, and size is open. The ECO stage written for them (`make rti_top-eco`) ran its repair, but its detailed route
-  stopped twice on pins without access points (run `rti_top_eco`). So the top's databases are still those of
-  run v2.
+  `rti_top_v2_signoff`): SIGNOFF FAIL, 19 checks pass. Slack, electrical, clocks, IR, routing (39 violations),
+  rtl and record fail, and size is open. Levels is open once the tile's report is named. Lvs is left with the
+  router's two shorts once the tile's via cells have their own names.
+- The top's ECO stage (`make rti_top-eco`) ran its repair, but its detailed route stopped twice on pins without
+  access points (run `rti_top_eco`). So the top's databases are still those of run v2.
 - Every miss stands in `signoff/pending` and in the table below. RTL freeze is not declared.
 
 ## Targets and results

@@ -111,3 +111,8 @@ Own checks on the routed top (run ``rti_top_v2``)
   ``rti_first_full_pass`` (-235.7 ps at tile 8) is gone. Each hop and the turn meet setup and hold at both
   corners; the entry into tile 0 misses setup by 6.9 ps at SS in functional mode (scan input into SI), and four
   LSU input columns miss setup by up to 20.5 ps at SS.
+- ``make check-scan-top RTI_SCAN_STAGE=6_final RTI_ABSTRACT_SOURCE=6_final`` on routed v2 with the tile after its
+  ECO: four array chains of 15,808 to 15,824 flops through all 16 tiles, two core chains of 6,607 and the fabric
+  chain of 80, each flushed in shift mode in Icarus; PASS (build 93 s, simulation 7,494 s).
+- ``signoff run --only drc`` on the top's GDS (``-j 2``, folder ``build/signoff/rti_top_v2_drc``) had finished 132 of
+  its 672 windows after an hour, when the session was landed; it has no result.

@@ -24,6 +24,9 @@ routed tile is in `runs/rti_tile_routed.png` (run `rti_tile_v5_signoff`), the to
   `rti_top_v2_signoff`): SIGNOFF FAIL, 19 checks pass. Slack, electrical, clocks, IR, routing (39 violations),
   rtl and record fail, and size is open. Levels is open once the tile's report is named. Lvs is left with the
   router's two shorts once the tile's via cells have their own names.
+- The top's own checks on the routed database: pin offsets 0.000 um, and the scan shift simulation passes
+  through all seven chains. Flat timing meets every hop and the turn at SS and FF. The kit's DRC deck had not
+  finished on the top's GDS when the session ended (run `rti_top_eco`).
 - The top's ECO stage (`make rti_top-eco`) ran its repair, but its detailed route stopped twice on pins without
   access points (run `rti_top_eco`). So the top's databases are still those of run v2.
 - Every miss stands in `signoff/pending` and in the table below. RTL freeze is not declared.

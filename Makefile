@@ -74,8 +74,12 @@ ci: signoff-ci tile-bench flow-ci early-ci check-xprop
 # SIGN-OFF
 # Both levels from their sources to GDS, the top on the routed tile's views, then signoff and the project's own
 # checks on each. Every step runs, and the target fails at the end if any step failed.
+# Each level's ECO answers sign-off's own parasitics of its routed database, taken first in a run of their own.
 signoff-tile:
-	$(MAKE) --no-print-directory rti_tile-finish rti_tile-abstract RTI_ABSTRACT_SOURCE=6_final
+	$(MAKE) --no-print-directory rti_tile-finish
+	signoff run signoff/rti_tile.toml --only parasitics -j $(SIGNOFF_CORES) --out build/signoff/rti_tile_routed
+	$(MAKE) --no-print-directory rti_tile-eco RTI_ECO_SPEF=$(ROOT)/build/signoff/rti_tile_routed/parasitics/FF.spef
+	$(MAKE) --no-print-directory rti_tile-abstract RTI_ABSTRACT_SOURCE=6_final
 	status=0; \
 	signoff run signoff/rti_tile.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory check-skew-tile || status=1; \
@@ -84,6 +88,9 @@ signoff-tile:
 
 signoff-top: signoff-tile
 	$(MAKE) --no-print-directory rti_top-finish RTI_ABSTRACT_SOURCE=6_final
+	signoff run signoff/rti_top.toml --only parasitics -j $(SIGNOFF_CORES) --out build/signoff/rti_top_routed
+	$(MAKE) --no-print-directory rti_top-eco RTI_ABSTRACT_SOURCE=6_final \
+	  RTI_TOP_ECO_SPEF_DIR=$(ROOT)/build/signoff/rti_top_routed/parasitics
 	status=0; \
 	signoff run signoff/rti_top.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory check-pin-offset check-skew-top flat-timing RTI_ABSTRACT_SOURCE=6_final || status=1; \

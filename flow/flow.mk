@@ -221,9 +221,19 @@ RTI_TOP_ECO_REACH ?= 0.05
 RTI_TOP_ECO_SETUP_MARGIN ?= 5
 RTI_TOP_ECO_HOLD_MARGIN ?= 5
 RTI_TOP_ECO_MAX_FEEDS ?= 400
-RTI_TOP_ECO_REROUTE_ALL ?= 0
+# Every signal net routed again from its guides: with the other wiring kept, the route stopped twice on pins
+# without an access point (DRT-1231, run rti_top_eco).
+RTI_TOP_ECO_REROUTE_ALL ?= 1
+# The west end's clock brought level with the routed tile's again (top_eco.tcl, CLOCK REMATCH)
+RTI_TOP_ECO_CLOCK_REMATCH ?= 1
+# Delay buffers at register endpoints that repair_timing -hold leaves, while their setup keeps the guard
+RTI_TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
+RTI_TOP_ECO_HOLD_GUARD ?= 20
+RTI_TOP_ECO_HOLD_STAGES ?= 16
 rti_top_eco_vars = RTI_TOP_ECO_DRC=$(RTI_TOP_ECO_DRC) RTI_TOP_ECO_SPEF_DIR=$(RTI_TOP_ECO_SPEF_DIR) \
-  RTI_TOP_ECO_REACH=$(RTI_TOP_ECO_REACH) \
+  RTI_TOP_ECO_REACH=$(RTI_TOP_ECO_REACH) RTI_TOP_ECO_CLOCK_REMATCH=$(RTI_TOP_ECO_CLOCK_REMATCH) \
+  RTI_TOP_ECO_HOLD_BUFFER=$(RTI_TOP_ECO_HOLD_BUFFER) RTI_TOP_ECO_HOLD_GUARD=$(RTI_TOP_ECO_HOLD_GUARD) \
+  RTI_TOP_ECO_HOLD_STAGES=$(RTI_TOP_ECO_HOLD_STAGES) \
   RTI_TOP_ECO_SETUP_MARGIN=$(RTI_TOP_ECO_SETUP_MARGIN) RTI_TOP_ECO_HOLD_MARGIN=$(RTI_TOP_ECO_HOLD_MARGIN) \
   RTI_TOP_ECO_MAX_FEEDS=$(RTI_TOP_ECO_MAX_FEEDS) RTI_TOP_ECO_REROUTE_ALL=$(RTI_TOP_ECO_REROUTE_ALL)
 .PHONY: rti_top-eco rti_top-eco-repair

@@ -62,6 +62,71 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# CLOCK REMATCH
+# The tree matched the west end to the tile's clock-tree views (run rti_top_v2 was balanced to the tile of run
+# v4): delay buffers clock_west_delay_* stand between the clock port and the west end's registers. On the routed
+# tile's views, with sign-off's parasitics, the west end's registers arrive 95.1 ps after the tiles' at SS (1,042.1
+# ps against 664.6 ps at the tile pins plus the tile's own 282.4 ps), which costs the paths from the west end into
+# the tiles their setup. The last buffers of that chain are taken out, as many as bring the west end nearest the
+# array at SS; the west end's loads then hang on the output of the last buffer kept.
+set clock_touched {}
+if {$::env(RTI_TOP_ECO_CLOCK_REMATCH)} {
+  set tile_insertion [dict get [read [open $::env(RTI_TILE_CLOCK)]] insertion_max_ps]
+  set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == rti_tile" *] -filter "name == core_clk"]
+  if {[llength $tile_pins] != 16} {
+    utl::error FLW 968 "top eco: found [llength $tile_pins] tile clock pins in the timer"
+  }
+  set register_pins {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] getType] ne "BLOCK"} {
+      lappend register_pins $pin
+    }
+  }
+  proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+  }
+  set chain {}
+  for {set i 0} {[$block findInst clock_west_delay_$i] ne "NULL"} {incr i} {
+    lappend chain [$block findInst clock_west_delay_$i]
+  }
+  if {[llength $chain] < 2} {
+    utl::error FLW 969 "top eco: the west end's delay chain has [llength $chain] buffers"
+  }
+  set array [expr {[mean_arrival $tile_pins] + $tile_insertion}]
+  set west [mean_arrival $register_pins]
+  set first_y [get_pins [[lindex $chain 0] getName]/Y]
+  set last_y [get_pins [[lindex $chain end] getName]/Y]
+  set stage [expr {([get_property $last_y arrival_max_rise] - [get_property $first_y arrival_max_rise]) / \
+    ([llength $chain] - 1)}]
+  set remove [expr {min([llength $chain] - 1, max(0, round(($west - $array) / $stage)))}]
+  utl::info FLW 970 [format "top eco: west end %.1f ps, array %.1f ps at SS, %.1f ps a delay buffer: %d of %d taken out" \
+    $west $array $stage $remove [llength $chain]]
+  if {$remove > 0} {
+    set kept [lindex $chain end-$remove]
+    set kept_net [[$kept findITerm Y] getNet]
+    set last_net [[[lindex $chain end] findITerm Y] getNet]
+    foreach pin [$last_net getITerms] {
+      if {[$pin getInst] ne [lindex $chain end]} {
+        $pin disconnect
+        $pin connect $kept_net
+      }
+    }
+    foreach inst [lrange $chain end-[expr {$remove - 1}] end] {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+    dict set clock_touched [$kept_net getName] $kept_net
+    lassign [list [mean_arrival $register_pins] [expr {[mean_arrival $tile_pins] + $tile_insertion}]] west array
+    utl::info FLW 971 [format "top eco: west end %.1f ps, array %.1f ps at SS after the rematch" $west $array]
+  }
+}
+eco_slack "after the clock rematch"
+
 # TIMING
 # The functional SDC holds scan_en at 0, so repair would leave the enable's tree bare; its case is lifted for the
 # electrical repair only.
@@ -71,6 +136,78 @@ set_case_analysis 0 [get_ports $::env(RTI_SCAN_EN)]
 repair_timing -setup -setup_margin $::env(RTI_TOP_ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(RTI_TOP_ECO_HOLD_MARGIN) -verbose
 eco_slack "after repair (placement estimates on the new nets)"
+
+# HOLD AT THE PIN
+# repair_timing -hold judges a buffer by the setup slack of the whole driver net: it left the vertex data ports'
+# hold at -94.4 ps, though their endpoints had +197.5 ps of setup at SS, since each port's input buffer also
+# drives paths with no setup to spare (run rti_top_eco). So each endpoint still under the margin gets
+# delay buffers at its own D pin, one at a time while its setup slack keeps RTI_TOP_ECO_HOLD_GUARD ps, at most
+# RTI_TOP_ECO_HOLD_STAGES of them.
+proc pin_slack {pin kind} {
+  set paths [find_timing_paths -to $pin -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1.0
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+# Slack and -slack_max are in the libraries' time unit (ps) here, not in seconds as worst_slack_cmd gives it.
+# A tile's input pin lies inside the tile, so its delay buffers go at the net's driver, outside it.
+proc eco_driver_location {net} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      return [list -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]]
+  }
+  utl::error FLW 973 "top eco: net [$net getName] has no driver"
+}
+set margin $::env(RTI_TOP_ECO_HOLD_MARGIN)
+set guard $::env(RTI_TOP_ECO_HOLD_GUARD)
+set pin_buffers 0
+set pin_endpoints 0
+set pin_left 0
+# The endpoints are taken first: a path found before an insert_buffer is stale after it.
+set hold_endpoints {}
+foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1 \
+    -sort_by_slack] {
+  lappend hold_endpoints [get_property $path endpoint]
+}
+foreach pin $hold_endpoints {
+  if {[catch {sta::sta_to_db_pin $pin} db_pin] || $db_pin eq "NULL" || [$db_pin getInst] eq "NULL"} {
+    incr pin_left
+    continue
+  }
+  set tile_pin [expr {[[[$db_pin getInst] getMaster] getType] eq "BLOCK"}]
+  incr pin_endpoints
+  for {set i 0} {$i < $::env(RTI_TOP_ECO_HOLD_STAGES)} {incr i} {
+    if {[pin_slack $pin min] >= $margin || [pin_slack $pin max] < $guard} {
+      break
+    }
+    set location {}
+    if {$tile_pin} {
+      set location [eco_driver_location [$db_pin getNet]]
+    }
+    insert_buffer -buffer_cell $::env(RTI_TOP_ECO_HOLD_BUFFER) -load_pins $pin {*}$location \
+      -buffer_name eco_hold_$pin_buffers -net_name eco_hold_${pin_buffers}_net
+    incr pin_buffers
+  }
+  set hold_slack [pin_slack $pin min]
+  if {$hold_slack < $margin} {
+    incr pin_left
+    if {$pin_left <= 40} {
+      utl::info FLW 974 [format "top eco: %s left at hold %.1f ps, setup %.1f ps, after %d stages" [get_full_name $pin] \
+        $hold_slack [pin_slack $pin max] $i]
+    }
+  }
+}
+utl::info FLW 972 "top eco: $pin_buffers delay buffers at $pin_endpoints endpoints; $pin_left endpoints left under the hold margin"
+eco_slack "after hold at the pin"
 detailed_placement
 check_placement
 
@@ -288,6 +425,9 @@ foreach inst [$block getInsts] {
   }
 }
 dict for {name net} $reroute {
+  dict set touched $name $net
+}
+dict for {name net} $clock_touched {
   dict set touched $name $net
 }
 # With RTI_TOP_ECO_REROUTE_ALL = 1 every signal net is routed again from its guides, as the tile's ECO does: in

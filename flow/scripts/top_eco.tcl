@@ -430,16 +430,6 @@ dict for {name net} $reroute {
 dict for {name net} $clock_touched {
   dict set touched $name $net
 }
-# With RTI_TOP_ECO_REROUTE_ALL = 1 every signal net is routed again from its guides, as the tile's ECO does: in
-# the ECO's route with the other wiring kept, the router found no access point at pins whose neighbours' wires
-# stayed (DRT-1231, run rti_top_eco).
-if {$::env(RTI_TOP_ECO_REROUTE_ALL)} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -447,6 +437,26 @@ dict for {name net} $touched {
 }
 utl::info FLW 940 "top eco: [dict size $touched] signal nets routed again, [dict size $reroute] of them named by violations"
 global_route -end_incremental
+
+# FULL DETAILED ROUTE
+# With RTI_TOP_ECO_REROUTE_ALL = 1 every signal wire is destroyed once the incremental global route has ended, and
+# the detailed route starts from the kept guides, as in the tile's ECO: with the other wiring kept, the router
+# found no access point at pins whose neighbours' wires stayed (DRT-1231, run rti_top_eco). Destroyed before the
+# incremental global route ended, they made it route every net again, alone on one thread: it had not ended after
+# 28 minutes.
+if {$::env(RTI_TOP_ECO_REROUTE_ALL)} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 975 "top eco: every signal wire destroyed ($destroyed nets); the detailed route starts from the guides"
+}
 # The detailed route needs the whole machine's memory at the top (some 40 GB), so it runs in a session of its own
 # (top_eco_route.tcl) from this database and its guides.
 orfs_write_db $results/5_4_eco.odb

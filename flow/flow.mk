@@ -248,7 +248,9 @@ rti_top-eco-repair:
 # without an access point (DRT-1231), with that pin's instance's nets routed again too.
 RTI_ECO_ROUTE_TRIES ?= 4
 RTI_ECO_ROUTE_ITERATIONS_rti_tile ?= 64
-RTI_ECO_ROUTE_ITERATIONS_rti_top ?= 10
+# At the top the tenth pass (iteration 9) grew to 49 GB and the kernel ended it; the ninth left 46 violations
+# (run rti_top_v3).
+RTI_ECO_ROUTE_ITERATIONS_rti_top ?= 9
 .PHONY: rti_tile-eco-route rti_top-eco-route
 rti_tile-eco-route rti_top-eco-route: rti_%-eco-route:
 	for try in $$(seq $(RTI_ECO_ROUTE_TRIES)); do \

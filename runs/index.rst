@@ -207,3 +207,13 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      -
      - 16,708 after its first pass
      -
+   * - ``rti_top_v3``
+     - top
+     - ECO on routed v2: west end's clock matched again, hold buffers at the pins, every net routed again; the route
+       was ended by the memory limit in its tenth pass
+     - -39.9 (estimate)
+     - -413 (estimate)
+     - -25.4 (estimate)
+     -
+     - 46 after its ninth pass
+     -

@@ -1,7 +1,7 @@
 Top v3: the ECO on routed v2 with the clock matched again
 =========================================================
 
-Run ``rti_top_v3`` is the top's ECO stage (``make rti_top-eco``, commit ``ae4ead9``, eight threads) on the routed
+Run ``rti_top_v3`` is the top's ECO stage (``make rti_top-eco``, commit ``a02c579``, eight threads) on the routed
 database of run ``rti_top_v2``, with the SS and FF parasitics of ``rti_top_v2_signoff``. It adds two steps to the
 ECO of run ``rti_top_eco`` and routes every signal net again from its guides (``RTI_TOP_ECO_REROUTE_ALL = 1``).
 
@@ -58,3 +58,87 @@ this run allows sixteen and names the endpoints that are left.
 
 Route
 -----
+
+The repair session took 21 minutes (eight threads, 7.2 GB) and wrote ``5_4_eco.odb`` with 15,075 nets rerouted in
+the incremental global route, then every signal wire destroyed (124,666 nets). A first form of the stage destroyed
+the wires before the incremental global route had ended; that route then took every net again on one thread and
+had not ended after 28 minutes, so it was stopped.
+
+The detailed route (``eco_route.tcl``, eight threads, alone on the machine) ran as the flow's own route of run v2
+had, and passed its ninth pass with 46 violations. Its tenth pass grew to 49 GB, and the kernel ended it at
+2 h 18 min; nothing was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - violations
+     - 52,529
+     - 8,728
+     - 7,170
+     - 480
+     - 119
+     - 82
+     - 51
+     - 46
+     - 46
+     - ended at 50%
+   * - minutes
+     - 36.7
+     - 41.2
+     - 22.3
+     - 13.6
+     - 3.5
+     - 2.2
+     - 1.4
+     - 1.0
+     - 0.9
+     -
+   * - peak GB
+     - 38.7
+     - 41.7
+     - 41.7
+     - 41.7
+     - 41.7
+     - 41.7
+     - 41.7
+     - 41.7
+     - 41.7
+     - 49 when ended
+
+The top's ECO route now stops after the ninth pass (``RTI_ECO_ROUTE_ITERATIONS_rti_top = 9``), and a second
+route of the same ``5_4_eco.odb`` was started with it. It had not ended when this record was written, so the
+top's databases and GDS are still those of run ``rti_top_v2``, and no sign-off or own check has run on v3. The
+scan shift simulation of the ECO's netlist (``make check-scan-top RTI_SCAN_STAGE=5_4_eco``) was started beside the
+first route: Icarus grew to 13.5 GB while building it, and the kernel ended it, as its OOM score asked.
+
+Other findings
+--------------
+
+- Synthesis and the ``rtl`` check. In the top's netlist, the unpacked array ``ray_info`` of the result stage is
+  named as two memory words of 188 bits (``u_result.ray_info[0][100]``), where sign-off reads eight stages of 47
+  bits from the RTL; 141 of its registers are therefore reported only in the RTL and 141 only in the netlist. With
+  ``SYNTH_SLANG_ARGS = --no-implicit-memories`` (``read_slang`` then infers no memory without an attribute), a
+  synthesis of the top alone in a scratch work folder named them ``u_result.ray_info[100]`` and the like, one
+  vector, with 13,418 flops (``DFFHQNx1``) against the 13,423 of the netlist of run v2. Whether sign-off then matches them is not known: the setting has not
+  been taken through a run.
+- The tile's port window. An sta session on the routed tile of run ``rti_tile_v5_eco`` with sign-off's SS
+  parasitics and the functional SDC, taking the registers reached from an input (``find_timing_paths -from
+  [all_inputs]``) and those that reach an output (``-to [all_outputs]``), finds 1,362 port registers, as sign-off
+  does. Against the mean arrival of all 3,955 registers, at SS the 649 input port flops arrive 25.6 ps before to
+  7.4 ps after it, and the 644 output port flops 41.0 to 66.6 ps after it; at FF, 14.9 ps before to 10.1 ps after
+  and 24.9 to 41.7 ps after. This session's arrivals are about 8% longer than sign-off's (its trail_out[167] is
+  at 377.3 ps, sign-off's at 351.1 ps), so only the shape counts: the span from the earliest input port flop to
+  the latest output port flop, 92.2 ps at SS, is wider than the window of 88.9 ps, and the 2,593 internal
+  registers, whose mean sits 9.2 ps before the whole mean, pull the centre early. Both the groups' own spread and
+  where the internal registers sit have to change, not the offset alone.

@@ -52,7 +52,9 @@ come from a second reading of the plan and the requirements. A run named here is
        1,092.5 ps at SS and 671.8 ps at FF, and skew 155.8 ps at SS and 159.2 ps at FF; on the routed top v2 with
        the tile after its ECO (run ``rti_top_eco``): tile clock pins 612.6 to 631.0 ps at SS, insertion 1,078.0 ps at
        SS and 616.1 ps at FF, skew 242.3 ps at SS and 114.1 ps at FF, the tiles' registers about 100 ps before the
-       top's flops; open
+       top's flops; the top's ECO takes three delay buffers out of the west end's branch, which puts the west end
+       29.5 ps before the array at SS by its estimate (run ``rti_top_v3``), but its route has not run to its end;
+       open
    * - R7
      - top utilization counted over the free west-end area read 14%, whatever the width
      - serious
@@ -94,7 +96,8 @@ come from a second reading of the plan and the requirements. A run named here is
        (run ``rti_tile_v3_signoff``); on tile v4, run again alone after the machine's memory limit ended it, 0.31% (run
        ``rti_tile_v4_signoff``), 0.31% after its ECO (run ``rti_tile_v5_eco``); the routed top v2 read 5.35% on
        VDD and 3.40% on VSS against 2.25%, from rows under the SRAM halos without via stacks (run
-       ``rti_top_v2_signoff``); the ECO that adds the stacks has not run to its end; open
+       ``rti_top_v2_signoff``); the ECO adds the stacks, but its route has not run to its end (runs
+       ``rti_top_eco``, ``rti_top_v3``); open
    * - S1
      - the edge functions waited for the trailing group, leaving three cycles for them and the distance
      - fatal to the clock target

@@ -27,8 +27,11 @@ routed tile is in `runs/rti_tile_routed.png` (run `rti_tile_v5_signoff`), the to
 - The top's own checks on the routed database: pin offsets 0.000 um, and the scan shift simulation passes
   through all seven chains. Flat timing meets every hop and the turn at SS and FF. The kit's DRC deck had not
   finished on the top's GDS when the session ended (run `rti_top_eco`).
-- The top's ECO stage (`make rti_top-eco`) ran its repair, but its detailed route stopped twice on pins without
-  access points (run `rti_top_eco`). So the top's databases are still those of run v2.
+- The top's ECO stage (`make rti_top-eco`) now also brings the west end's clock level with the routed tile's
+  again and puts delay buffers at the hold endpoints that repair leaves. Its repair estimates setup -39.9 ps and
+  hold -25.4 ps, against -131.9 ps and -94.4 ps before (run `rti_top_v3`). Its detailed route, every net again from
+  the guides, left 46 violations after nine passes, and the machine's memory limit ended the tenth. So the top's
+  databases are still those of run v2; the route now stops after nine passes.
 - Every miss stands in `signoff/pending` and in the table below. RTL freeze is not declared.
 
 ## Targets and results

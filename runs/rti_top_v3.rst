@@ -116,11 +116,17 @@ had, and passed its ninth pass with 46 violations. Its tenth pass grew to 49 GB,
      - 41.7
      - 49 when ended
 
-The top's ECO route now stops after the ninth pass (``RTI_ECO_ROUTE_ITERATIONS_rti_top = 9``), and a second
-route of the same ``5_4_eco.odb`` was started with it. It had not ended when this record was written, so the
-top's databases and GDS are still those of run ``rti_top_v2``, and no sign-off or own check has run on v3. The
+The top's ECO route now stops after the ninth pass (``RTI_ECO_ROUTE_ITERATIONS_rti_top = 9``). A second route of
+the same ``5_4_eco.odb`` could not end within the session, so it was stopped in its first minute. The top's
+databases and GDS are still those of run ``rti_top_v2``, and no sign-off has run on v3. The ECO's database,
+``5_4_eco.odb``, is the next session's starting point: ``make rti_top-eco-route rti_top-from-finish``. The
 scan shift simulation of the ECO's netlist (``make check-scan-top RTI_SCAN_STAGE=5_4_eco``) was started beside the
 first route: Icarus grew to 13.5 GB while building it, and the kernel ended it, as its OOM score asked.
+
+With no routed database, ``make check-skew-top`` was run on the ECO's database with placement estimates (a scratch
+work folder, ``RTI_SKEW_STAGE = 4_eco`` linked to ``5_4_eco.odb``): skew 182.6 ps at SS and 206.2 ps at FF,
+insertion 1,042.5 ps and 668.7 ps. The estimate puts the tiles' clock pins at 711.3 to 717.7 ps at SS, where
+extraction of routed v2 put them at 612.6 to 631.0 ps, so it is no guide to the routed figures.
 
 Other findings
 --------------

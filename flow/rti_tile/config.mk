@@ -74,7 +74,13 @@ export POST_CTS_TCL = $(RTI_FLOW)/tile_cts.tcl
 # at FF takes less of the window at SS (run rti_tile_v4_signoff: 39.5 ps at FF became 80 ps at SS with RVT).
 export RTI_PORT_CLOCK_DELAY = BUFx2_ASAP7_75t_SL
 export RTI_PORT_CLOCK_OFFSET = 30
-export RTI_PORT_CLOCK_LEVEL = 6
+export RTI_PORT_CLOCK_LEVEL = 7
+# Output port flop groups end within RTI_PORT_CLOCK_BAND ps of the offset's target, and the earliest internal leaf
+# groups get delay stages, RTI_PORT_CLOCK_CENTRE_CHUNK a step, to centre the port registers' window at SS
+# (tile_cts.tcl).
+export RTI_PORT_CLOCK_BAND = 3.5
+export RTI_PORT_CLOCK_CENTRE_CHUNK = 20
+export RTI_PORT_CLOCK_CENTRE_STEPS = 60
 # Repair margins after the tree: with 6 ps of hold and none of setup, the routed tile (run rti_tile_v3_signoff)
 # missed hold by 23 ps at FF and setup by 10 ps at SS.
 # With a setup margin of 5 ps, the routed tile v4 read +14.2 ps in the flow's extraction and -5.3 ps at

@@ -148,3 +148,14 @@ Other findings
   the latest output port flop, 92.2 ps at SS, is wider than the window of 88.9 ps, and the 2,593 internal
   registers, whose mean sits 9.2 ps before the whole mean, pull the centre early. Both the groups' own spread and
   where the internal registers sit have to change, not the offset alone.
+
+Second route (ended by the memory limit)
+----------------------------------------
+
+``make rti_top-eco-route rti_top-from-finish`` (eight threads, commit ``3cabb7f``) routed the kept ``5_4_eco.odb``
+again. Its passes gave the same counts as the first route (52,529 after the first pass, 46 after the eighth). Half
+way through the ninth pass the router grew from 38.5 GB to 43.1 GB and on to 47.2 GB, and the kernel ended it at
+2 h 12 min; nothing was written. A tile clock-tree run of this session (about 2 GB, OOM score 800) ran beside it,
+which the router's own growth in that pass left no room for. The top's ECO route now stops after the eighth pass
+(``RTI_ECO_ROUTE_ITERATIONS_rti_top = 8``): in the first route the ninth pass did not lower the 46 violations
+either. The top's databases are still those of run ``rti_top_v2``.

@@ -217,3 +217,13 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      -
      - 46 after its ninth pass
      -
+   * - ``rti_top_rtl_names``
+     - top
+     - sign-off's rtl check alone on the synthesized netlist, with and without read_slang --no-implicit-memories:
+       fails 488 of 12,895 registers without it, passes with it
+     -
+     -
+     -
+     -
+     -
+     -

@@ -34,6 +34,12 @@ export RTI_SYNTH_VT = LVT RVT
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
+# read_slang makes a memory of every unpacked array of registers unless told not to, and synthesis then names its
+# flops as memory words (u_result.ray_info[0][100]) that sign-off's rtl check cannot pair with the RTL's registers:
+# 488 of 12,895 registers open on the synthesized netlist of run v2. With --no-implicit-memories the arrays stay
+# registers with their RTL names, and the check passes 6 of 6 items on the synthesized netlist, at 107,038 cells
+# against 107,027 (run rti_top_rtl_names).
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 export SYNTH_SCRIPT = $(RTI_FLOW)/synth.tcl
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0

@@ -2,13 +2,11 @@
 # The routed tile v4 missed setup at SS by 5.3 ps on six endpoints of the distance divider (run
 # rti_tile_v4_signoff), after the flow's last repair, which ran on global-route parasitics. This stage repairs
 # setup on the routed database with extracted parasitics, and routes again only the nets that the repair
-# touched. It reads 5_route_pre_eco.odb (made from 5_route.odb on the first run) and writes 5_4_eco.odb for
-# eco_route.tcl.
+# touched. It reads the flow's routed database, 5_3_fillcell.odb, which the ECO's own route never writes (a copy
+# kept from an earlier route made the ECO of a new route work on the old one, run rti_tile_v6), and writes
+# 5_4_eco.odb for eco_route.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
-if {![file exists $::env(RESULTS_DIR)/5_route_pre_eco.odb]} {
-  file copy $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
-}
-load_design 5_route_pre_eco.odb 5_route.sdc
+load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 

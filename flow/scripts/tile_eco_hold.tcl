@@ -9,12 +9,10 @@ source_env_var_if_exists PLATFORM_TCL
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty $lib
 }
-# The routed database before any ECO round, which the ECO also starts from
-if {[file exists $::env(RESULTS_DIR)/5_route_pre_eco.odb]} {
-  read_db $::env(RESULTS_DIR)/5_route_pre_eco.odb
-} else {
-  read_db $::env(RESULTS_DIR)/5_route.odb
-}
+# The routed database before any ECO round, which the ECO also starts from: 5_3_fillcell.odb, which the flow's
+# route stage writes and the ECO's route never does. A copy kept from an earlier route (5_route_pre_eco.odb, made
+# on the first ECO) made the ECO of a new route work on the old one (run rti_tile_v6).
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 # Sign-off's own FF parasitics of the same database, as its ECO rounds are read (RTI_ECO_SPEF).
 if {![file exists $::env(RTI_ECO_SPEF)]} {
   utl::error FLW 927 "eco: no parasitics at $::env(RTI_ECO_SPEF)"

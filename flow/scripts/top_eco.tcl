@@ -11,14 +11,12 @@
 #   report (RTI_TOP_ECO_DRC). A violation on M3 between a supply and a signal lies at the M3 landing of a via stack
 #   from an M7 strap to the M2 rail: that one stack is taken out, and the strap stays joined to the rail on every
 #   other row. Every other violation names signal nets, whose wires are destroyed and routed again.
-# Then the incremental global route. It reads 5_route_pre_eco.odb (made from 5_route.odb on the first run) and
-# writes 5_4_eco.odb, which top_eco_route.tcl routes in detail.
+# Then the incremental global route. It reads the flow's routed database, 5_3_fillcell.odb, which the ECO's own
+# route never writes (a kept copy of an earlier route made the tile's ECO work on the old one, run rti_tile_v6),
+# and writes 5_4_eco.odb, which eco_route.tcl routes in detail.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 set results $::env(RESULTS_DIR)
-if {![file exists $results/5_route_pre_eco.odb]} {
-  file copy $results/5_route.odb $results/5_route_pre_eco.odb
-}
 
 # LOADING
 # Both corners in one session serve repair; the block's views are written elsewhere, one corner a session.
@@ -29,7 +27,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
-read_db $results/5_route_pre_eco.odb
+read_db $results/5_3_fillcell.odb
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -227,3 +227,13 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      -
      -
      -
+   * - ``rti_tile_v6``
+     - tile
+     - port registers' window centred at SS on the mean of all registers; routed, ECO, GDS and full sign-off:
+       SIGNOFF PASS
+     - 14.7
+     - 0
+     - 0.85
+     - 0
+     - 0 beyond stock
+     - 7,560 cells

@@ -11,16 +11,17 @@ slave. The load-store unit's 512-bit return bus passes through the tiles from th
 
 The routed top (run `rti_top_v2`): the west end with its two SRAM columns, two rows of eight tiles with the row
 channel between them, and the turn region at the east end; the M7 to M9 supply straps cover the picture. The
-routed tile is in `runs/rti_tile_routed.png` (run `rti_tile_v5_signoff`), the top after its clock tree in
+routed tile is in `runs/rti_tile_routed.png` (run `rti_tile_v6`), the top after its clock tree in
 `runs/rti_top_clock_tree.png`.
 
 **Status: not signed off.** This is the first full pass.
 
-- Tile: routed to GDS and taken through an ECO on the routed database (run `rti_tile_v5_eco`). A whole
-  `signoff run` on it reads SIGNOFF OPEN: 25 checks pass, among them slack (setup +14.8 ps at SS, hold +0.33 ps
-  at FF), electrical, routing, drc and lvs. Clocks is open and pending: the port registers lie up to 61.6 ps from
-  the mean arrival at SS against 44.4 ps. The tile's own skew check reads 101.7 ps at SS against 100 ps.
-- Top: routed to GDS in run `rti_top_v2`, and every check of its sign-off but `drc` has run on it (run
+- Tile: run `rti_tile_v6`. Its clock-tree stage now centres the port registers' window at SS on the mean arrival
+  of all registers, by delaying the earliest internal leaf groups, and lets the output port flop groups end near
+  the 30 ps offset rather than all above it. The routed tile went through its ECO, and a whole `signoff run` with
+  `--record` reads SIGNOFF PASS (25 checks pass). The port registers lie within 43.98 ps of the mean at SS, against 44.44 ps. Setup
+  is +14.7 ps at SS, hold +0.85 ps at FF, and the tile's own skew check reads 81.6 ps at SS and 52.6 ps at FF.
+- Top: routed to GDS in run `rti_top_v2`, on the tile of run v5, and every check of its sign-off but `drc` has run on it (run
   `rti_top_v2_signoff`): SIGNOFF FAIL, 19 checks pass. Slack, electrical, clocks, IR, routing (39 violations),
   rtl and record fail, and size is open. Levels is open once the tile's report is named. Lvs is left with the
   router's two shorts once the tile's via cells have their own names.
@@ -30,8 +31,11 @@ routed tile is in `runs/rti_tile_routed.png` (run `rti_tile_v5_signoff`), the to
 - The top's ECO stage (`make rti_top-eco`) now also brings the west end's clock level with the routed tile's
   again and puts delay buffers at the hold endpoints that repair leaves. Its repair estimates setup -39.9 ps and
   hold -25.4 ps, against -131.9 ps and -94.4 ps before (run `rti_top_v3`). Its detailed route, every net again from
-  the guides, left 46 violations after nine passes, and the machine's memory limit ended the tenth. So the top's
-  databases are still those of run v2; the route now stops after nine passes.
+  the guides, was ended twice by the machine's memory limit, in its tenth and then its ninth pass, each time with
+  46 violations left. So the top's databases are still those of run v2, and the route now stops after eight passes.
+- The top's synthesis now passes sign-off's `rtl` check on its netlist (run `rti_top_rtl_names`): read_slang had
+  made memories of unpacked register arrays, and `--no-implicit-memories` keeps their registers' names. No routed
+  top has been built with it yet.
 - Every miss stands in `signoff/pending` and in the table below. RTL freeze is not declared.
 
 ## Targets and results
@@ -40,21 +44,21 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile +14.8 ps at sign-off (routed, after its ECO); top -131.9 ps at sign-off, into the SRAMs' write data (routed v2) | `rti_tile_v5_eco`, `rti_top_v2_signoff` |
-| hold | 0 at every corner | tile +0.33 ps at FF at sign-off; top -94.2 ps at SS and -74.2 ps at FF at sign-off, vertex data ports into the vertex intake | `rti_tile_v5_eco`, `rti_top_v2_signoff` |
+| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile +14.7 ps at sign-off (routed, after its ECO); top -131.9 ps at sign-off, into the SRAMs' write data (routed v2) | `rti_tile_v6`, `rti_top_v2_signoff` |
+| hold | 0 at every corner | tile +0.85 ps at FF at sign-off; top -94.2 ps at SS and -74.2 ps at FF at sign-off, vertex data ports into the vertex intake | `rti_tile_v6`, `rti_top_v2_signoff` |
 | ray-triangle tests per tile-cycle | 100% | 100% with the decoder ahead; 57% without (open) | bench `workload` |
 | ray entry to hit record | at most 110 cycles | 105 | bench `workload` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | signoff `--only mutants` |
-| coverage | 90% of lines and branches | tile 100% and 100% (171 lines, 76 branches); top 100% and 100% (1,044 lines, 399 branches) | `rti_tile_v5_eco`, `rti_top_v2_signoff` |
-| tile cells | estimate 24,000, limit 48,000 | 50,819 synthesized; 59,119 in the routed tile after its ECO; signoff `size` passes | `rti_tile_v5_eco` |
+| coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% (1,044 lines, 399 branches) | `rti_tile_v6`, `rti_top_v2_signoff` |
+| tile cells | estimate 24,000, limit 48,000 | 50,819 synthesized; 59,088 in the routed tile after its ECO; signoff `size` passes | `rti_tile_v6` |
 | top cells of its own | estimate 16,000, limit 32,000 | 96,219 in the routed top, buffers and ties aside (signoff `size`, open); 126,373 cells in all | `rti_top_v2_signoff`, `rti_top_eco` |
-| clock insertion delay | at most 595 ps | tile 263.3 ps at SS, 156.9 ps at FF (routed); top 1,078.0 ps at SS and 616.1 ps at FF from the port to the last register, tiles included (routed v2 with the tile after its ECO) | `rti_tile_v5_eco`, `rti_top_eco` |
-| clock skew | at most 100 ps | tile 101.7 ps at SS, 60.3 ps at FF (routed); top 242.3 ps at SS and 114.1 ps at FF over 76,498 registers (routed v2: the top's flops arrive 923 to 1,078 ps at SS, the tiles' registers 836 to 956 ps) | `rti_tile_v5_eco`, `rti_top_eco` |
-| port flop offset in the tile | inputs 30 ps before outputs at FF | 37.9 ps between the group means (routed v5); port registers 61.6 ps from the mean at SS and 47.0 ps at TT against sign-off's 44.4 ps | `rti_tile_v5_signoff`, `rti_tile_v5_eco` |
-| SLVT share | at most 28% | tile 10.1%, top 0.8% (routed) | `rti_tile_v5_eco`, `rti_top_eco` |
-| utilization | tile 58%, top 52% | tile 52.7%, top 45.7% of the west end, turn and strips (routed) | `rti_tile_v5_eco`, `rti_top_eco` |
-| power at the workload | | tile 25.1 mW at TT (15.9 internal, 9.1 switching, 0.11 leakage); top 487.6 mW at TT, each tile counted with its own run's 25.1 mW (the top's own cells and SRAMs 65.9 mW) | `rti_tile_v5_eco`, `rti_top_v2_signoff` |
-| IR drop | tile 0.75%, top 2.25% | tile 0.31% (2.17 mV); top 5.35% on VDD and 3.40% on VSS, at rows under the SRAM halos that the grid leaves unfed (static, bumps at 38.4 um) | `rti_tile_v5_eco`, `rti_top_v2_signoff` |
+| clock insertion delay | at most 595 ps | tile mean 276.3 ps at SS (320.0 ps at the latest register), 164.4 ps at FF (routed); top 1,078.0 ps at SS and 616.1 ps at FF from the port to the last register, tiles included (routed v2 with the tile of run v5 after its ECO) | `rti_tile_v6`, `rti_top_eco` |
+| clock skew | at most 100 ps | tile 81.6 ps at SS, 52.6 ps at FF (routed); top 242.3 ps at SS and 114.1 ps at FF over 76,498 registers (routed v2 with the tile of run v5: the top's flops arrive 923 to 1,078 ps at SS, the tiles' registers 836 to 956 ps) | `rti_tile_v6`, `rti_top_eco` |
+| port flop offset in the tile | inputs 30 ps before outputs at FF | 34.9 ps between the group means at FF (routed v6, sta with sign-off's parasitics); port registers within 43.98 ps of the mean at SS, 35.35 ps at TT and 30.24 ps at FF, against sign-off's 44.44 ps | `rti_tile_v6` |
+| SLVT share | at most 28% | tile 12.1%, top 0.8% (routed) | `rti_tile_v6`, `rti_top_eco` |
+| utilization | tile 58%, top 52% | tile 52.7%, top 45.7% of the west end, turn and strips (routed) | `rti_tile_v6`, `rti_top_eco` |
+| power at the workload | | tile 25.95 mW at TT (16.6 internal, 9.2 switching, 0.12 leakage; 7.45 in the clock network); top 487.6 mW at TT, each tile counted with run v5's 25.1 mW (the top's own cells and SRAMs 65.9 mW) | `rti_tile_v6`, `rti_top_v2_signoff` |
+| IR drop | tile 0.75%, top 2.25% | tile 0.30% (2.13 mV); top 5.35% on VDD and 3.40% on VSS, at rows under the SRAM halos that the grid leaves unfed (static, bumps at 38.4 um) | `rti_tile_v6`, `rti_top_v2_signoff` |
 | pin offsets | 0 | 0.000 um over 11,346 connections (routed top) | `rti_top_eco` |
 | flat timing, hops | met | routed top: every hop and the turn meet setup (at least 358.3 ps at SS) and hold (at least 30.6 ps at FF); the design: setup -131.9 ps at SS into the SRAMs' write data, hold -163.6 ps at SS and -59.1 ps at FF at the vertex data ports, entry into tile 0 -6.9 ps setup at SS, LSU input columns up to -20.5 ps setup at SS; shift mode -4.78 ns setup from scan_en | `rti_top_eco` |
 

@@ -237,3 +237,12 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      - 0
      - 0 beyond stock
      - 7,560 cells
+   * - ``rti_top_v4``
+     - top
+     - synthesis with read_slang --no-implicit-memories, on tile v6's views; global route
+     - -81.5 (estimate)
+     -
+     - -110.9 (estimate)
+     - 0
+     -
+     -

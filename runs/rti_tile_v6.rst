@@ -168,5 +168,5 @@ What it changes for the top
 The tile's views (LEF, one Liberty view a corner, each from a session of its own) come from this database; the
 LEF is the same text as run v5's. The internal registers are clocked about 26 ps later at SS than in v5, so the
 top's tree, balanced to v5's views, has to be matched again. A top built on these views reached global route in
-the same work folder (run ``rti_top_v4``, below the record of run ``rti_top_v3``); no top on them has been routed.
+the same work folder (run ``rti_top_v4``); no top on them has been routed.
 The scan shift simulation of this tile's netlist has not been run (``make check-scan-tile``).

@@ -34,8 +34,9 @@ routed tile is in `runs/rti_tile_routed.png` (run `rti_tile_v6`), the top after 
   the guides, was ended twice by the machine's memory limit, in its tenth and then its ninth pass, each time with
   46 violations left. So the top's databases are still those of run v2, and the route now stops after eight passes.
 - The top's synthesis now passes sign-off's `rtl` check on its netlist (run `rti_top_rtl_names`): read_slang had
-  made memories of unpacked register arrays, and `--no-implicit-memories` keeps their registers' names. No routed
-  top has been built with it yet.
+  made memories of unpacked register arrays, and `--no-implicit-memories` keeps their registers' names. A top with
+  that synthesis, on the views of tile v6, has reached global route with no overflow (run `rti_top_v4`; setup
+  -81.5 ps and hold -110.9 ps, estimates). It has not been routed in detail.
 - Every miss stands in `signoff/pending` and in the table below. RTL freeze is not declared.
 
 ## Targets and results

@@ -169,4 +169,5 @@ The tile's views (LEF, one Liberty view a corner, each from a session of its own
 LEF is the same text as run v5's. The internal registers are clocked about 26 ps later at SS than in v5, so the
 top's tree, balanced to v5's views, has to be matched again. A top built on these views reached global route in
 the same work folder (run ``rti_top_v4``); no top on them has been routed.
-The scan shift simulation of this tile's netlist has not been run (``make check-scan-tile``).
+The scan shift simulation of the final netlist (``make check-scan-tile RTI_SCAN_STAGE=6_final``) passes: four
+chains of 988 and 989 flops, a pattern flushed through each in shift mode, 0 bits wrong (11 s).

@@ -66,20 +66,20 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 Both cell counts are far above the estimates. The tile's count is dominated by its eleven Booth multipliers and
 their buffering, and the top's by the conversion and result dividers. They are reported as they are; nothing was
 added or removed to move them. The sizing rule (the allowed `TILES` whose total comes nearest 400,000) would give 12
-with these counts. We keep `TILES = 16`, because the requirements also fix the return bus at 64 bits through each of
+with these counts. `TILES` stays 16, because the requirements also fix the return bus at 64 bits through each of
 eight tile columns, which two rows of six or seven tiles cannot carry. That conflict is open and listed in
 `signoff/pending`.
 
 ### RTL freeze and proposed outlines
 
 RTL freeze is not declared. The runs of this pass still call for changes that may reach the RTL, the synthesis
-settings or the constraints: the tile's port window at SS (the offset at FF and the window pull against each
-other), clock insertion and skew at the top, the top's hold at the vertex data ports, and the top's `rtl` check,
-which matched 506 of 12,892 registers of the RTL to nothing or to a different next state in the final netlist
-(run `rti_top_v2_signoff`; the first of them are registers that synthesis renamed or merged, which has not been
-proven for all). Coverage stays out of CI until freeze.
+settings or the constraints: clock insertion and skew at the top, the top's hold at the vertex data ports, and the
+top's `rtl` check, which matched 506 of 12,892 registers of the RTL to nothing or to a different next state in the
+final netlist (run `rti_top_v2_signoff`). The check passes on a netlist synthesized with read_slang's
+`--no-implicit-memories` (run `rti_top_rtl_names`), which the top's synthesis now sets; no routed top has been
+built with it. Coverage stays out of CI until freeze.
 
-The outlines that the routed areas give, by the plan's rules (arithmetic by hand from the figures of the runs
+The outlines that the routed areas give, by the plan's rules (arithmetic not scripted, from the figures of the runs
 named):
 
 - Tile: the routed tile's cells and taps take 7,618 um2 (52.7% of a 107.514 x 134.460 um core, run

@@ -120,7 +120,7 @@ OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the ASAP7 platf
 
 `make ci` runs `signoff run --only lock,design,bench,mutants`, the tile bench, the tile's flow through global
 placement with the project's placement and floorplan checks, `signoff run --early` on each level, and the
-four-state check. From a fresh clone of commit `23acc90` it passed in 44 minutes (2,614 s) on three cores, with an
+four-state check. From a fresh clone of commit `a59a5ef` it passed in 40 minutes (2,380 s) on three cores, with an
 empty HOME and other runs sharing the machine.
 Coverage joins it at RTL freeze, which has not been declared.
 

@@ -250,14 +250,15 @@ proc arrivals {} {
 }
 
 # West end against the array first; a delay buffer gives about RTI_CLOCK_DELAY_PS at SS, so a wide gap
-# takes several in one round.
+# takes several in one round. A round fills four fifths of the gap at most: in run rti_top_v4 a whole gap of
+# 592 ps in one round took 19 buffers that gave 680 ps, and the array was then delayed by 113 ps to meet them.
 for {set round 0} {$round < 8} {incr round} {
   lassign [arrivals] west hold array
   set gap [expr {$array - $west}]
   if {abs($gap) < $match} {
     break
   }
-  set count [expr {max(1, int(abs($gap) / $step - 0.5))}]
+  set count [expr {max(1, int(0.8 * abs($gap) / $step))}]
   for {set i 0} {$i < $count} {incr i} {
     if {$gap > 0} {
       set box [[[lindex $west_loads 0] getInst] getBBox]

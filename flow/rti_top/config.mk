@@ -96,6 +96,9 @@ export RTI_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
 export RTI_CLOCK_DELAY = BUFx4_ASAP7_75t_R
 export RTI_CLOCK_STEP = 80
 export RTI_CLOCK_MATCH_PS = 20
+# The port registers of core_clk within this many ps of the mean clock arrival at SS (derated, placement
+# estimates), against sign-off's 44.4 ps (top_port_window.tcl); 0 leaves them where the tree put them.
+export RTI_CTS_PORT_WINDOW_PS = 35
 export RTI_CLOCK_DELAY_PS = 30
 export RTI_TILE_CLOCK = $(RTI_TILE_VIEWS)/rti_tile_slow.clock
 export HOLD_SLACK_MARGIN = 5

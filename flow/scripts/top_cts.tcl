@@ -299,6 +299,16 @@ if {abs($array - $west) >= $match || abs($array - $hold) >= 2 * $match} {
   utl::error FLW 997 [format "west end %.1f ps and hold register %.1f ps from the array after %d delay buffers" [expr {$array - $west}] [expr {$array - $hold}] $added]
 }
 utl::info FLW 999 "top: $added delay buffers match the west end and the hold register to the array"
+
+# PORT WINDOW
+# Late port registers' clock gates or leaf buffers hung on earlier nets of their own clock paths
+# (top_port_window.tcl), with placement estimates again after each round.
+if {$::env(RTI_CTS_PORT_WINDOW_PS) > 0} {
+  set pw_target $::env(RTI_CTS_PORT_WINDOW_PS)
+  set pw_rounds 3
+  set pw_estimate 1
+  source $::env(RTI_FLOW)/top_port_window.tcl
+}
 detailed_placement
 global_connect
 

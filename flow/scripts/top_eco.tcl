@@ -11,6 +11,8 @@
 #   report (RTI_TOP_ECO_DRC). A violation on M3 between a supply and a signal lies at the M3 landing of a via stack
 #   from an M7 strap to the M2 rail: that one stack is taken out, and the strap stays joined to the rail on every
 #   other row. Every other violation names signal nets, whose wires are destroyed and routed again.
+# - PORT WINDOW (between the clock rematch and timing repair): late port registers' clock nodes hung on earlier
+#   nets of their clock paths (top_port_window.tcl).
 # Then the incremental global route. It reads the flow's routed database, 5_3_fillcell.odb, which the ECO's own
 # route never writes (a kept copy of an earlier route made the tile's ECO work on the old one, run rti_tile_v6),
 # and writes 5_4_eco.odb, which eco_route.tcl routes in detail.
@@ -124,6 +126,21 @@ if {$::env(RTI_TOP_ECO_CLOCK_REMATCH)} {
   }
 }
 eco_slack "after the clock rematch"
+
+# PORT WINDOW
+# Late port registers' clock gates or leaf buffers hung on earlier nets of their own clock paths
+# (top_port_window.tcl). With sign-off's parasitics read, a moved net is timed without its new wire, so one round
+# of moves is made and one report follows.
+if {$::env(RTI_TOP_ECO_PORT_WINDOW_PS) > 0} {
+  set pw_target $::env(RTI_TOP_ECO_PORT_WINDOW_PS)
+  set pw_rounds 1
+  set pw_estimate 0
+  source $::env(RTI_FLOW)/top_port_window.tcl
+  dict for {name net} $::port_window_touched {
+    dict set clock_touched $name $net
+  }
+  eco_slack "after the port window"
+}
 
 # TIMING
 # The functional SDC holds scan_en at 0, so repair would leave the enable's tree bare; its case is lifted for the

@@ -1,0 +1,198 @@
+# PORT WINDOW AT THE TOP
+# Sign-off holds every register on a port path of core_clk within 5% of the period (44.4 ps) of the mean clock
+# arrival of all registers, at every corner. Run rti_top_v2_signoff found the vertex intake's beat registers up to
+# 97.2 ps after that mean at SS. On the clock tree of run rti_top_v5 (placement estimates) the ray intake's query
+# tags sit some 120 ps after it: the tree put a chain of its own delay buffers ahead of their clock gate.
+#
+# A late port register's clock node is the clock gate nearest to it on its clock path, or else its leaf buffer.
+# The node's clock input is hung on an earlier net of its own clock path: the one whose driver's arrival at SS is
+# nearest the node's input arrival less the shift that centres the node's port registers on the mean, and at
+# least the shift that brings its latest one inside pw_target. Every register under the node moves
+# with it. Arrivals are the timer's late ones at SS, derates included, for the registers and their mean alike.
+# Early port registers are reported only.
+#
+# Needs: a loaded, timed design with propagated clocks, and from the caller pw_target (ps), pw_rounds (rounds of
+# moves at most; one more reports) and pw_estimate (1: placement estimates again between rounds; 0 keeps the
+# parasitics that were read, and a moved net is then timed without its new wire). Sets ::port_window_touched (net
+# name -> net) to the nets whose pins changed.
+
+proc pw_mean {values} {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / [llength $values]}]
+}
+
+# The registers on port paths, as sign-off finds them: the endpoints of paths from the inputs and the
+# startpoints of paths to the outputs; only those clocked by core_clk, and no macro.
+proc pw_port_registers {} {
+  set core {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      dict set core [$inst getName] $pin
+    }
+  }
+  set names {}
+  foreach {option ports side} [list -from [all_inputs -no_clocks] endpoint -to [all_outputs] startpoint] {
+    foreach path [find_timing_paths $option $ports -path_delay max -group_path_count 1000000 \
+                    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set cells [get_cells -quiet -of_objects [get_property $path $side]]
+      if {[llength $cells] == 1} {
+        set name [[sta::sta_to_db_inst $cells] getName]
+        if {[dict exists $core $name]} {
+          dict set names $name [dict get $core $name]
+        }
+      }
+    }
+  }
+  return [list $core $names]
+}
+
+proc pw_clock_input {inst} {
+  foreach name {CLK A} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  utl::error FLW 960 "port window: no clock input on [$inst getName] ([[$inst getMaster] getName])"
+}
+
+proc pw_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The clock path above a register's clock pin: a list of {instance input-iterm} from the leaf to the root.
+proc pw_clock_path {db_pin} {
+  set path {}
+  set net [$db_pin getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [pw_driver $net]
+    if {$driver eq ""} {
+      return $path
+    }
+    set inst [$driver getInst]
+    set input [pw_clock_input $inst]
+    lappend path [list $inst $input]
+    set net [$input getNet]
+  }
+  utl::error FLW 961 "port window: clock path above [[$db_pin getInst] getName] is deeper than 64"
+}
+
+proc pw_node {path} {
+  foreach entry $path {
+    if {[string match ICG* [[[lindex $entry 0] getMaster] getName]]} {
+      return $entry
+    }
+  }
+  return [lindex $path 0]
+}
+
+proc pw_arrival {iterm} {
+  set inst [$iterm getInst]
+  return [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc pw_window {core ports} {
+  set all {}
+  dict for {name pin} $core {
+    lappend all [get_property $pin arrival_max_rise]
+  }
+  set mean [pw_mean $all]
+  set lateness {}
+  dict for {name pin} $ports {
+    dict set lateness $name [expr {[get_property $pin arrival_max_rise] - $mean}]
+  }
+  return [list $mean $lateness]
+}
+
+set ::port_window_touched {}
+lassign [pw_port_registers] pw_core pw_ports
+set pw_block [ord::get_db_block]
+for {set pw_round 0} {$pw_round <= $pw_rounds} {incr pw_round} {
+  lassign [pw_window $pw_core $pw_ports] pw_mean_arrival pw_lateness
+  set pw_values [dict values $pw_lateness]
+  set pw_early [tcl::mathfunc::min {*}$pw_values]
+  set pw_late [tcl::mathfunc::max {*}$pw_values]
+  set pw_over 0
+  foreach value $pw_values {
+    if {abs($value) > $pw_target} {
+      incr pw_over
+    }
+  }
+  utl::info FLW 962 [format "port window: round %d, %d port registers of %d, from %.1f to %.1f ps of the mean %.1f\
+    ps at SS; %d beyond %.1f ps" $pw_round [dict size $pw_ports] [dict size $pw_core] $pw_early $pw_late \
+    $pw_mean_arrival $pw_over $pw_target]
+  if {$pw_round == $pw_rounds || $pw_late <= $pw_target} {
+    break
+  }
+  # Group every port register under its clock node.
+  set pw_groups {}
+  dict for {name pin} $pw_ports {
+    set db_pin [[$pw_block findInst $name] findITerm CLK]
+    lassign [pw_node [pw_clock_path $db_pin]] node input
+    dict lappend pw_groups [$node getName] [dict get $pw_lateness $name]
+  }
+  set pw_moved 0
+  dict for {node_name values} $pw_groups {
+    set high [tcl::mathfunc::max {*}$values]
+    set low [tcl::mathfunc::min {*}$values]
+    if {$high <= $pw_target} {
+      continue
+    }
+    set shift [expr {max($high - $pw_target, ($high + $low) / 2.0)}]
+    set node [$pw_block findInst $node_name]
+    set input [pw_clock_input $node]
+    set input_arrival [pw_arrival $input]
+    set want [expr {$input_arrival - $shift}]
+    set best ""
+    set best_error [expr {abs($shift)}]
+    set best_arrival $input_arrival
+    foreach entry [pw_clock_path $input] {
+      # The output of each instance on the path, above the node's current driver
+      set inst [lindex $entry 0]
+      set out_iterm ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set out_iterm $iterm
+        }
+      }
+      if {$out_iterm eq "" || [$out_iterm getNet] eq [$input getNet]} {
+        continue
+      }
+      set arrival [pw_arrival $out_iterm]
+      if {abs($arrival - $want) < $best_error} {
+        set best_error [expr {abs($arrival - $want)}]
+        set best [$out_iterm getNet]
+        set best_arrival $arrival
+      }
+    }
+    if {$best eq ""} {
+      utl::info FLW 963 [format "port window: %s, port registers %.1f to %.1f ps, no earlier net nearer %.1f ps" \
+        $node_name $low $high $want]
+      continue
+    }
+    set old [$input getNet]
+    $input disconnect
+    $input connect $best
+    dict set ::port_window_touched [$old getName] $old
+    dict set ::port_window_touched [$best getName] $best
+    incr pw_moved
+    utl::info FLW 964 [format "port window: %s (%d port registers, %.1f to %.1f ps) moved from %s to %s, %.1f ps\
+      earlier at its driver" $node_name [llength $values] $low $high [$old getName] [$best getName] \
+      [expr {$input_arrival - $best_arrival}]]
+  }
+  if {$pw_moved == 0} {
+    break
+  }
+  if {$pw_estimate} {
+    estimate_parasitics -placement
+  }
+}

@@ -233,10 +233,14 @@ RTI_TOP_ECO_HOLD_STAGES ?= 16
 # Late port registers' clock nodes moved to earlier nets until within this many ps of the mean at SS
 # (top_port_window.tcl); 0 leaves the tree as routed
 RTI_TOP_ECO_PORT_WINDOW_PS ?= 35
+# Leaf clock nets with a register clock pin over this slew at SS get a buffer at their sinks (top_clock_slew.tcl);
+# sign-off's limit is 60 ps at TT
+RTI_TOP_ECO_CLOCK_SLEW_PS ?= 55
 rti_top_eco_vars = RTI_TOP_ECO_DRC=$(RTI_TOP_ECO_DRC) RTI_TOP_ECO_SPEF_DIR=$(RTI_TOP_ECO_SPEF_DIR) \
   RTI_TOP_ECO_REACH=$(RTI_TOP_ECO_REACH) RTI_TOP_ECO_CLOCK_REMATCH=$(RTI_TOP_ECO_CLOCK_REMATCH) \
   RTI_TOP_ECO_HOLD_BUFFER=$(RTI_TOP_ECO_HOLD_BUFFER) RTI_TOP_ECO_HOLD_GUARD=$(RTI_TOP_ECO_HOLD_GUARD) \
   RTI_TOP_ECO_HOLD_STAGES=$(RTI_TOP_ECO_HOLD_STAGES) RTI_TOP_ECO_PORT_WINDOW_PS=$(RTI_TOP_ECO_PORT_WINDOW_PS) \
+  RTI_TOP_ECO_CLOCK_SLEW_PS=$(RTI_TOP_ECO_CLOCK_SLEW_PS) \
   RTI_TOP_ECO_SETUP_MARGIN=$(RTI_TOP_ECO_SETUP_MARGIN) RTI_TOP_ECO_HOLD_MARGIN=$(RTI_TOP_ECO_HOLD_MARGIN) \
   RTI_TOP_ECO_MAX_FEEDS=$(RTI_TOP_ECO_MAX_FEEDS) RTI_TOP_ECO_REROUTE_ALL=$(RTI_TOP_ECO_REROUTE_ALL)
 .PHONY: rti_top-eco rti_top-eco-repair

@@ -13,6 +13,8 @@
 #   other row. Every other violation names signal nets, whose wires are destroyed and routed again.
 # - PORT WINDOW (between the clock rematch and timing repair): late port registers' clock nodes hung on earlier
 #   nets of their clock paths (top_port_window.tcl).
+# - CLOCK-PIN SLEW (before timing repair): a buffer at the middle of the sinks of each leaf clock net over the
+#   limit (top_clock_slew.tcl).
 # Then the incremental global route. It reads the flow's routed database, 5_3_fillcell.odb, which the ECO's own
 # route never writes (a kept copy of an earlier route made the tile's ECO work on the old one, run rti_tile_v6),
 # and writes 5_4_eco.odb, which eco_route.tcl routes in detail.
@@ -140,6 +142,17 @@ if {$::env(RTI_TOP_ECO_PORT_WINDOW_PS) > 0} {
     dict set clock_touched $name $net
   }
   eco_slack "after the port window"
+}
+
+# CLOCK-PIN SLEW
+# Leaf clock nets whose register clock pins are over RTI_TOP_ECO_CLOCK_SLEW_PS at SS get a buffer at the middle of
+# their sinks (top_clock_slew.tcl).
+if {$::env(RTI_TOP_ECO_CLOCK_SLEW_PS) > 0} {
+  set cs_limit $::env(RTI_TOP_ECO_CLOCK_SLEW_PS)
+  source $::env(RTI_FLOW)/top_clock_slew.tcl
+  dict for {name net} $::clock_slew_touched {
+    dict set clock_touched $name $net
+  }
 }
 
 # TIMING

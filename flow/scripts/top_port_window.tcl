@@ -6,9 +6,13 @@
 #
 # A late port register's clock node is the clock gate nearest to it on its clock path, or else its leaf buffer.
 # The node's clock input is hung on an earlier net of its own clock path: the one whose driver's arrival at SS is
-# nearest the node's input arrival less the shift that centres the node's port registers on the mean, and at
-# least the shift that brings its latest one inside pw_target. Every register under the node moves
-# with it. Arrivals are the timer's late ones at SS, derates included, for the registers and their mean alike.
+# nearest the node's input arrival less the shift. A leaf buffer's shift centres its port registers on the mean,
+# and brings its latest one inside pw_target at least; a clock gate's shift brings the median of its port
+# registers to the mean. Then each leaf buffer under that gate whose port registers are still later than
+# pw_target is hung on an earlier net between it and the gate, the shift centring them. Every register under a
+# moved node moves with it. On routed run rti_top_v5 the vertex intake's first gate had its leaves from +125 to
+# +152 ps and one leaf at +244 ps (derated, sign-off's SS parasitics), which one shift for the whole gate cannot
+# bring inside. Arrivals are the timer's late ones at SS, derates included, for the registers and their mean alike.
 # Early port registers are reported only.
 #
 # Needs: a loaded, timed design with propagated clocks, and from the caller pw_target (ps), pw_rounds (rounds of
@@ -113,6 +117,49 @@ proc pw_window {core ports} {
   return [list $mean $lateness]
 }
 
+# Hangs a clock node's input on the net of its own clock path whose driver's arrival is nearest the input's
+# arrival less shift; with stop, no net above stop's output is taken. Returns the shift at the driver, 0 if none.
+proc pw_move {node shift stop what} {
+  set input [pw_clock_input $node]
+  set input_arrival [pw_arrival $input]
+  set want [expr {$input_arrival - $shift}]
+  set best ""
+  set best_error [expr {abs($shift)}]
+  set best_arrival $input_arrival
+  foreach entry [pw_clock_path $input] {
+    set inst [lindex $entry 0]
+    set out_iterm ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set out_iterm $iterm
+      }
+    }
+    if {$out_iterm ne "" && [$out_iterm getNet] ne [$input getNet]} {
+      set arrival [pw_arrival $out_iterm]
+      if {abs($arrival - $want) < $best_error} {
+        set best_error [expr {abs($arrival - $want)}]
+        set best [$out_iterm getNet]
+        set best_arrival $arrival
+      }
+    }
+    if {$stop ne "" && $inst eq $stop} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    utl::info FLW 963 [format "port window: %s (%s), no earlier net nearer %.1f ps" [$node getName] $what $want]
+    return 0
+  }
+  set old [$input getNet]
+  $input disconnect
+  $input connect $best
+  dict set ::port_window_touched [$old getName] $old
+  dict set ::port_window_touched [$best getName] $best
+  utl::info FLW 964 [format "port window: %s (%s) moved from %s to %s, %.1f ps earlier at its driver" \
+    [$node getName] $what [$old getName] [$best getName] [expr {$input_arrival - $best_arrival}]]
+  return [expr {$input_arrival - $best_arrival}]
+}
+
 set ::port_window_touched {}
 lassign [pw_port_registers] pw_core pw_ports
 set pw_block [ord::get_db_block]
@@ -133,12 +180,21 @@ for {set pw_round 0} {$pw_round <= $pw_rounds} {incr pw_round} {
   if {$pw_round == $pw_rounds || $pw_late <= $pw_target} {
     break
   }
-  # Group every port register under its clock node.
+  # Group every port register under its clock node, and under its leaf buffer within a clock gate's group.
   set pw_groups {}
+  set pw_leaves {}
   dict for {name pin} $pw_ports {
     set db_pin [[$pw_block findInst $name] findITerm CLK]
-    lassign [pw_node [pw_clock_path $db_pin]] node input
-    dict lappend pw_groups [$node getName] [dict get $pw_lateness $name]
+    set path [pw_clock_path $db_pin]
+    lassign [pw_node $path] node input
+    set value [dict get $pw_lateness $name]
+    dict lappend pw_groups [$node getName] $value
+    set leaf [lindex $path 0 0]
+    if {$leaf ne $node} {
+      dict set pw_leaves [$node getName] [$leaf getName] \
+        [concat [expr {[dict exists $pw_leaves [$node getName] [$leaf getName]] ? \
+          [dict get $pw_leaves [$node getName] [$leaf getName]] : {}}] $value]
+    }
   }
   set pw_moved 0
   dict for {node_name values} $pw_groups {
@@ -147,47 +203,34 @@ for {set pw_round 0} {$pw_round <= $pw_rounds} {incr pw_round} {
     if {$high <= $pw_target} {
       continue
     }
-    set shift [expr {max($high - $pw_target, ($high + $low) / 2.0)}]
     set node [$pw_block findInst $node_name]
-    set input [pw_clock_input $node]
-    set input_arrival [pw_arrival $input]
-    set want [expr {$input_arrival - $shift}]
-    set best ""
-    set best_error [expr {abs($shift)}]
-    set best_arrival $input_arrival
-    foreach entry [pw_clock_path $input] {
-      # The output of each instance on the path, above the node's current driver
-      set inst [lindex $entry 0]
-      set out_iterm ""
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set out_iterm $iterm
-        }
-      }
-      if {$out_iterm eq "" || [$out_iterm getNet] eq [$input getNet]} {
-        continue
-      }
-      set arrival [pw_arrival $out_iterm]
-      if {abs($arrival - $want) < $best_error} {
-        set best_error [expr {abs($arrival - $want)}]
-        set best [$out_iterm getNet]
-        set best_arrival $arrival
-      }
+    set gate [string match ICG* [[$node getMaster] getName]]
+    if {$gate} {
+      # A clock gate's group is centred on its median, and its leaves that stay out are moved next.
+      set sorted [lsort -real $values]
+      set shift [expr {max(0.0, [lindex $sorted [expr {[llength $sorted] / 2}]])}]
+    } else {
+      set shift [expr {max($high - $pw_target, ($high + $low) / 2.0)}]
     }
-    if {$best eq ""} {
-      utl::info FLW 963 [format "port window: %s, port registers %.1f to %.1f ps, no earlier net nearer %.1f ps" \
-        $node_name $low $high $want]
+    set achieved [pw_move $node $shift "" [format "%d port registers, %.1f to %.1f ps" [llength $values] $low $high]]
+    if {$achieved > 0} {
+      incr pw_moved
+    }
+    if {!$gate || ![dict exists $pw_leaves $node_name]} {
       continue
     }
-    set old [$input getNet]
-    $input disconnect
-    $input connect $best
-    dict set ::port_window_touched [$old getName] $old
-    dict set ::port_window_touched [$best getName] $best
-    incr pw_moved
-    utl::info FLW 964 [format "port window: %s (%d port registers, %.1f to %.1f ps) moved from %s to %s, %.1f ps\
-      earlier at its driver" $node_name [llength $values] $low $high [$old getName] [$best getName] \
-      [expr {$input_arrival - $best_arrival}]]
+    dict for {leaf_name leaf_values} [dict get $pw_leaves $node_name] {
+      set leaf_high [expr {[tcl::mathfunc::max {*}$leaf_values] - $achieved}]
+      set leaf_low [expr {[tcl::mathfunc::min {*}$leaf_values] - $achieved}]
+      if {$leaf_high <= $pw_target} {
+        continue
+      }
+      if {[pw_move [$pw_block findInst $leaf_name] [expr {($leaf_high + $leaf_low) / 2.0}] $node \
+            [format "leaf under %s, %d port registers, %.1f to %.1f ps after it" $node_name [llength $leaf_values] \
+              $leaf_low $leaf_high]] > 0} {
+        incr pw_moved
+      }
+    }
   }
   if {$pw_moved == 0} {
     break

@@ -246,3 +246,13 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      - 0
      -
      -
+   * - ``rti_top_v5``
+     - top
+     - delay matching without overshoot; routed, GDS, sign-off of every check but drc (SIGNOFF FAIL, 19 pass), own
+       checks and flat timing, on tile v6
+     - -152.1
+     - -12,460
+     - -168.4 (TT)
+     - 0
+     - 37
+     - 327,086 die

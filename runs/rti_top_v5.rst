@@ -49,8 +49,89 @@ Eight threads, stopping after the seventh pass as the configuration sets (1 h 47
    time (min)  27      32     19     13    5     3     2
    871,210 um of wire, 1,275,194 vias
 
-The 37 violations left: 25 M3 spacing between scan-enable leaf nets (and one result-queue net and one divider
-net) and the M3 landings of VSS and VDD via stacks, 4 shorts and 1 end-of-line spacing between ``entry_slot[0]``
-and ``entry_slot[6]`` on M2, and 6 end-of-line keep-outs and 1 short between ``tile_trail_in[2833]`` and
-``tile_trail_in[2862]`` on M6 at tile 7 (run v2 left 39 of the same kinds). Finish and GDS ran through
+The 37 violations left, from the router's report: 23 M3 spacing between scan-enable leaf nets and VSS, and
+four more on M3 between signal nets and a supply (two spacing, two shorts)
+via stacks; on M2 three end-of-line keep-outs and one end-of-line spacing between ``entry_slot[0]`` and
+``entry_slot[6]``, and one short inside the subtriangle table; on M6 at tile 7 two shorts (one to the tile) and
+three end-of-line keep-outs of ``tile_trail_in[2833]`` against ``tile_trail_in[2862]``. Run v2 left 39 of the same
+kinds. Finish and GDS ran through
 (``6_final.gds`` streamed again from the mended DEF).
+
+Own checks on the routed top
+----------------------------
+
+``make check-skew-top`` (sign-off-style extraction of the routed top, the tile's own insertion from its run v6
+report), FAIL on both limits:
+
+.. code-block:: text
+
+   slow: flop 13209 registers  min 909.6  max 1208.2  mean 987.5 ps; SRAMs 968.5 to 981.7 ps
+         latest 1208.2 ps at u_vtx_intake/beat_q[0]$_DFFE_PP_/CLK, earliest 909.6 ps at hold_q$_SDFF_PP0_/CLK
+         tiles' registers 835.4 to 935.3 ps (pins 597.0 to 615.2 ps, 276.3 ps inside on average)
+         insertion 76,493 registers  min 835.4  max 1208.2  mean 901.9 ps (limit 595.0); skew 372.7 ps (limit 100.0)
+   fast: insertion min 496.4  max 728.2  mean 565.7 ps; skew 231.8 ps; tile pins 398.0 to 411.4 ps
+
+On the routed wires the H-tree reaches the tiles' pins at about 606 ps at SS, against 747 ps in the clock-tree
+stage's placement estimate, so the array's registers arrive about 100 ps before the west end's mean; the vertex
+intake's beat registers arrive another 220 ps after that mean. The ECO's clock rematch and port window steps
+answer both.
+
+``make check-pin-offset``: PASS, 11,346 connections, total offset 0.000 um. ``make check-floorplan-top
+RTI_CHECK_STAGE=6_final``: PASS; 123,504 cells, SLVT 0.8%, 13,289 scan flops on the chains (core_clk 6,604 and
+6,605, fabric_clk 80), utilization 45.2% of 49,731 um2, outline 1,114.176 x 293.568 um, 9,810 hop pins checked. ``make rti_top-image RTI_IMAGE_STAGE=6_final RTI_IMAGE_TAG=routed`` wrote
+``runs/rti_top_routed.png``.
+
+Sign-off of the routed top
+--------------------------
+
+``signoff run signoff/rti_top.toml --only`` every check but ``drc`` ``--record -D
+tile_report=build/signoff/rti_tile_v6_final/report.json -j 10`` (folder ``build/signoff/rti_top_v5_signoff``, 55
+minutes): SIGNOFF FAIL, with ``drc`` not run. 19 checks pass, 5 are not applicable, 2 fail only on their pending
+rows, and 7 are open:
+
+.. code-block:: text
+
+   PASS  lock design bench coverage mutants gatesim equiv structure crossings placement macros grid power corners
+         parasitics sdc constrained exceptions goals (19), and rtl and levels in substance (below)
+   FAIL  rtl      6 of 7: every register matches; only the pending row rti_top:rtl fails, with nothing under it
+   FAIL  levels   only the pending row rti_top:levels fails, with nothing under it (the tile's own run v6 judged its GDS)
+   OPEN  size     96,324 cells, buffers and ties aside (at most 48,000)
+   OPEN  routing  37 violations (27 M3, 5 M2, 5 M6); 4 shorts
+   OPEN  ir       9.16% on VDD (64.1 mV at clock_west_delay_7, 3.6 um from the west edge), 7.76% on VSS
+   OPEN  lvs      4 shorts, the router's; 6 of 7 items pass
+   OPEN  slack    setup func SS -152.1 ps (ray_valid to u_ray_intake/count_q[1]), TT -52.2 ps, FF -0.9 ps;
+                  hold func -168.2 ps SS, -168.4 ps TT, -167.3 ps FF (vtx_data[0] to u_vtx_intake/beat_q[0]);
+                  output hold -2.0 ps at SS (lsu_out[474]); shift setup -4.81 ns SS from scan_en
+   OPEN  clocks   port registers 220.7 ps (SS), 198.4 ps (TT), 184.8 ps (FF) from the mean, against 44.4 ps,
+                  276 of 1,173 over, u_vtx_intake/beat_q[0] the latest; clock-pin slew 152.6 ps at TT, 14 pins over 60 ps
+   OPEN  electrical  189 pins over the 320 ps slew limit at SS; scan_en_branch_37/A 2.31 ns
+   N/A   frozen rebuilt antenna faults record (record: the top's figures written to runs/signoff.csv for the first time)
+
+   power 500.9 mW at TT (the 16 tiles and 4 SRAMs 448.0 mW, the clock network 15.8 mW); coverage 100% of lines and
+   branches; mutants 90% (control 100%); 107,018 cells synthesized; utilization of the whole core 82.5% with macros
+
+The routing check's M3 items are those of the router's report: scan-enable leaf nets against VSS at the grid's via
+stack landings in the west end. The IR drop's worst rows are those under the SRAM halos (767 VDD and 513 VSS
+cells over the limit, in the rows between y = 80 and 100 um and y = 180 and 200 um of the west end), where pdngen
+leaves no via stack from the M7 straps. The rtl check now passes on the routed netlist: ``--no-implicit-memories``
+(run ``rti_top_rtl_names``) took the 506 unmatched registers of run v2 away.
+
+Flat timing
+-----------
+
+``make flat-timing RTI_ABSTRACT_SOURCE=6_final`` (both levels extracted from their final databases, four sessions;
+FAIL in each):
+
+.. code-block:: text
+
+   func SS   design setup -139.8 ps (u_table/entry_closed[10]), hold -246.7 ps (u_vtx_intake/beat_q[0])
+             entry into tile 0 setup -41.3 ps (scan_in[1] to u_tile[0]/lead_q[85] SI), hold +112.8 ps
+             hops 3->4 setup +381.0 / hold +76.2 ps, 11->12 +392.3 / +64.5 ps, turn 7->8 +221.9 / +231.7 ps;
+             15 hops: setup at least +221.9 ps, hold at least +64.5 ps; bus and LSU columns: setup at least +21.4 ps
+   func FF   design setup -35.4 ps (u_ray_intake/count_q[1]), hold -146.2 ps (u_vtx_intake/beat_q[0]);
+             hops: hold at least +16.2 ps (11->12), bus columns at least +16.1 ps
+   shift SS  design setup -4,731.8 ps (scan_en to u_regs/request_data_q[25] SE), hold -246.7 ps
+   shift FF  design setup -4,196.7 ps, hold -146.2 ps
+   hold distribution into the tiles at SS: data 1,022.6 to 1,074.1 ps, capture clock 910.9 to 1,008.7 ps
+
+Every tile-to-tile hop, the turn and every bus crossing meet setup and hold at SS and FF in both modes.

@@ -9,7 +9,7 @@ slave. The load-store unit's 512-bit return bus passes through the tiles from th
 
 ![the routed top](runs/rti_top_routed.png)
 
-The routed top (run `rti_top_v2`): the west end with its two SRAM columns, two rows of eight tiles with the row
+The routed top (run `rti_top_v5`): the west end with its two SRAM columns, two rows of eight tiles with the row
 channel between them, and the turn region at the east end; the M7 to M9 supply straps cover the picture. The
 routed tile is in `runs/rti_tile_routed.png` (run `rti_tile_v6`), the top after its clock tree in
 `runs/rti_top_clock_tree.png`.
@@ -21,22 +21,20 @@ routed tile is in `runs/rti_tile_routed.png` (run `rti_tile_v6`), the top after 
   the 30 ps offset rather than all above it. The routed tile went through its ECO, and a whole `signoff run` with
   `--record` reads SIGNOFF PASS (25 checks pass). The port registers lie within 43.98 ps of the mean at SS, against 44.44 ps. Setup
   is +14.7 ps at SS, hold +0.85 ps at FF, and the tile's own skew check reads 81.6 ps at SS and 52.6 ps at FF.
-- Top: routed to GDS in run `rti_top_v2`, on the tile of run v5, and every check of its sign-off but `drc` has run on it (run
-  `rti_top_v2_signoff`): SIGNOFF FAIL, 19 checks pass. Slack, electrical, clocks, IR, routing (39 violations),
-  rtl and record fail, and size is open. Levels is open once the tile's report is named. Lvs is left with the
-  router's two shorts once the tile's via cells have their own names.
-- The top's own checks on the routed database: pin offsets 0.000 um, and the scan shift simulation passes
-  through all seven chains. Flat timing meets every hop and the turn at SS and FF. The kit's DRC deck had not
-  finished on the top's GDS when the session ended (run `rti_top_eco`).
-- The top's ECO stage (`make rti_top-eco`) now also brings the west end's clock level with the routed tile's
-  again and puts delay buffers at the hold endpoints that repair leaves. Its repair estimates setup -39.9 ps and
-  hold -25.4 ps, against -131.9 ps and -94.4 ps before (run `rti_top_v3`). Its detailed route, every net again from
-  the guides, was ended twice by the machine's memory limit, in its tenth and then its ninth pass, each time with
-  46 violations left. So the top's databases are still those of run v2, and the route now stops after eight passes.
-- The top's synthesis now passes sign-off's `rtl` check on its netlist (run `rti_top_rtl_names`): read_slang had
-  made memories of unpacked register arrays, and `--no-implicit-memories` keeps their registers' names. A top with
-  that synthesis, on the views of tile v6, has reached global route with no overflow (run `rti_top_v4`; setup
-  -81.5 ps and hold -110.9 ps, estimates). It has not been routed in detail.
+- Top: routed to GDS in run `rti_top_v5`, on the views of tile v6, with the synthesis that keeps register names.
+  Every check of its sign-off but `drc` has run on it (run `rti_top_v5_signoff`): SIGNOFF FAIL, 19 checks pass.
+  `rtl` and `levels` now pass in substance and fail only because their pending rows have nothing under them; the
+  rows are removed. Slack, clocks, electrical, IR, routing (37 violations), lvs (the router's 4 shorts) and size
+  are open. The clock tree's delay matching no longer overshoots (run v4's array was delayed 113 ps to meet a west
+  end that had taken 88 ps too much).
+- The top's own checks on routed v5: pin offsets 0.000 um over 11,346 connections, the floorplan check passes,
+  skew 372.7 ps at SS and 231.8 ps at FF, insertion up to 1,208.2 ps at SS. Flat timing meets every hop, the turn
+  and every bus crossing at SS and FF; the design misses setup by 139.8 ps and hold by 246.7 ps at SS. The kit's
+  DRC deck has not finished on any top GDS, and the scan shift simulation has not run on routed v5 (it passed on
+  routed v2).
+- The top's ECO (`make rti_top-eco`) now also moves late port registers' clock gates and leaf buffers to earlier
+  nets of their own clock paths, and buffers leaf clock nets whose clock-pin slew is over the limit. Its run on
+  routed v5 was started at the end of this pass; see `runs/rti_top_v5.rst` for what had finished.
 - Every miss stands in `signoff/pending` and in the table below. RTL freeze is not declared.
 
 ## Targets and results
@@ -45,23 +43,23 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile +14.7 ps at sign-off (routed, after its ECO); top -131.9 ps at sign-off, into the SRAMs' write data (routed v2) | `rti_tile_v6`, `rti_top_v2_signoff` |
-| hold | 0 at every corner | tile +0.85 ps at FF at sign-off; top -94.2 ps at SS and -74.2 ps at FF at sign-off, vertex data ports into the vertex intake | `rti_tile_v6`, `rti_top_v2_signoff` |
+| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile +14.7 ps at sign-off (routed, after its ECO); top -152.1 ps at sign-off, from `ray_valid` into the ray intake's count register (routed v5, before its ECO) | `rti_tile_v6`, `rti_top_v5` |
+| hold | 0 at every corner | tile +0.85 ps at FF at sign-off; top -168.2 ps at SS, -168.4 ps at TT and -167.3 ps at FF at sign-off, vertex data ports into the vertex intake's beat registers | `rti_tile_v6`, `rti_top_v5` |
 | ray-triangle tests per tile-cycle | 100% | 100% with the decoder ahead; 57% without (open) | bench `workload` |
 | ray entry to hit record | at most 110 cycles | 105 | bench `workload` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | signoff `--only mutants` |
-| coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% (1,044 lines, 399 branches) | `rti_tile_v6`, `rti_top_v2_signoff` |
+| coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% | `rti_tile_v6`, `rti_top_v5` |
 | tile cells | estimate 24,000, limit 48,000 | 50,819 synthesized; 59,088 in the routed tile after its ECO; signoff `size` passes | `rti_tile_v6` |
-| top cells of its own | estimate 16,000, limit 32,000 | 96,219 in the routed top, buffers and ties aside (signoff `size`, open); 126,373 cells in all | `rti_top_v2_signoff`, `rti_top_eco` |
-| clock insertion delay | at most 595 ps | tile mean 276.3 ps at SS (320.0 ps at the latest register), 164.4 ps at FF (routed); top 1,078.0 ps at SS and 616.1 ps at FF from the port to the last register, tiles included (routed v2 with the tile of run v5 after its ECO) | `rti_tile_v6`, `rti_top_eco` |
-| clock skew | at most 100 ps | tile 81.6 ps at SS, 52.6 ps at FF (routed); top 242.3 ps at SS and 114.1 ps at FF over 76,498 registers (routed v2 with the tile of run v5: the top's flops arrive 923 to 1,078 ps at SS, the tiles' registers 836 to 956 ps) | `rti_tile_v6`, `rti_top_eco` |
+| top cells of its own | estimate 16,000, limit 32,000 | 96,324 in the routed top, buffers and ties aside (signoff `size`, open); 123,504 cells in all; 107,018 synthesized | `rti_top_v5` |
+| clock insertion delay | at most 595 ps | tile mean 276.3 ps at SS (320.0 ps at the latest register), 164.4 ps at FF (routed); top 1,208.2 ps at SS and 728.2 ps at FF from the port to the last register, tiles included (mean 901.9 ps at SS; routed v5) | `rti_tile_v6`, `rti_top_v5` |
+| clock skew | at most 100 ps | tile 81.6 ps at SS, 52.6 ps at FF (routed); top 372.7 ps at SS and 231.8 ps at FF over 76,493 registers (routed v5: the tiles' registers arrive 835 to 935 ps at SS, the top's flops 910 to 1,208 ps, the latest the vertex intake's beat registers) | `rti_tile_v6`, `rti_top_v5` |
 | port flop offset in the tile | inputs 30 ps before outputs at FF | 34.9 ps between the group means at FF (routed v6, sta with sign-off's parasitics); port registers within 43.98 ps of the mean at SS, 35.35 ps at TT and 30.24 ps at FF, against sign-off's 44.44 ps | `rti_tile_v6` |
-| SLVT share | at most 28% | tile 12.1%, top 0.8% (routed) | `rti_tile_v6`, `rti_top_eco` |
-| utilization | tile 58%, top 52% | tile 52.7%, top 45.7% of the west end, turn and strips (routed) | `rti_tile_v6`, `rti_top_eco` |
-| power at the workload | | tile 25.95 mW at TT (16.6 internal, 9.2 switching, 0.12 leakage; 7.45 in the clock network); top 487.6 mW at TT, each tile counted with run v5's 25.1 mW (the top's own cells and SRAMs 65.9 mW) | `rti_tile_v6`, `rti_top_v2_signoff` |
-| IR drop | tile 0.75%, top 2.25% | tile 0.30% (2.13 mV); top 5.35% on VDD and 3.40% on VSS, at rows under the SRAM halos that the grid leaves unfed (static, bumps at 38.4 um) | `rti_tile_v6`, `rti_top_v2_signoff` |
-| pin offsets | 0 | 0.000 um over 11,346 connections (routed top) | `rti_top_eco` |
-| flat timing, hops | met | routed top: every hop and the turn meet setup (at least 358.3 ps at SS) and hold (at least 30.6 ps at FF); the design: setup -131.9 ps at SS into the SRAMs' write data, hold -163.6 ps at SS and -59.1 ps at FF at the vertex data ports, entry into tile 0 -6.9 ps setup at SS, LSU input columns up to -20.5 ps setup at SS; shift mode -4.78 ns setup from scan_en | `rti_top_eco` |
+| SLVT share | at most 28% | tile 12.1%, top 0.8% (routed) | `rti_tile_v6`, `rti_top_v5` |
+| utilization | tile 58%, top 52% | tile 52.7%, top 45.2% of the west end, turn and strips (routed) | `rti_tile_v6`, `rti_top_v5` |
+| power at the workload | | tile 25.95 mW at TT (16.6 internal, 9.2 switching, 0.12 leakage; 7.45 in the clock network); top 500.9 mW at TT, the 16 tiles and 4 SRAMs 448.0 mW of it, the clock network 15.8 mW | `rti_tile_v6`, `rti_top_v5` |
+| IR drop | tile 0.75%, top 2.25% | tile 0.30% (2.13 mV); top 9.16% on VDD and 7.76% on VSS, at the rows under the SRAM halos that the grid leaves unfed and the west end's clock delay chain beside them (static, bumps at 38.4 um) | `rti_tile_v6`, `rti_top_v5` |
+| pin offsets | 0 | 0.000 um over 11,346 connections (routed top) | `rti_top_v5` |
+| flat timing, hops | met | routed top: every hop and the turn meet setup (at least 221.9 ps at SS, the turn) and hold (at least 16.2 ps at FF); the design: setup -139.8 ps at SS into the subtriangle table, hold -246.7 ps at SS and -146.2 ps at FF at the vertex data ports, entry into tile 0 -41.3 ps setup at SS from a scan input; shift mode -4.73 ns setup from scan_en | `rti_top_v5` |
 
 Both cell counts are far above the estimates. The tile's count is dominated by its eleven Booth multipliers and
 their buffering, and the top's by the conversion and result dividers. They are reported as they are; nothing was
@@ -72,12 +70,10 @@ eight tile columns, which two rows of six or seven tiles cannot carry. That conf
 
 ### RTL freeze and proposed outlines
 
-RTL freeze is not declared. The runs of this pass still call for changes that may reach the RTL, the synthesis
-settings or the constraints: clock insertion and skew at the top, the top's hold at the vertex data ports, and the
-top's `rtl` check, which matched 506 of 12,892 registers of the RTL to nothing or to a different next state in the
-final netlist (run `rti_top_v2_signoff`). The check passes on a netlist synthesized with read_slang's
-`--no-implicit-memories` (run `rti_top_rtl_names`), which the top's synthesis now sets; no routed top has been
-built with it. Coverage stays out of CI until freeze.
+RTL freeze is not declared. The top's `rtl` check now passes on its routed netlist (run `rti_top_v5_signoff`,
+synthesis with read_slang's `--no-implicit-memories`, run `rti_top_rtl_names`), but the runs still call for changes
+that may reach the RTL or the constraints: the setup miss from `ray_valid` into the ray intake (-152.1 ps at SS)
+if the ECO cannot close it, the rate without head start (57%), and the top's cell count. Coverage stays out of CI until freeze.
 
 The outlines that the routed areas give, by the plan's rules (arithmetic not scripted, from the figures of the runs
 named):

@@ -135,3 +135,31 @@ FAIL in each):
    hold distribution into the tiles at SS: data 1,022.6 to 1,074.1 ps, capture clock 910.9 to 1,008.7 ps
 
 Every tile-to-tile hop, the turn and every bus crossing meet setup and hold at SS and FF in both modes.
+
+ECO on routed v5
+----------------
+
+``make rti_top-eco-repair RTI_TOP_ECO_SPEF_DIR=build/signoff/rti_top_v5_signoff/parasitics`` (commit ``101dd0d``,
+eight threads), with sign-off's SS and FF parasitics; its own estimates, with the moved and new nets timed
+without their new wires or by placement:
+
+.. code-block:: text
+
+   before repair              worst setup -151.4 ps, worst hold -170.2 ps
+   clock rematch              west end 1,049.1 ps, array 945.4 ps at SS, 35.9 ps a delay buffer: 3 of 15 taken out
+                              (the west end then reads 844.5 ps, its new wires untimed)
+   port window, round 0       1,174 port registers from -42.1 to +212.8 ps of the mean, 483 beyond 35 ps
+                              moved: the vertex intake's second gate 131.3 ps earlier, one leaf under it 130.3 ps,
+                              the ray intake's gate 95.7 ps, five leaves of core_clk_regs 56.8 to 60.6 ps
+                              the vertex intake's first gate (-42.1 to +53.1 ps) and one leaf under it: no nearer net
+   port window, round 1       -91.9 to +56.6 ps, 361 beyond 35 ps (derated; sign-off's limit is 44.4 ps underated)
+   clock-pin slew             6 leaf nets buffered at their sinks, 4 SRAM leaves left
+   repair                     96 slew violations, 34 buffers; setup -44.9 ps, hold -81.2 ps
+   hold at the pin            862 delay buffers at 539 endpoints, 513 left under the margin (tile 0's scan inputs,
+                              whose setup is 8.5 to 12.0 ps, and bus inputs with both setup and hold at -4 to -8 ps)
+                              worst setup -44.9 ps, worst hold -38.1 ps
+   rail feeds                 84 via stacks on each of VDD and VSS under the SRAM halos
+   routing markers            27 supply via stacks taken out; 24,407 signal nets routed again
+
+The incremental global route after these changes (24,407 nets, one thread) had not ended 35 minutes in; the ECO's
+detailed route (``make rti_top-eco-route``, eight passes, some 43 GB, alone on the machine) follows it.

@@ -15,9 +15,9 @@
 #   nets of their clock paths (top_port_window.tcl).
 # - CLOCK-PIN SLEW (before timing repair): a buffer at the middle of the sinks of each leaf clock net over the
 #   limit (top_clock_slew.tcl).
-# Then the incremental global route. It reads the flow's routed database, 5_3_fillcell.odb, which the ECO's own
-# route never writes (a kept copy of an earlier route made the tile's ECO work on the old one, run rti_tile_v6),
-# and writes 5_4_eco.odb, which eco_route.tcl routes in detail.
+# Then the global route: incremental, or whole with RTI_TOP_ECO_REROUTE_ALL. It reads the flow's routed
+# database, 5_3_fillcell.odb, which the ECO's own route never writes (a kept copy of an earlier route made the
+# tile's ECO work on the old one, run rti_tile_v6), and writes 5_4_eco.odb, which eco_route.tcl routes in detail.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 set results $::env(RESULTS_DIR)
@@ -62,7 +62,11 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-global_route -start_incremental
+# With RTI_TOP_ECO_REROUTE_ALL = 1 the global route is made whole again at the end (FULL ROUTE below); otherwise
+# the changed nets are routed incrementally.
+if {!$::env(RTI_TOP_ECO_REROUTE_ALL)} {
+  global_route -start_incremental
+}
 
 # CLOCK REMATCH
 # The tree matched the west end to the tile's clock-tree views (run rti_top_v2 was balanced to the tile of run
@@ -464,14 +468,13 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 940 "top eco: [dict size $touched] signal nets routed again, [dict size $reroute] of them named by violations"
-global_route -end_incremental
-
-# FULL DETAILED ROUTE
-# With RTI_TOP_ECO_REROUTE_ALL = 1 every signal wire is destroyed once the incremental global route has ended, and
-# the detailed route starts from the kept guides, as in the tile's ECO: with the other wiring kept, the router
-# found no access point at pins whose neighbours' wires stayed (DRT-1231, run rti_top_eco). Destroyed before the
-# incremental global route ended, they made it route every net again, alone on one thread: it had not ended after
-# 28 minutes.
+# FULL ROUTE
+# With RTI_TOP_ECO_REROUTE_ALL = 1 every signal wire is destroyed and the whole design is routed globally again, on
+# all threads, and the detailed route starts from those guides, as in the tile's ECO: with the other wiring kept,
+# the router found no access point at pins whose neighbours' wires stayed (DRT-1231, run rti_top_eco). The
+# incremental global route works on one thread: with the wires destroyed before it ended it had not ended after
+# 28 minutes (run rti_top_v3), and on the 24,407 nets that the ECO of run rti_top_v5 changed it had not ended
+# after 70 minutes, when it was stopped.
 if {$::env(RTI_TOP_ECO_REROUTE_ALL)} {
   set destroyed 0
   foreach net [$block getNets] {
@@ -483,7 +486,11 @@ if {$::env(RTI_TOP_ECO_REROUTE_ALL)} {
       incr destroyed
     }
   }
-  utl::info FLW 975 "top eco: every signal wire destroyed ($destroyed nets); the detailed route starts from the guides"
+  utl::info FLW 975 "top eco: every signal wire destroyed ($destroyed nets); global route of the whole design"
+  pin_access
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+} else {
+  global_route -end_incremental
 }
 # The detailed route needs the whole machine's memory at the top (some 40 GB), so it runs in a session of its own
 # (top_eco_route.tcl) from this database and its guides.

@@ -161,5 +161,18 @@ without their new wires or by placement:
    rail feeds                 84 via stacks on each of VDD and VSS under the SRAM halos
    routing markers            27 supply via stacks taken out; 24,407 signal nets routed again
 
-The incremental global route after these changes (24,407 nets, one thread) had not ended 35 minutes in; the ECO's
-detailed route (``make rti_top-eco-route``, eight passes, some 43 GB, alone on the machine) follows it.
+The incremental global route after these changes (24,407 nets, one thread) had not ended 70 minutes in, and was
+stopped. Since the ECO destroys every signal wire before its detailed route anyway, it now destroys them first and
+routes the whole design globally on all threads (commit ``4d29542``). Run again so (six threads, 18 minutes in all,
+the same estimates as above):
+
+.. code-block:: text
+
+   [INFO FLW-0975] top eco: every signal wire destroyed (115490 nets); global route of the whole design
+   Total         12025716       1560130           12.97%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1139554 um
+   [INFO GRT-0303] Global routing runtime = 00:03:27
+
+``5_4_eco.odb`` is kept in ``build/rti_top`` for the ECO's detailed route (``make rti_top-eco-route``, eight
+passes, some 43 GB alone on the machine), which did not run in this pass: the kit's DRC deck and the scan shift
+simulation of routed v5 had the machine.

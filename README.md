@@ -33,8 +33,9 @@ routed tile is in `runs/rti_tile_routed.png` (run `rti_tile_v6`), the top after 
   DRC deck has not finished on any top GDS, and the scan shift simulation has not run on routed v5 (it passed on
   routed v2).
 - The top's ECO (`make rti_top-eco`) now also moves late port registers' clock gates and leaf buffers to earlier
-  nets of their own clock paths, and buffers leaf clock nets whose clock-pin slew is over the limit. Its run on
-  routed v5 was started at the end of this pass; see `runs/rti_top_v5.rst` for what had finished.
+  nets of their own clock paths, buffers leaf clock nets whose clock-pin slew is over the limit, and routes the
+  whole design globally again on all threads. Its repair on routed v5 estimates setup -44.9 ps and hold -38.1 ps
+  (run `rti_top_v5`); its detailed route has not run yet.
 - Every miss stands in `signoff/pending` and in the table below. RTL freeze is not declared.
 
 ## Targets and results
@@ -116,7 +117,7 @@ OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the ASAP7 platf
 
 `make ci` runs `signoff run --only lock,design,bench,mutants`, the tile bench, the tile's flow through global
 placement with the project's placement and floorplan checks, `signoff run --early` on each level, and the
-four-state check. From a fresh clone of commit `a59a5ef` it passed in 40 minutes (2,380 s) on three cores, with an
+four-state check. From a fresh clone of commit `225f8ff` it passed in 42 minutes (2,515 s) on three cores, with an
 empty HOME and other runs sharing the machine.
 Coverage joins it at RTL freeze, which has not been declared.
 

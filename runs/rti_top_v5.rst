@@ -180,6 +180,7 @@ simulation of routed v5 had the machine.
 A session of its own on ``5_4_eco.odb`` with the global route's parasitics (the functional SDC read after the
 tree, both corners) reads: port registers from -73.1 to +148.8 ps of the mean at SS (derated), 316 beyond 35 ps;
 worst setup -399.5 ps (``ray_valid`` into the ray intake's count register), worst hold -96.7 ps (scan inputs in
-the subtriangle table), 34 register clock pins over 55 ps of slew at SS. The global route's parasitics read the
-routed top's clock tree some 140 ps slower at the tiles' pins than sign-off's extraction did (run v5: 747 against
-606 ps), so these figures bound the ECO loosely; its detailed route and sign-off will give the figures that count.
+the subtriangle table), 34 register clock pins over 55 ps of slew at SS. The estimates before detailed routing
+have read this top's wires slower than the extraction after it (the clock-tree stage's placement estimate put the
+tiles' pins at 747 ps at SS, the extraction of the routed top at 597 to 615 ps), so these figures bound the ECO
+loosely; its detailed route and sign-off will give the figures that count.

@@ -184,3 +184,21 @@ the subtriangle table), 34 register clock pins over 55 ps of slew at SS. The est
 have read this top's wires slower than the extraction after it (the clock-tree stage's placement estimate put the
 tiles' pins at 747 ps at SS, the extraction of the routed top at 597 to 615 ps), so these figures bound the ECO
 loosely; its detailed route and sign-off will give the figures that count.
+
+DRC of routed v5
+----------------
+
+``signoff run signoff/rti_top.toml --only drc -j 8`` on routed v5's GDS (folder ``build/signoff/rti_top_v5_drc``,
+68 minutes; the deck ran on 672 of the die's 3,360 windows): FAIL, 3 of 4 items pass.
+
+.. code-block:: text
+
+   fail rule/V6.S.1-2-3: 149126 of 'Min. spacing between V6 : 45nm' at (42.57, 122.31) in rti_top, (42.51, 122.31)
+        in rti_top, (48.01, 122.31) in rti_top and 149123 more; stock blocks have none (in the grid's via arrays,
+        give add_pdn_connect a wider -cut_pitch)
+   note: 969717 markers lie in 19 rules that stock blocks break too, and are not judged
+
+The first markers are 0.06 um apart along x, which fits V6 cuts of 0.032 um at the technology file's 0.034 um
+spacing; the deck asks 0.045 um. The top's grid sets a cut pitch only on its M8 to M9 connection and on the M6 to
+M7 connections of the tile and SRAM grids (0.34 x 0.08 um). Which connection drew these arrays has not been traced.
+The scan shift simulation of routed v5 was stopped after the DRC run, its memory wanted for the ECO's route.

@@ -243,6 +243,13 @@ rti_top_eco_vars = RTI_TOP_ECO_DRC=$(RTI_TOP_ECO_DRC) RTI_TOP_ECO_SPEF_DIR=$(RTI
   RTI_TOP_ECO_CLOCK_SLEW_PS=$(RTI_TOP_ECO_CLOCK_SLEW_PS) \
   RTI_TOP_ECO_SETUP_MARGIN=$(RTI_TOP_ECO_SETUP_MARGIN) RTI_TOP_ECO_HOLD_MARGIN=$(RTI_TOP_ECO_HOLD_MARGIN) \
   RTI_TOP_ECO_MAX_FEEDS=$(RTI_TOP_ECO_MAX_FEEDS) RTI_TOP_ECO_REROUTE_ALL=$(RTI_TOP_ECO_REROUTE_ALL)
+# rti_top-grid-vias gives a saved database of the top (RTI_GRID_VIA_STAGE) the grid's V6 cut spacing in place
+# (grid_via_spacing.tcl), for a database built before the post-PDN hook had it.
+RTI_GRID_VIA_STAGE ?= 5_route
+.PHONY: rti_top-grid-vias
+rti_top-grid-vias:
+	RTI_GRID_VIA_DB=$(call rti_results,rti_top)/$(RTI_GRID_VIA_STAGE).odb $(call rti_orfs,rti_top) run \
+	  RUN_SCRIPT=$(RTI_FLOW_ROOT)/flow/scripts/grid_via_stage.tcl RUN_LOG_NAME_STEM=grid_vias_$(RTI_GRID_VIA_STAGE)
 .PHONY: rti_top-eco rti_top-eco-repair
 rti_top-eco:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) rti_top-eco-repair

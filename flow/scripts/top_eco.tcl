@@ -243,6 +243,12 @@ eco_slack "after hold at the pin"
 detailed_placement
 check_placement
 
+# GRID VIAS
+# The grid's generated V6 arrays take the DRC deck's 45 nm cut spacing (grid_via_spacing.tcl); the rail feeds
+# below copy the same vias.
+set gv_spacing {V6 0.045}
+source $::env(RTI_FLOW)/grid_via_spacing.tcl
+
 # RAIL FEEDS
 set ::macros {}
 foreach inst [$block getInsts] {

@@ -95,3 +95,9 @@ set scan [concat scan_en [bus scan_in 7] [bus scan_out 7]]
 set half [expr {[llength $ahb] / 2}]
 set middle [concat [lrange $ahb 0 $half-1] fabric_rst_n fabric_clk core_clk core_rst_n $scan [lrange $ahb $half end]]
 west_edge $middle M4 $sram_low $sram_high $m4_pin
+
+# GRID VIAS
+# The grid's generated V6 arrays take the DRC deck's 45 nm cut spacing (grid_via_spacing.tcl).
+global gv_spacing
+set gv_spacing {V6 0.045}
+source $::env(RTI_FLOW)/grid_via_spacing.tcl

@@ -199,6 +199,11 @@ DRC of routed v5
    note: 969717 markers lie in 19 rules that stock blocks break too, and are not judged
 
 The first markers are 0.06 um apart along x, which fits V6 cuts of 0.032 um at the technology file's 0.034 um
-spacing; the deck asks 0.045 um. The top's grid sets a cut pitch only on its M8 to M9 connection and on the M6 to
-M7 connections of the tile and SRAM grids (0.34 x 0.08 um). Which connection drew these arrays has not been traced.
+spacing; the deck asks 0.045 um. Of the 183,471 markers in the 672 windows' reports (the windows overlap), some
+170,000 lie in the west end and most of the rest in the turn region, where the top's own grid runs its M2 to M7
+stacks. The final DEF's via list has one generated V6 via with cuts closer than 45 nm,
+``via6_7_544_36_1_8_66_66`` (rule M7_M6, eight cuts in a row, 34 nm apart), used by those stacks; the M6 to M7
+vias of the tile and SRAM grids have their cuts 48 nm apart. ``grid_via_spacing.tcl`` (commit ``9791cf3``) gives
+that via 45 nm and seven cuts in the same 0.494 um span; it runs after pdngen, in the ECO, and on a saved database
+(``make rti_top-grid-vias``). The DRC deck has not run again on a database with it.
 The scan shift simulation of routed v5 was stopped after the DRC run, its memory wanted for the ECO's route.

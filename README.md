@@ -32,8 +32,8 @@ routed tile is in `runs/rti_tile_routed.png` (run `rti_tile_v6`), the top after 
   and every bus crossing at SS and FF; the design misses setup by 139.8 ps and hold by 246.7 ps at SS. The kit's
   DRC deck, on 672 of the die's 3,360 windows of routed v5, fails one rule: V6 minimum spacing, 149,126 markers in
   one generated via of the top grid's M2 to M7 stacks; the flow now gives that via the deck's spacing, and the
-  deck has not run again since. The scan shift
-  simulation of routed v5 was stopped unfinished (it passed on routed v2).
+  deck has not run again since. The scan shift simulation of routed v5 was stopped unfinished (it passed on
+  routed v2).
 - The top's ECO (`make rti_top-eco`) now also moves late port registers' clock gates and leaf buffers to earlier
   nets of their own clock paths, buffers leaf clock nets whose clock-pin slew is over the limit, and routes the
   whole design globally again on all threads. Its repair on routed v5 estimates setup -44.9 ps and hold -38.1 ps

@@ -50,12 +50,10 @@ Eight threads, stopping after the seventh pass as the configuration sets (1 h 47
    871,210 um of wire, 1,275,194 vias
 
 The 37 violations left, from the router's report: 23 M3 spacing between scan-enable leaf nets and VSS, and
-four more on M3 between signal nets and a supply (two spacing, two shorts)
-via stacks; on M2 three end-of-line keep-outs and one end-of-line spacing between ``entry_slot[0]`` and
+four more on M3 between signal nets and a supply (two spacing, two shorts); on M2 three end-of-line keep-outs and one end-of-line spacing between ``entry_slot[0]`` and
 ``entry_slot[6]``, and one short inside the subtriangle table; on M6 at tile 7 two shorts (one to the tile) and
 three end-of-line keep-outs of ``tile_trail_in[2833]`` against ``tile_trail_in[2862]``. Run v2 left 39 of the same
-kinds. Finish and GDS ran through
-(``6_final.gds`` streamed again from the mended DEF).
+kinds. Finish and GDS ran through (``6_final.gds`` streamed again from the mended DEF).
 
 Own checks on the routed top
 ----------------------------

@@ -109,9 +109,11 @@ rows, and 7 are open:
    branches; mutants 90% (control 100%); 107,018 cells synthesized; utilization of the whole core 82.5% with macros
 
 The routing check's M3 items are those of the router's report: scan-enable leaf nets against VSS at the grid's via
-stack landings in the west end. The IR drop's worst rows are those under the SRAM halos (767 VDD and 513 VSS
-cells over the limit, in the rows between y = 80 and 100 um and y = 180 and 200 um of the west end), where pdngen
-leaves no via stack from the M7 straps. The rtl check now passes on the routed netlist: ``--no-implicit-memories``
+stack landings in the west end. The cells over the IR limit (767 on VDD, 513 on VSS, from sign-off's voltage
+files) lie in the west end, most in the rows between y = 80 and 100 um and between y = 180 and 200 um, next to
+the SRAM columns; run ``rti_top_v2_signoff`` traced such drops to the rows under each SRAM's halo, which pdngen
+leaves without via stacks from the M7 straps. The worst cell is in the west end's clock delay chain, 3.6 um from
+the west edge. The rtl check now passes on the routed netlist: ``--no-implicit-memories``
 (run ``rti_top_rtl_names``) took the 506 unmatched registers of run v2 away.
 
 Flat timing
@@ -171,9 +173,9 @@ the same estimates as above):
    [INFO GRT-0018] Total wirelength: 1139554 um
    [INFO GRT-0303] Global routing runtime = 00:03:27
 
-``5_4_eco.odb`` is kept in ``build/rti_top`` for the ECO's detailed route (``make rti_top-eco-route``, eight
-passes, some 43 GB alone on the machine), which did not run in this pass: the kit's DRC deck and the scan shift
-simulation of routed v5 had the machine.
+The ECO's detailed route (``make rti_top-eco-route``, eight passes, some 43 GB alone on the machine) was started
+from ``5_4_eco.odb`` after the DRC run below, with the scan shift simulation of routed v5 stopped for its memory;
+its figures are not in this record.
 
 A session of its own on ``5_4_eco.odb`` with the global route's parasitics (the functional SDC read after the
 tree, both corners) reads: port registers from -73.1 to +148.8 ps of the mean at SS (derated), 316 beyond 35 ps;

@@ -60,7 +60,7 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 | SLVT share | at most 28% | tile 12.1%, top 0.8% (routed) | `rti_tile_v6`, `rti_top_v5` |
 | utilization | tile 58%, top 52% | tile 52.7%, top 45.2% of the west end, turn and strips (routed) | `rti_tile_v6`, `rti_top_v5` |
 | power at the workload | | tile 25.95 mW at TT (16.6 internal, 9.2 switching, 0.12 leakage; 7.45 in the clock network); top 500.9 mW at TT, the 16 tiles and 4 SRAMs 448.0 mW of it, the clock network 15.8 mW | `rti_tile_v6`, `rti_top_v5` |
-| IR drop | tile 0.75%, top 2.25% | tile 0.30% (2.13 mV); top 9.16% on VDD and 7.76% on VSS, at the rows under the SRAM halos that the grid leaves unfed and the west end's clock delay chain beside them (static, bumps at 38.4 um) | `rti_tile_v6`, `rti_top_v5` |
+| IR drop | tile 0.75%, top 2.25% | tile 0.30% (2.13 mV); top 9.16% on VDD and 7.76% on VSS, in the west end next to the SRAM columns, the worst at its clock delay chain by the west edge (static, bumps at 38.4 um) | `rti_tile_v6`, `rti_top_v5` |
 | pin offsets | 0 | 0.000 um over 11,346 connections (routed top) | `rti_top_v5` |
 | flat timing, hops | met | routed top: every hop and the turn meet setup (at least 221.9 ps at SS, the turn) and hold (at least 16.2 ps at FF); the design: setup -139.8 ps at SS into the subtriangle table, hold -246.7 ps at SS and -146.2 ps at FF at the vertex data ports, entry into tile 0 -41.3 ps setup at SS from a scan input; shift mode -4.73 ns setup from scan_en | `rti_top_v5` |
 

@@ -99,8 +99,8 @@ come from a second reading of the plan and the requirements. A run named here is
        (run ``rti_tile_v3_signoff``); on tile v4, run again alone after the machine's memory limit ended it, 0.31% (run
        ``rti_tile_v4_signoff``), 0.31% after its ECO (run ``rti_tile_v5_eco``); the routed top v2 read 5.35% on
        VDD and 3.40% on VSS against 2.25%, from rows under the SRAM halos without via stacks (run
-       ``rti_top_v2_signoff``); the routed top v5 read 9.16% on VDD and 7.76% on VSS, in the same rows and at the
-       west end's clock delay chain beside them (run ``rti_top_v5_signoff``); the ECO adds the stacks, but no ECO
+       ``rti_top_v2_signoff``); the routed top v5 read 9.16% on VDD and 7.76% on VSS, in the west end next to the
+       SRAM columns, the worst at its clock delay chain by the west edge (run ``rti_top_v5_signoff``); the ECO adds the stacks, but no ECO
        route has run to its end (runs ``rti_top_eco``, ``rti_top_v3``, ``rti_top_v5``); open
    * - S1
      - the edge functions waited for the trailing group, leaving three cycles for them and the distance

@@ -174,8 +174,10 @@ the same estimates as above):
    [INFO GRT-0303] Global routing runtime = 00:03:27
 
 The ECO's detailed route (``make rti_top-eco-route``, eight passes, some 43 GB alone on the machine) was started
-from ``5_4_eco.odb`` after the DRC run below, with the scan shift simulation of routed v5 stopped for its memory;
-its figures are not in this record.
+from ``5_4_eco.odb`` after the DRC run below, with the scan shift simulation of routed v5 stopped for its memory.
+Its pin access took 27 minutes, and its first pass began at 03:31; at the pace of run v5's own route it would not
+have ended before the session's stop, so it was stopped in that pass and the machine given to the DRC check of the
+grid via step below. ``5_4_eco.odb`` predates that step; the next ECO run makes it again with the step.
 
 A session of its own on ``5_4_eco.odb`` with the global route's parasitics (the functional SDC read after the
 tree, both corners) reads: port registers from -73.1 to +148.8 ps of the mean at SS (derated), 316 beyond 35 ps;

@@ -209,3 +209,17 @@ vias of the tile and SRAM grids have their cuts 48 nm apart. ``grid_via_spacing.
 that via 45 nm and seven cuts in the same 0.494 um span; it runs after pdngen, in the ECO, and on a saved database
 (``make rti_top-grid-vias``). The DRC deck has not run again on a database with it.
 The scan shift simulation of routed v5 was stopped after the DRC run, its memory wanted for the ECO's route.
+
+Then ``make rti_top-grid-vias RTI_GRID_VIA_STAGE=5_route`` on routed v5's own database (``via6_7_544_36_1_8_66_66``:
+V6 cut spacing 34 to 45 nm, cuts 1 x 8 to 1 x 7; the final DEF then lists it with ``CUTSPACING 45 34`` and
+``ROWCOL 1 7``), ``make rti_top-from-finish``, and the DRC deck again (``-j 14``, folder
+``build/signoff/rti_top_v5g_drc``, 44 minutes, the same 672 windows):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2650 s
+        note: the deck ran on 672 of the die's 3360 windows; --seed draws others
+        note: 948488 markers lie in 19 rules that stock blocks break too, and are not judged
+
+The other checks of sign-off have not run on this GDS; it differs from the one they judged only in that via.
+

@@ -30,10 +30,10 @@ routed tile is in `runs/rti_tile_routed.png` (run `rti_tile_v6`), the top after 
 - The top's own checks on routed v5: pin offsets 0.000 um over 11,346 connections, the floorplan check passes,
   skew 372.7 ps at SS and 231.8 ps at FF, insertion up to 1,208.2 ps at SS. Flat timing meets every hop, the turn
   and every bus crossing at SS and FF; the design misses setup by 139.8 ps and hold by 246.7 ps at SS. The kit's
-  DRC deck, on 672 of the die's 3,360 windows of routed v5, fails one rule: V6 minimum spacing, 149,126 markers in
-  one generated via of the top grid's M2 to M7 stacks; the flow now gives that via the deck's spacing, and the
-  deck has not run again since. The scan shift simulation of routed v5 was stopped unfinished (it passed on
-  routed v2).
+  DRC deck, on 672 of the die's 3,360 windows of routed v5, failed one rule: V6 minimum spacing, 149,126 markers in
+  one generated via of the top grid's M2 to M7 stacks. The flow now gives that via the deck's spacing; with it,
+  the same windows pass (run `rti_top_v5`, folder `rti_top_v5g_drc`). The scan shift simulation of routed v5 was
+  stopped unfinished (it passed on routed v2).
 - The top's ECO (`make rti_top-eco`) now also moves late port registers' clock gates and leaf buffers to earlier
   nets of their own clock paths, buffers leaf clock nets whose clock-pin slew is over the limit, and routes the
   whole design globally again on all threads. Its repair on routed v5 estimates setup -44.9 ps and hold -38.1 ps

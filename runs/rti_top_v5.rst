@@ -223,3 +223,8 @@ V6 cut spacing 34 to 45 nm, cuts 1 x 8 to 1 x 7; the final DEF then lists it wit
 
 The other checks of sign-off have not run on this GDS; it differs from the one they judged only in that via.
 
+Last, the ECO's repair ran again with the grid via step (``make rti_top-eco-repair``, the same parasitics, 16
+minutes): the same estimates as before (setup -44.9 ps, hold -38.1 ps), the via changed as above before the rail
+feeds, and the same global route (1,139,554 um). Its ``5_4_eco.odb`` is kept in ``build/rti_top`` for the ECO's
+detailed route, which has not run.
+

@@ -186,7 +186,8 @@ Four ``fakeram7_64x256`` behind ``rti_sram``: ``u_vbank0`` and ``u_vbank1`` hold
 subtriangle slots a bank; ``u_rbank0`` and ``u_rbank1`` hold converted rays (``ray_word_t``), one a word. Each SRAM has
 one port, and a read has priority over a write.
 
-- Vertex slots. The 8 slots are taken in circular order. A slot is freed once its 16 words have been read into the
+- Vertex slots. The 8 slots are taken in circular order and alternate between the banks: slot s is in
+  ``u_vbank`` s mod 2, at words 16 (s / 2) to 16 (s / 2) + 15. A slot is freed once its 16 words have been read into the
   chain, or its subtriangle is dropped. Freeing on read lets the decoder refill a bank while the other drains, without
   waiting for the last rays of its subtriangles, so the vertex stream keeps pace at 16 rays a subtriangle.
 - Table entries. The 16 entries are taken in circular order at beat 0. An entry is freed once it is closed and its
@@ -201,10 +202,9 @@ one port, and a read has priority over a write.
   beat 0 also fills the launcher's entry-edge register of that bank. A ray may enter tile 0 in the cycle after beat 15
   of its subtriangle did.
 
-The full rate needs the decoder to run ahead of the rays. When rays follow right behind their subtriangle's beats,
-the next subtriangle is written into the bank that the loader is reading, the vertex intake waits for 16 cycles at
-each load, and the rate settles at 57% (the testbench's ``workload`` run with ``+head_start=0``). This is a known
-weakness of the slot order and is listed as open.
+Consecutive subtriangles lie in different banks, so the decoder can write the next subtriangle while the loader
+reads the one before it. When rays follow right behind their subtriangle's beats (the testbench's ``workload`` run
+with ``+head_start=0``), the rate is 97.0%; with the decoder 200 cycles ahead it is 100%.
 
 These rules were derived from the loads' travel along the chain: beat k reaches tile k 5k cycles after beat 0 entered
 tile 0, and a ray reaches it 4k cycles after its own entry, so a ray that reads its triangle register in cycle 0 sees

@@ -73,9 +73,9 @@ module rti_loader (
 
   // READ ISSUE
   assign issue = active_q && !freeze;
-  assign vertex_read[0] = issue && !slot_q[2];
-  assign vertex_read[1] = issue && slot_q[2];
-  assign vertex_read_address = {slot_q[1:0], beat_q};
+  assign vertex_read[0] = issue && !slot_q[0];
+  assign vertex_read[1] = issue && slot_q[0];
+  assign vertex_read_address = {slot_q[2:1], beat_q};
 
   // NEXT ENTRY
   // A new load may be scheduled in the cycle of the current load's last read, so loads of
@@ -176,7 +176,7 @@ module rti_loader (
     if (!freeze) begin
       beat_bank_q <= bank_q;
       beat_index_q <= beat_q;
-      beat_vertex_bank_q <= slot_q[2];
+      beat_vertex_bank_q <= slot_q[0];
     end
   end
 

@@ -108,7 +108,7 @@ module rti_vtx_intake (
   assign slot = start ? pair_slot : slot_q;
 
   // A read of the same bank by the loader wins, and the beat waits.
-  assign blocked = vertex_read[slot[2]];
+  assign blocked = vertex_read[slot[0]];
   assign pop = head_valid && !(keep && blocked);
 
   always_comb begin
@@ -201,9 +201,9 @@ module rti_vtx_intake (
   assign resident_entry = entry_q;
 
   // VERTEX BANK WRITE
-  assign vertex_write[0] = head_valid && keep && !blocked && !slot[2];
-  assign vertex_write[1] = head_valid && keep && !blocked && slot[2];
-  assign vertex_write_address = {slot[1:0], index};
+  assign vertex_write[0] = head_valid && keep && !blocked && !slot[0];
+  assign vertex_write[1] = head_valid && keep && !blocked && slot[0];
+  assign vertex_write_address = {slot[2:1], index};
   assign vertex_write_data = head;
 
   assign vtx_ready = ready_q;

@@ -204,7 +204,9 @@ one port, and a read has priority over a write.
 
 Consecutive subtriangles lie in different banks, so the decoder can write the next subtriangle while the loader
 reads the one before it. When rays follow right behind their subtriangle's beats (the testbench's ``workload`` run
-with ``+head_start=0``), the rate is 97.0%; with the decoder 200 cycles ahead it is 100%.
+with ``+head_start=0``), the rate is 97.0%: once every 33 cycles the loader's read of a subtriangle's last word meets
+the write of beat 0 two subtriangles on, in the same bank, and the beat waits a cycle. With the decoder 200 cycles
+ahead the rate is 100%.
 
 These rules were derived from the loads' travel along the chain: beat k reaches tile k 5k cycles after beat 0 entered
 tile 0, and a ray reaches it 4k cycles after its own entry, so a ray that reads its triangle register in cycle 0 sees

@@ -68,6 +68,7 @@ export RTI_TIE_FANOUT = 8
 export RTI_TIE_SQUARE = 12
 export PRE_CTS_TCL = $(RTI_FLOW)/cts_setup.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export RTI_CLOCK_WIRE_LAYER = M5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RTI_FLOW)/tile_cts.tcl
 # The delay stages are SLVT: their delay grows 1.73 times from FF to SS, against 1.91 for RVT, so the offset set

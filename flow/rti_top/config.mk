@@ -88,6 +88,7 @@ export RTI_TIE_FANOUT = 8
 export RTI_TIE_SQUARE = 12
 export PRE_CTS_TCL = $(RTI_FLOW)/top_cts_setup.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export RTI_CLOCK_WIRE_LAYER = M7
 export SKIP_CTS_REPAIR_TIMING = 1
 # The stock metrics report takes minutes a stage at this size and adds nothing to the project's own reports.
 export SKIP_REPORT_METRICS = 1
@@ -100,8 +101,10 @@ export RTI_CLOCK_MATCH_PS = 20
 # estimates), against sign-off's 44.4 ps (top_port_window.tcl); 0 leaves them where the tree put them.
 export RTI_CTS_PORT_WINDOW_PS = 35
 export RTI_CLOCK_DELAY_PS = 30
+export RTI_CLOCK_WEST_BRANCH = 1
 export RTI_TILE_CLOCK = $(RTI_TILE_VIEWS)/rti_tile_slow.clock
 export HOLD_SLACK_MARGIN = 5
+export RTI_HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING

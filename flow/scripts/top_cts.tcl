@@ -207,7 +207,12 @@ global_connect
 # tiles' pins plus the tiles' own insertion delay, which the tile's slow view records. Delay buffers go ahead
 # of whichever side is early until they are within RTI_CLOCK_MATCH_PS.
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
+
+# Clock wires are estimated on RTI_CLOCK_WIRE_LAYER, whose resistance times the routed trunk and H-tree best. With
+# M5 the estimate put the tiles' clock pins some 100 ps late (745 to 748 ps at SS, against 638 to 657 ps in
+# sign-off's extraction of routed v5; M7 gives 645 to 648 ps). The west end was then matched to an array that
+# was too late, and hold repair buffered the tiles' bus inputs against capture clocks that were too late.
+set_wire_rc -clock -layer $::env(RTI_CLOCK_WIRE_LAYER)
 set tile_insertion [dict get [read [open $::env(RTI_TILE_CLOCK)]] insertion_max_ps]
 set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == rti_tile" *] -filter "name == core_clk"]
 if {[llength $tile_pins] != 16} {
@@ -235,7 +240,7 @@ foreach pin [$port_net getITerms] {
 set hold_sta_pin [get_pins -of_objects [get_cells [[$hold_pin getInst] getName]] -filter "name == CLK"]
 set register_pins [lsearch -all -inline -not -exact $register_pins $hold_sta_pin]
 set west_net $port_net
-set array_net $port_net
+set array_first clock_trunk_0
 set added 0
 set step $::env(RTI_CLOCK_DELAY_PS)
 set match $::env(RTI_CLOCK_MATCH_PS)
@@ -247,6 +252,46 @@ proc arrivals {} {
   set hold [get_property $hold_sta_pin arrival_max_rise]
   utl::info FLW 996 [format "top: west end %.1f ps, hold register %.1f ps, array %.1f ps (%.1f at the pins and %.1f inside)" $west $hold $array [expr {$array - $tile_insertion}] $tile_insertion]
   return [list $west $hold $array]
+}
+
+# WEST BRANCH
+# The west end takes its clock from the trunk buffer whose arrival, plus a line of the same buffers back to the
+# west end, comes nearest the array's but not after it. Most of the west end's delay is then repeated wire, like
+# the array's, and follows it from corner to corner. A chain of delay cells from the port, which served alone
+# before, speeds up more at FF: in routed v5 the west end was matched at SS and some 85 ps early at FF.
+if {$::env(RTI_CLOCK_WEST_BRANCH)} {
+  lassign [arrivals] west hold array
+  set box [[[lindex $west_loads 0] getInst] getBBox]
+  set west_x [um [$box xMin]]
+  set own [expr {$west - [get_property [get_pins [[[lindex $west_loads 0] getInst] getName]/[[[lindex $west_loads 0] getMTerm] getName]] arrival_max_rise]}]
+  set taps {}
+  for {set i 1} {[$block findInst clock_trunk_$i] ne "NULL"} {incr i} {
+    set inst [$block findInst clock_trunk_$i]
+    lappend taps [list $i [um [[$inst getBBox] xMin]] [get_property [get_pins clock_trunk_$i/Y] arrival_max_rise]]
+  }
+  lassign [lindex $taps 0] -> first_x first_arrival
+  lassign [lindex $taps end] -> last_x last_arrival
+  set rate [expr {($last_arrival - $first_arrival) / ($last_x - $first_x)}]
+  set best ""
+  foreach tap $taps {
+    lassign $tap i x arrival
+    set estimate [expr {$arrival + $rate * ($x - $west_x) + $own}]
+    if {$estimate <= $array + $match} {
+      set best $tap
+      set best_estimate $estimate
+    }
+  }
+  if {$best ne ""} {
+    lassign $best i x arrival
+    set west_net [clock_line clock_west_line [[[$block findInst clock_trunk_$i] findITerm Y] getNet] $x $west_x [expr {$channel_y + 1.0}]]
+    foreach pin $west_loads {
+      $pin disconnect
+      $pin connect $west_net
+    }
+    # Delay for the array now goes in after the tap, where it leaves the west end alone.
+    set array_first [expr {[$block findInst clock_trunk_[expr {$i + 1}]] ne "NULL" ? "clock_trunk_[expr {$i + 1}]" : "clock_array_root"}]
+    utl::info FLW 978 [format "top: west end fed from clock_trunk_%d at x %.1f um, %.2f ps/um along the trunk, %.1f ps expected against the array's %.1f ps" $i $x $rate $best_estimate $array]
+  }
 }
 
 # West end against the array first; a delay buffer gives about RTI_CLOCK_DELAY_PS at SS, so a wide gap
@@ -268,9 +313,9 @@ for {set round 0} {$round < 8} {incr round} {
         $pin connect $west_net
       }
     } else {
-      set first [$block findInst clock_trunk_0]
+      set first [$block findInst $array_first]
       set box [$first getBBox]
-      set array_net [clock_buffer clock_array_delay_$added $delay_master $array_net [um [$box xMin]] [um [$box yMin]]]
+      set array_net [clock_buffer clock_array_delay_$added $delay_master [[$first findITerm A] getNet] [um [$box xMin]] [um [$box yMin]]]
       set pin [$first findITerm A]
       $pin disconnect
       $pin connect $array_net

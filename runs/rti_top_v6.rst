@@ -1,0 +1,137 @@
+Top v6: the slot order change, clock estimates on M7, HB delay cells, the west end fed from the trunk
+=====================================================================================================
+
+Run ``rti_top_v6`` builds the top again from synthesis on the RTL with the new vertex slot order (run
+``rti_top_slot_order``), on the views of tile v6, in a build folder of its own while run ``rti_top_v5_eco`` was
+being signed off. Its clock-tree stage was run five times (v6, v6b to v6e), each from the same placed database,
+with one change to the flow each time. Synthesis, floorplan and placement took 19 minutes.
+
+Clock wires estimated on M7
+---------------------------
+
+A session of its own on routed v5 (run ``rti_top_v5``) with sign-off's SS parasitics timed the trunk and the
+H-tree buffer by buffer. The trunk takes 52 ps per 100 um at SS, BUFx16f every 75 um with output slews of 13 to
+20 ps, and the tiles' clock pins are at 637.7 to 656.7 ps; the first trunk buffer, next to the port, is at
+84.4 ps, since the port's driving cell also drives the west end's tree. The same clock-tree database (v6) timed
+with placement estimates and each layer's resistance for clock wires:
+
+.. code-block:: text
+
+   layer  tile 0   tile 7   tile 8   tile 15  array root   (SS, ps)
+   M5     748.4    744.9    744.8    748.3    458.4        the flow's setting
+   M6     687.2    684.7    684.6    687.2    423.0
+   M7     647.5    645.2    645.2    647.5    396.2
+   routed v5, sign-off's SS parasitics: 637.7 to 656.7, root 405.6
+
+With M5, the clock-tree stage saw the array 100 ps later than it is. The west end was matched to that, and the
+hold repair saw every tile input against a capture clock that was too late. The top's clock-tree stage and its
+repair now estimate clock wires on ``RTI_CLOCK_WIRE_LAYER`` (M7 at the top, M5 in the tile, as before).
+
+Trials of the clock-tree stage
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - west end and array at SS (estimate)
+     - delay cells
+     - hold buffers
+     - setup, hold (estimate)
+   * - v6
+     - the new RTL only
+     - 1,025.0 and 1,043.7 ps
+     - 24
+     - 17,804
+     - -88.8, -37.6 ps
+   * - v6b
+     - clock wires on M7
+     - 947.4 and 943.5 ps
+     - 23
+     - 15,864
+     - -92.2, +1.4 ps
+   * - v6c
+     - HB delay cells freed for hold repair
+     - 947.4 and 943.5 ps
+     - 23
+     - 3,076
+     - -99.0, -13.6 ps
+   * - v6d
+     - west end fed from the trunk
+     - did not converge (FLW-0997)
+     -
+     -
+     -
+   * - v6e
+     - array delay after the tap
+     - 996.3 and 994.6 ps
+     - 12
+     - 5,300 cells named hold
+     - -109.4, -1.6 ps
+
+In v6 and v6b the hold repair spent nearly all of its buffers on the north tiles' bus inputs from ``lsu_in``,
+some 30 plain buffers a pin. The port budgets count from the top's own registers' mean arrival, which is the west
+end's. The west end is matched to the array at SS through a chain of delay cells, and cells speed up more from SS
+to FF than the array's wire-heavy tree: in routed v5 the west end was matched at SS and some 85 ps early at FF
+(sign-off's mean 487.7 ps against the tiles' pins at 402.6 to 415.9 ps plus 164.4 ps inside). So every lsu_in bit
+needed 70 to 130 ps more at FF, and the delay that buys it at FF costs setup at SS (run ``rti_top_v5_eco``:
+-150 ps at SS from lsu_in into the north tiles after its ECO).
+
+Freeing the HB delay cells for the hold pass (v6c) took the count from 15,864 to 3,076. The platform bars them
+with every other ``*xp*`` cell; the ECO's sessions already used them.
+
+In v6d and v6e the west end takes its clock from the trunk buffer whose arrival, plus a line of the same
+buffers back to the west end, comes nearest the array's, so most of its delay is repeated wire like the array's.
+In v6d the matching then delayed the array at the port, which delayed the west end as well, and it stopped after
+eight rounds. In v6e the array's delay goes in after the tap:
+
+.. code-block:: text
+
+   [INFO FLW-0978] top: west end fed from clock_trunk_7 at x 532.1 um, 0.47 ps/um along the trunk, 982.9 ps
+                   expected against the array's 972.8 ps
+   [INFO FLW-0996] top: west end 996.3 ps, hold register 1006.7 ps, array 994.6 ps (698.1 at the pins and 296.5 inside)
+   [INFO FLW-0999] top: 12 delay buffers match the west end and the hold register to the array
+
+Sessions of their own with one corner loaded each, on v6e's clock-tree database (placement estimates, clock
+wires on M7):
+
+.. code-block:: text
+
+   SS   west end mean 1,002.9 ps; tiles' pins 703.5 ps + 276.3 ps inside = 979.8 ps   (west end 23 ps late)
+   FF   west end mean 618.7 ps;   tiles' pins 448.2 ps + 164.4 ps inside = 612.6 ps   (west end 6 ps late)
+   worst setup -118.7 ps at SS, worst hold +1.0 ps at FF
+
+The west end now follows the array at both corners. Its insertion is some 50 ps more than in v6c, since the
+first delay cell after the line overshot and the array was then delayed twice.
+
+Global route
+------------
+
+``do-grt`` on v6e's clock-tree database (eight threads, 2 min 47 s of routing):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M4             2157379        282132           13.08%             1 /  0 /  8
+   M5             1941274        188681            9.72%             0 /  7 / 6201
+   M6             1674031        150424            8.99%             7 /  0 / 1295
+   M7             1442095        147655           10.24%             0 / 18 / 41310
+   Total         12028462       1449390           12.05%             8 / 25 / 48814
+   [INFO GRT-0018] Total wirelength: 1047804 um
+
+Routed v5's global route had no overflow. Of the 1,091 congestion markers, 1,089 are on two nets, each from a
+placement buffer in the row channel by the array root to the ``hold`` pins of four north tiles (tiles 8 to 11 and
+12 to 15), routed horizontally over the tiles, where the top has no horizontal track; routed v5 has the same two
+nets with no overflow. The cause was not found in this session. By the project's rule (no detailed route with
+overflow, nor with setup 110 ps short), v6e was not routed.
+
+Not done
+--------
+
+- The detailed route, finish and sign-off of v6e.
+- The ECO's clock rematch (``RTI_TOP_ECO_CLOCK_REMATCH``) needs at least two delay cells between the port and the
+  west end (FLW-0969); with the west branch there is one, so the ECO needs the same change as the clock-tree stage
+  before it can run on v6e.
+- The tap choice takes the latest trunk buffer that is not after the array. A first delay cell after the line then
+  added 95 ps, since one BUFx4 drives every west-end load, and the array was delayed twice to meet it.

@@ -56,14 +56,17 @@ come from a second reading of the plan and the requirements. A run named here is
        29.5 ps before the array at SS by its estimate (run ``rti_top_v3``), but its route has not run to its end;
        on the routed top v5 with the tile of run v6 (run ``rti_top_v5``): tile clock pins 597.0 to 615.2 ps at SS,
        the tiles' registers 835.4 to 935.3 ps and the top's flops 909.6 to 1,208.2 ps, insertion 1,208.2 ps at SS
-       and 728.2 ps at FF, skew 372.7 ps at SS and 231.8 ps at FF; open
+       and 728.2 ps at FF, skew 372.7 ps at SS and 231.8 ps at FF; after its ECO (run ``rti_top_v5_eco``)
+       insertion 1,034.4 ps at SS and 610.3 ps at FF, skew 216.6 ps at SS and 174.9 ps at FF, the west end matched
+       at SS but some 85 ps early at FF; the west end fed from the trunk follows the array at both corners by
+       the clock-tree stage's estimate (run ``rti_top_v6``), not yet routed; open
    * - R7
      - top utilization counted over the free west-end area read 14%, whatever the width
      - serious
      - top utilization is top cells plus SRAMs over the west-end and turn areas
      - ``make check-floorplan-top``: 41.9% placed (run ``rti_top_placed``), 45.7% of 49,731 um2 after the clock
        tree (run ``rti_first_full_pass``) and on the routed top v2 (run ``rti_top_eco``); 45.2% on the routed top
-       v5 (run ``rti_top_v5``)
+       v5 (run ``rti_top_v5``), 46.1% after its ECO (run ``rti_top_v5_eco``)
    * - R8
      - ``hold`` froze the launch registers but not the SRAM read, so a ray or load beat was lost on release
      - serious
@@ -76,7 +79,8 @@ come from a second reading of the plan and the requirements. A run named here is
      - ``make check-pin-offset``: 11,346 connections, total offset 0.000 um on the placed and clock-tree top
        (runs ``rti_own_checks_first``, ``rti_first_full_pass``); seen to fail on a tile moved by one track
        (``tests/cases/check_pin_offset_moved_tile.tcl``); 0.000 um over the same 11,346 connections on the routed
-       top v2 (run ``rti_top_eco``) and on the routed top v5 (run ``rti_top_v5``)
+       top v2 (run ``rti_top_eco``), on the routed top v5 (run ``rti_top_v5``) and after its ECO (run
+       ``rti_top_v5_eco``)
    * - R10
      - three logic cycles a tile could not hold projection, edge functions and distance at SS
      - fatal to the clock target
@@ -90,7 +94,8 @@ come from a second reading of the plan and the requirements. A run named here is
      - trial floorplans from synthesized area x 1.07 x 1.2 / 0.58; SRAM columns centred on the row channel
      - routed tile 52.7% by ``make check-floorplan-tile`` and signoff (runs ``rti_tile_v4_signoff``,
        ``rti_tile_v5_eco``); the outline that 58% of the routed area gives is proposed in the README; routed top
-       v2 45.7% of its free area (run ``rti_top_eco``), routed top v5 45.2% (run ``rti_top_v5``)
+       v2 45.7% of its free area (run ``rti_top_eco``), routed top v5 45.2% (run ``rti_top_v5``), 46.1% after its
+       ECO (run ``rti_top_v5_eco``)
    * - R12
      - the top's IR share failed with one source point a bump
      - serious
@@ -100,8 +105,9 @@ come from a second reading of the plan and the requirements. A run named here is
        ``rti_tile_v4_signoff``), 0.31% after its ECO (run ``rti_tile_v5_eco``); the routed top v2 read 5.35% on
        VDD and 3.40% on VSS against 2.25%, from rows under the SRAM halos without via stacks (run
        ``rti_top_v2_signoff``); the routed top v5 read 9.16% on VDD and 7.76% on VSS, in the west end next to the
-       SRAM columns, the worst at its clock delay chain by the west edge (run ``rti_top_v5_signoff``); the ECO adds the stacks, but no ECO
-       route has run to its end (runs ``rti_top_eco``, ``rti_top_v3``, ``rti_top_v5``); open
+       SRAM columns, the worst at its clock delay chain by the west edge (run ``rti_top_v5_signoff``); with the ECO's
+       stacks under the SRAM halos, routed v5 after its ECO reads 2.249% on VDD and 1.99% on VSS, and signoff
+       ``ir`` passes the drop (run ``rti_top_v5_eco``)
    * - S1
      - the edge functions waited for the trailing group, leaving three cycles for them and the distance
      - fatal to the clock target

@@ -256,3 +256,32 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      - 0
      - 37
      - 327,086 die
+   * - ``rti_top_v5_eco``
+     - top
+     - routed v5's ECO routed again (133 violations), GDS, sign-off of every check but drc (SIGNOFF FAIL, 21 pass, IR
+       inside its limit), own checks and flat timing
+     - -290.6
+     - -69,900
+     - -74.4 (FF)
+     - 0
+     - 133
+     - 327,086 die
+   * - ``rti_top_slot_order``
+     - top
+     - vertex slots alternate between the banks: the workload without head start at 97.0% (57% before)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``rti_top_v6``
+     - top
+     - the slot order RTL, clock wires estimated on M7, HB delay cells for hold, west end fed from the trunk; global
+       route with overflow, not routed
+     - -109.4 (estimate)
+     -
+     - -1.6 (estimate)
+     - 48,814
+     -
+     -

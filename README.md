@@ -9,35 +9,35 @@ slave. The load-store unit's 512-bit return bus passes through the tiles from th
 
 ![the routed top](runs/rti_top_routed.png)
 
-The routed top (run `rti_top_v5`): the west end with its two SRAM columns, two rows of eight tiles with the row
-channel between them, and the turn region at the east end; the M7 to M9 supply straps cover the picture. The
-routed tile is in `runs/rti_tile_routed.png` (run `rti_tile_v6`), the top after its clock tree in
+The routed top after its ECO (run `rti_top_v5_eco`): the west end with its two SRAM columns, two rows of eight
+tiles with the row channel between them, and the turn region at the east end; the M7 to M9 supply straps cover
+the picture. The routed tile is in `runs/rti_tile_routed.png` (run `rti_tile_v6`), the top after its clock tree in
 `runs/rti_top_clock_tree.png`.
 
 **Status: not signed off.** This is the first full pass.
 
-- Tile: run `rti_tile_v6`. Its clock-tree stage now centres the port registers' window at SS on the mean arrival
-  of all registers, by delaying the earliest internal leaf groups, and lets the output port flop groups end near
-  the 30 ps offset rather than all above it. The routed tile went through its ECO, and a whole `signoff run` with
-  `--record` reads SIGNOFF PASS (25 checks pass). The port registers lie within 43.98 ps of the mean at SS, against 44.44 ps. Setup
-  is +14.7 ps at SS, hold +0.85 ps at FF, and the tile's own skew check reads 81.6 ps at SS and 52.6 ps at FF.
-- Top: routed to GDS in run `rti_top_v5`, on the views of tile v6, with the synthesis that keeps register names.
-  Every check of its sign-off but `drc` has run on it (run `rti_top_v5_signoff`): SIGNOFF FAIL, 19 checks pass.
-  `rtl` and `levels` now pass in substance and fail only because their pending rows have nothing under them; the
-  rows are removed. Slack, clocks, electrical, IR, routing (37 violations), lvs (the router's 4 shorts) and size
-  are open. The clock tree's delay matching no longer overshoots (run v4's array was delayed 113 ps to meet a west
-  end that had taken 88 ps too much).
-- The top's own checks on routed v5: pin offsets 0.000 um over 11,346 connections, the floorplan check passes,
-  skew 372.7 ps at SS and 231.8 ps at FF, insertion up to 1,208.2 ps at SS. Flat timing meets every hop, the turn
-  and every bus crossing at SS and FF; the design misses setup by 139.8 ps and hold by 246.7 ps at SS. The kit's
-  DRC deck, on 672 of the die's 3,360 windows of routed v5, failed one rule: V6 minimum spacing, 149,126 markers in
-  one generated via of the top grid's M2 to M7 stacks. The flow now gives that via the deck's spacing; with it,
-  the same windows pass (run `rti_top_v5`, folder `rti_top_v5g_drc`). The scan shift simulation of routed v5 was
-  stopped unfinished (it passed on routed v2).
-- The top's ECO (`make rti_top-eco`) now also moves late port registers' clock gates and leaf buffers to earlier
-  nets of their own clock paths, buffers leaf clock nets whose clock-pin slew is over the limit, and routes the
-  whole design globally again on all threads. Its repair on routed v5 estimates setup -44.9 ps and hold -38.1 ps
-  (run `rti_top_v5`); its detailed route was started at the end of this pass.
+- Tile: run `rti_tile_v6`. Its clock-tree stage centres the port registers' window at SS on the mean arrival of
+  all registers, by delaying the earliest internal leaf groups. The routed tile went through its ECO, and a whole
+  `signoff run` with `--record` reads SIGNOFF PASS (25 checks pass). The port registers lie within 43.98 ps of the
+  mean at SS, against 44.44 ps. Setup is +14.7 ps at SS, hold +0.85 ps at FF, and the tile's own skew check reads
+  81.6 ps at SS and 52.6 ps at FF.
+- Top: routed v5 went through its ECO and was routed again (run `rti_top_v5_eco`). Every check of its sign-off
+  but `drc` has run: SIGNOFF FAIL, 21 checks pass. The rail feeds under the SRAM halos bring the IR drop to
+  2.249%, inside the 2.25% limit. The port window halves the port registers' spread (123.1 ps from the mean at SS,
+  from 220.7), and hold is -74.4 ps at worst (from -168.4). Setup is worse (-290.6 ps at SS), because the ECO's
+  hold repair put a delay cell on the `ray_valid` net and delay cells on the north tiles' `lsu_in` inputs. The
+  route left 133 violations (37 before), most in one spot of the ray conversion at the west edge, with 16
+  shorts. Size, electrical and clocks stay open.
+- The top's own checks on that run: pin offsets 0.000 um over 11,346 connections, the floorplan check passes,
+  skew 216.6 ps at SS and 174.9 ps at FF, insertion up to 1,034.4 ps at SS. Flat timing meets every hop and the
+  turn at SS and FF; the design misses setup by 309.6 ps and hold by 74.4 ps, and lsu_in into the north tiles
+  misses setup by up to 152.0 ps at SS.
+- The vertex slots now alternate between the two banks (run `rti_top_slot_order`): without a head start for the
+  decoder the rate is 97.0%, from 57%. The routed top predates this change.
+- The top's clock-tree stage now estimates clock wires on M7, frees the HB delay cells for hold repair and feeds
+  the west end from the trunk, so that it follows the array at FF as well as at SS (run `rti_top_v6`). The top
+  was built again to global route with the new RTL; the route overflows on the tiles' `hold` nets and was not
+  detailed-routed.
 - Every miss stands in `signoff/pending` and in the table below. RTL freeze is not declared.
 
 ## Targets and results
@@ -46,23 +46,23 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile +14.7 ps at sign-off (routed, after its ECO); top -152.1 ps at sign-off, from `ray_valid` into the ray intake's count register (routed v5, before its ECO) | `rti_tile_v6`, `rti_top_v5` |
-| hold | 0 at every corner | tile +0.85 ps at FF at sign-off; top -168.2 ps at SS, -168.4 ps at TT and -167.3 ps at FF at sign-off, vertex data ports into the vertex intake's beat registers | `rti_tile_v6`, `rti_top_v5` |
-| ray-triangle tests per tile-cycle | 100% | 100% with the decoder ahead; 57% without (open) | bench `workload` |
+| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile +14.7 ps at sign-off (routed, after its ECO); top -290.6 ps at sign-off, from `ray_valid` into the ray intake's count register through a delay cell of the ECO's hold repair (routed v5 after its ECO; -152.1 ps before it) | `rti_tile_v6`, `rti_top_v5_eco` |
+| hold | 0 at every corner | tile +0.85 ps at FF at sign-off; top -41.9 ps at SS, -63.3 ps at TT and -74.4 ps at FF at sign-off, scan-chain hops into the subtriangle table's SI pins (after its ECO; -168.4 ps before it) | `rti_tile_v6`, `rti_top_v5_eco` |
+| ray-triangle tests per tile-cycle | 100% | 100% with the decoder ahead; 97.0% without (open) | bench `workload`, `rti_top_slot_order` |
 | ray entry to hit record | at most 110 cycles | 105 | bench `workload` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | signoff `--only mutants` |
-| coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% | `rti_tile_v6`, `rti_top_v5` |
+| coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% | `rti_tile_v6`, `rti_top_v5_eco` |
 | tile cells | estimate 24,000, limit 48,000 | 50,819 synthesized; 59,088 in the routed tile after its ECO; signoff `size` passes | `rti_tile_v6` |
-| top cells of its own | estimate 16,000, limit 32,000 | 96,324 in the routed top, buffers and ties aside (signoff `size`, open); 123,504 cells in all; 107,018 synthesized | `rti_top_v5` |
-| clock insertion delay | at most 595 ps | tile mean 276.3 ps at SS (320.0 ps at the latest register), 164.4 ps at FF (routed); top 1,208.2 ps at SS and 728.2 ps at FF from the port to the last register, tiles included (mean 901.9 ps at SS; routed v5) | `rti_tile_v6`, `rti_top_v5` |
-| clock skew | at most 100 ps | tile 81.6 ps at SS, 52.6 ps at FF (routed); top 372.7 ps at SS and 231.8 ps at FF over 76,493 registers (routed v5: the tiles' registers arrive 835 to 935 ps at SS, the top's flops 910 to 1,208 ps, the latest the vertex intake's beat registers) | `rti_tile_v6`, `rti_top_v5` |
+| top cells of its own | estimate 16,000, limit 32,000 | 96,324 in the routed top, buffers and ties aside (signoff `size`, open); 128,232 cells in all after the ECO; 107,018 synthesized | `rti_top_v5_eco` |
+| clock insertion delay | at most 595 ps | tile mean 276.3 ps at SS (320.0 ps at the latest register), 164.4 ps at FF (routed); top 1,034.4 ps at SS and 610.3 ps at FF from the port to the last register, tiles included (mean 887.6 ps at SS; routed v5 after its ECO) | `rti_tile_v6`, `rti_top_v5_eco` |
+| clock skew | at most 100 ps | tile 81.6 ps at SS, 52.6 ps at FF (routed); top 216.6 ps at SS and 174.9 ps at FF over 76,493 registers (routed v5 after its ECO: the top's flops 817.8 to 1,034.4 ps at SS, the tiles' pins 601.9 to 619.7 ps) | `rti_tile_v6`, `rti_top_v5_eco` |
 | port flop offset in the tile | inputs 30 ps before outputs at FF | 34.9 ps between the group means at FF (routed v6, sta with sign-off's parasitics); port registers within 43.98 ps of the mean at SS, 35.35 ps at TT and 30.24 ps at FF, against sign-off's 44.44 ps | `rti_tile_v6` |
-| SLVT share | at most 28% | tile 12.1%, top 0.8% (routed) | `rti_tile_v6`, `rti_top_v5` |
-| utilization | tile 58%, top 52% | tile 52.7%, top 45.2% of the west end, turn and strips (routed) | `rti_tile_v6`, `rti_top_v5` |
-| power at the workload | | tile 25.95 mW at TT (16.6 internal, 9.2 switching, 0.12 leakage; 7.45 in the clock network); top 500.9 mW at TT, the 16 tiles and 4 SRAMs 448.0 mW of it, the clock network 15.8 mW | `rti_tile_v6`, `rti_top_v5` |
-| IR drop | tile 0.75%, top 2.25% | tile 0.30% (2.13 mV); top 9.16% on VDD and 7.76% on VSS, in the west end next to the SRAM columns, the worst at its clock delay chain by the west edge (static, bumps at 38.4 um) | `rti_tile_v6`, `rti_top_v5` |
-| pin offsets | 0 | 0.000 um over 11,346 connections (routed top) | `rti_top_v5` |
-| flat timing, hops | met | routed top: every hop and the turn meet setup (at least 221.9 ps at SS, the turn) and hold (at least 16.2 ps at FF); the design: setup -139.8 ps at SS into the subtriangle table, hold -246.7 ps at SS and -146.2 ps at FF at the vertex data ports, entry into tile 0 -41.3 ps setup at SS from a scan input; shift mode -4.73 ns setup from scan_en | `rti_top_v5` |
+| SLVT share | at most 28% | tile 12.1%, top 1.0% (routed) | `rti_tile_v6`, `rti_top_v5_eco` |
+| utilization | tile 58%, top 52% | tile 52.7%, top 46.1% of the west end, turn and strips (routed) | `rti_tile_v6`, `rti_top_v5_eco` |
+| power at the workload | | tile 25.95 mW at TT (16.6 internal, 9.2 switching, 0.12 leakage; 7.45 in the clock network); top 501.9 mW at TT, the 16 tiles and 4 SRAMs 448.1 mW of it, the clock network 15.9 mW | `rti_tile_v6`, `rti_top_v5_eco` |
+| IR drop | tile 0.75%, top 2.25% | tile 0.30% (2.13 mV); top 2.249% on VDD (15.7 mV) and 1.99% on VSS with the ECO's rail feeds under the SRAM halos (static, bumps at 38.4 um; 9.16% before them) | `rti_tile_v6`, `rti_top_v5_eco` |
+| pin offsets | 0 | 0.000 um over 11,346 connections (routed top) | `rti_top_v5_eco` |
+| flat timing, hops | met | routed top after its ECO: every hop and the turn meet setup (at least 221.2 ps at SS, the turn) and hold (at least 15.5 ps at FF); lsu_in into the north tiles misses setup by up to 152.0 ps at SS and the entry into tile 0 by 264.4 ps, both behind the ECO's delay cells; the design: setup -309.6 ps at SS, hold -41.9 ps at SS and -74.4 ps at FF; shift mode -4.50 ns setup from scan_en | `rti_top_v5_eco` |
 
 Both cell counts are far above the estimates. The tile's count is dominated by its eleven Booth multipliers and
 their buffering, and the top's by the conversion and result dividers. They are reported as they are; nothing was
@@ -73,10 +73,12 @@ eight tile columns, which two rows of six or seven tiles cannot carry. That conf
 
 ### RTL freeze and proposed outlines
 
-RTL freeze is not declared. The top's `rtl` check now passes on its routed netlist (run `rti_top_v5_signoff`,
-synthesis with read_slang's `--no-implicit-memories`, run `rti_top_rtl_names`), but the runs still call for changes
-that may reach the RTL or the constraints: the setup miss from `ray_valid` into the ray intake (-152.1 ps at SS)
-if the ECO cannot close it, the rate without head start (57%), and the top's cell count. Coverage stays out of CI until freeze.
+RTL freeze is not declared. The top's `rtl` check passes on its routed netlist (runs `rti_top_v5_signoff`,
+`rti_top_v5_eco`, synthesis with read_slang's `--no-implicit-memories`, run `rti_top_rtl_names`). The last RTL
+change, the vertex slot order (run `rti_top_slot_order`), took the rate without head start from 57% to 97.0%; it
+has passed every bench run but has not yet been through a routed top and its sign-off. The runs may still call
+for changes that reach the RTL: the top's cell count, and the setup from `ray_valid` if the next ECO cannot
+close it. Coverage stays out of CI until freeze.
 
 The outlines that the routed areas give, by the plan's rules (arithmetic not scripted, from the figures of the runs
 named):
@@ -107,7 +109,7 @@ OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the ASAP7 platf
 | `make rti_tile-place`, `make rti_top-place` | the flow of one level up to a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `finish`) |
 | `make rti_top-from-cts` | that stage and every later one from the saved databases, for inputs that changed in content only |
 | `make rti_tile-eco` | the ECO stage on the routed tile: hold endpoints from sign-off's FF parasitics (`RTI_ECO_SPEF`), delay buffers at them, the scan-enable root net split, every net routed again from its guides in a session of its own, then finish and GDS again |
-| `make rti_top-eco` | the ECO stage on the routed top: the west end's clock matched again to the tiles, late port registers' clock gates and leaves moved up their clock paths, leaf clock nets over the slew limit buffered at their sinks, repair with sign-off's SS and FF parasitics (`RTI_TOP_ECO_SPEF_DIR`), delay buffers at the hold endpoints that repair leaves, rail feeds under the SRAM halos, then every net routed again from its guides in a session of its own, finish and GDS |
+| `make rti_top-eco` | the ECO stage on the routed top: the west end's clock matched again to the tiles, late port registers' clock gates and leaves moved up their clock paths, leaf clock nets over the slew limit buffered at their sinks, repair with sign-off's SS and FF parasitics (`RTI_TOP_ECO_SPEF_DIR`), delay buffers at the hold endpoints that repair leaves, rail feeds under the SRAM halos, every signal wire destroyed and the whole design routed globally again, then the detailed route in a session of its own (`rti_top-eco-route`), finish and GDS; its clock rematch still expects the west end's delay chain from the port and stops (FLW-0969) on a tree whose west end is fed from the trunk |
 | `make rti_tile-gds`, `make rti_top-gds` | the GDS streamed again from the final DEF (short wire ends fixed; the tile's via cells take its name) |
 | `make rti_tile-abstract` | the tile's LEF and one Liberty view for each corner, each from a session of its own |
 | `make bump-sources` | the top's supply points for the IR check (`signoff/rti_top.power.toml`) |

@@ -123,8 +123,20 @@ Global route
 Routed v5's global route had no overflow. Of the 1,091 congestion markers, 1,089 are on two nets, each from a
 placement buffer in the row channel by the array root to the ``hold`` pins of four north tiles (tiles 8 to 11 and
 12 to 15), routed horizontally over the tiles, where the top has no horizontal track; routed v5 has the same two
-nets with no overflow. The cause was not found in this session. By the project's rule (no detailed route with
-overflow, nor with setup 110 ps short), v6e was not routed.
+nets, from the same two buffers at the same places, with no overflow. Two more trials narrowed it down:
+
+.. code-block:: text
+
+   v6f  west line along y = 3 um, below the array      stopped: no row there (FLW-0992)
+   v6g  v6c again (no west branch), then global route    3,076 hold buffers as in v6c; overflow 7 / 25 / 48,790
+
+So the west branch is not the cause; v6c's tree overflows the same way. v6g's clock-tree stage gave exactly v6c's
+figures, and v6e's global route gave the same overflow with four threads as with eight. The grid via step, new
+since routed v5's floorplan, is not the cause either: given to routed v5's own clock-tree database in a folder of
+its own, that database still routes globally with no overflow and the same 1,099,447 um of wire. What is left
+is the new placement itself and the clock-tree stage's new hold repair and delay matching; v6 and v6b were not
+routed globally, so they cannot tell the two apart. By the project's rule (no
+detailed route with overflow, nor with setup 110 ps short), v6e was not routed.
 
 Not done
 --------

@@ -151,13 +151,23 @@ chain of delay cells, which speed up more at FF than the array's wire-heavy tree
 setup at SS. Sign-off, which times the tiles by their views, reads the same at tile 15's bus input: -93.9 ps of
 setup from lsu_in[63].
 
+DRC
+---
+
+``signoff run signoff/rti_top.toml --only drc -j 11`` (folder ``build/signoff/rti_top_v5_eco_drc``, 66 minutes, on
+672 of the die's 3,360 windows; two earlier attempts beside the sign-off run, with four and eight threads, were
+stopped): FAIL, 3 of 4 items pass.
+
+.. code-block:: text
+
+   fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (9.93, 37.98) in rti_top, (9.89, 37.98)
+        in rti_top; stock blocks have none
+
+Both markers lie in the router's spot at the west edge. V6 spacing passes, with the grid via step and the rail
+feed stacks in the GDS. The pending row ``rti_top:drc`` now holds the two markers.
+
 Not run
 -------
-
-- ``drc``: started beside the sign-off run with four threads, and again with eight, and stopped both times (after
-  144 and 111 of the 672 windows), since at that pace it would have held the memory that the rebuilt top's
-  detailed route needs for some three hours. No DRC result exists for this GDS; the one difference in kind from
-  routed v5's checked GDS (run ``rti_top_v5``, folder ``rti_top_v5g_drc``, which passed) is the rail feed stacks.
 
 - The scan shift simulation (``make check-scan-top RTI_SCAN_STAGE=6_final RTI_SCAN_TILE_STAGE=6_final``): built,
   then stopped in simulation for the same reason. It last passed on routed v2.

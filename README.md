@@ -22,12 +22,13 @@ the picture. The routed tile is in `runs/rti_tile_routed.png` (run `rti_tile_v6`
   mean at SS, against 44.44 ps. Setup is +14.7 ps at SS, hold +0.85 ps at FF, and the tile's own skew check reads
   81.6 ps at SS and 52.6 ps at FF.
 - Top: routed v5 went through its ECO and was routed again (run `rti_top_v5_eco`). Every check of its sign-off
-  but `drc` has run: SIGNOFF FAIL, 21 checks pass. The rail feeds under the SRAM halos bring the IR drop to
+  but `drc` has run in one sign-off run: SIGNOFF FAIL, 21 checks pass. The rail feeds under the SRAM halos bring the IR drop to
   2.249%, inside the 2.25% limit. The port window halves the port registers' spread (123.1 ps from the mean at SS,
   from 220.7), and hold is -74.4 ps at worst (from -168.4). Setup is worse (-290.6 ps at SS), because the ECO's
   hold repair put a delay cell on the `ray_valid` net and delay cells on the north tiles' `lsu_in` inputs. The
   route left 133 violations (37 before), most in one spot of the ray conversion at the west edge, with 16
-  shorts. Size, electrical and clocks stay open.
+  shorts. The kit's DRC deck, on 672 of the die's 3,360 windows, finds only two M4 spacing markers, in that spot.
+  Size, electrical and clocks stay open.
 - The top's own checks on that run: pin offsets 0.000 um over 11,346 connections, the floorplan check passes,
   skew 216.6 ps at SS and 174.9 ps at FF, insertion up to 1,034.4 ps at SS. Flat timing meets every hop and the
   turn at SS and FF; the design misses setup by 309.6 ps and hold by 74.4 ps, and lsu_in into the north tiles

@@ -133,9 +133,11 @@ nets, from the same two buffers at the same places, with no overflow. Two more t
 So the west branch is not the cause; v6c's tree overflows the same way. v6g's clock-tree stage gave exactly v6c's
 figures, and v6e's global route gave the same overflow with four threads as with eight. The grid via step, new
 since routed v5's floorplan, is not the cause either: given to routed v5's own clock-tree database in a folder of
-its own, that database still routes globally with no overflow and the same 1,099,447 um of wire. What is left
-is the new placement itself and the clock-tree stage's new hold repair and delay matching; v6 and v6b were not
-routed globally, so they cannot tell the two apart. By the project's rule (no
+its own, that database still routes globally with no overflow and the same 1,099,447 um of wire. A last trial, v6h, ran
+the clock-tree stage with routed v5's settings (clock wires on M5, no west branch, no HB cells) on the new
+placed database: it gave v6's figures again (17,804 hold buffers, -88.8 and -37.6 ps) and a global route that
+overflows the same way (7 / 28 / 49,759, 1,068,316 um). So the overflow comes with the new synthesis and
+placement, not with this session's clock-tree changes. By the project's rule (no
 detailed route with overflow, nor with setup 110 ps short), v6e was not routed.
 
 Not done

@@ -12,7 +12,7 @@ repair_design_helper
 # The platform bars the HB delay cells with every other *xp* cell. At the top they are freed for the hold pass:
 # with plain buffers alone, hold repair after the tree took 15,864 buffers, most of them at the north tiles' bus
 # inputs from lsu_in (run rti_top_v6).
-if {[info exists ::env(RTI_HOLD_DELAY_CELLS)]} {
+if {[info exists ::env(RTI_HOLD_DELAY_CELLS)] && $::env(RTI_HOLD_DELAY_CELLS) ne ""} {
   repair_timing_helper -setup
   unset_dont_use [get_lib_cells $::env(RTI_HOLD_DELAY_CELLS)]
   repair_timing_helper -hold

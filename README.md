@@ -37,7 +37,8 @@ the picture. The routed tile is in `runs/rti_tile_routed.png` (run `rti_tile_v6`
   decoder the rate is 97.0%, from 57%. The routed top predates this change.
 - The top's clock-tree stage now estimates clock wires on M7, frees the HB delay cells for hold repair and feeds
   the west end from the trunk, so that it follows the array at FF as well as at SS (run `rti_top_v6`). The top
-  was built again to global route with the new RTL; the route overflows on the tiles' `hold` nets and was not
+  was built again to global route with the new RTL; the global route overflows on the tiles' `hold` nets, with
+  routed v5's clock-tree settings as well, so the overflow comes with the new placement. It was not
   detailed-routed.
 - Every miss stands in `signoff/pending` and in the table below. RTL freeze is not declared.
 

@@ -137,7 +137,12 @@ its own, that database still routes globally with no overflow and the same 1,099
 the clock-tree stage with routed v5's settings (clock wires on M5, no west branch, no HB cells) on the new
 placed database: it gave v6's figures again (17,804 hold buffers, -88.8 and -37.6 ps) and a global route that
 overflows the same way (7 / 28 / 49,759, 1,068,316 um). So the overflow comes with the new synthesis and
-placement, not with this session's clock-tree changes. By the project's rule (no
+placement, not with this session's clock-tree changes.
+
+The guides show how. In routed v5 each of the two nets runs east along the row channel's top gcell row on M6
+and rises on M7 to each tile's pin. In v6h the net rises on M7 to the first tile's pin and then runs on M6 over
+the tiles at y = 226 and 272 um, where the top has no M6 track. The channel's top row is not fuller in v6h: east
+of the root it carries 211 gcell uses on M6 against 747 in routed v5. By the project's rule (no
 detailed route with overflow, nor with setup 110 ps short), v6e was not routed.
 
 Not done

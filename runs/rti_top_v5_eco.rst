@@ -166,8 +166,18 @@ stopped): FAIL, 3 of 4 items pass.
 Both markers lie in the router's spot at the west edge. V6 spacing passes, with the grid via step and the rail
 feed stacks in the GDS. The pending row ``rti_top:drc`` now holds the two markers.
 
-Not run
--------
+Scan shift
+----------
 
-- The scan shift simulation (``make check-scan-top RTI_SCAN_STAGE=6_final RTI_SCAN_TILE_STAGE=6_final``): built,
-  then stopped in simulation for the same reason. It last passed on routed v2.
+``make check-scan-top RTI_SCAN_STAGE=6_final RTI_SCAN_TILE_STAGE=6_final`` (Icarus on the routed netlists; a first
+attempt was stopped for memory): PASS, simulation 8,263 s.
+
+.. code-block:: text
+
+   rti_top chain 0 scan_in[0] -> scan_out[0], 15808 flops, not inverted   (the array chains, 16 tiles each)
+   rti_top chain 4 scan_in[4] -> scan_out[4], 6604 flops, not inverted    (core chains)
+   rti_top chain 5 scan_in[5] -> scan_out[5], 6605 flops, inverted
+   rti_top chain 6 scan_in[6] -> scan_out[6], 80 flops, not inverted      (fabric chain)
+   chain 0: 15808 flops in the netlist, output inverted 0, known after 15808 cycles, 15904 bits checked, 0 wrong
+   chains 1 to 6: 0 wrong
+   check_scan: PASS, rti_top

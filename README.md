@@ -32,7 +32,8 @@ the picture. The routed tile is in `runs/rti_tile_routed.png` (run `rti_tile_v6`
 - The top's own checks on that run: pin offsets 0.000 um over 11,346 connections, the floorplan check passes,
   skew 216.6 ps at SS and 174.9 ps at FF, insertion up to 1,034.4 ps at SS. Flat timing meets every hop and the
   turn at SS and FF; the design misses setup by 309.6 ps and hold by 74.4 ps, and lsu_in into the north tiles
-  misses setup by up to 152.0 ps at SS.
+  misses setup by up to 152.0 ps at SS. The scan shift simulation flushes every chain of the routed netlist
+  (PASS).
 - The vertex slots now alternate between the two banks (run `rti_top_slot_order`): without a head start for the
   decoder the rate is 97.0%, from 57%. The routed top predates this change.
 - The top's clock-tree stage now estimates clock wires on M7, frees the HB delay cells for hold repair and feeds

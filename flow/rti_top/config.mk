@@ -103,6 +103,10 @@ export RTI_CTS_PORT_WINDOW_PS = 35
 export RTI_CLOCK_DELAY_PS = 30
 export RTI_CLOCK_WEST_BRANCH = 1
 export RTI_TILE_CLOCK = $(RTI_TILE_VIEWS)/rti_tile_slow.clock
+# The hold net is rebuilt in the clock-tree stage: a buffer in the row channel at each column's centre, in lines
+# east and west from the hold source, this many um below the clock line (top_cts.tcl).
+export RTI_HOLD_BUFFER = BUFx6f_ASAP7_75t_L
+export RTI_HOLD_LINE_OFFSET = 2.16
 export HOLD_SLACK_MARGIN = 5
 export RTI_HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export SETUP_SLACK_MARGIN = 0

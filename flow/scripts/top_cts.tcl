@@ -153,6 +153,81 @@ $hold_pin disconnect
 $hold_pin connect [dict get $column_nets $hold_column]
 odb::dbNet_destroy [$block findNet clock_hold]
 
+# HOLD DISTRIBUTION
+# Placement's repair buffers the hold net as it likes: in run rti_top_v6 one buffer drove the hold pins of four
+# north tiles, whose pins sit at the tiles' centres, and global routing ran that net's trunk over the tiles,
+# where the top has no horizontal track (49,759 overflow, 1,089 of 1,091 markers on two such nets). The net is
+# rebuilt like the H-tree: a buffer in the row channel at each column's centre drives the hold pins of that
+# column's south and north tile straight up and down the corridor, and the column buffers form a line east and
+# a line west from the hold source, RTI_HOLD_LINE_OFFSET um below the clock line.
+proc hold_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+set hold_source ""
+set hold_old {}
+for {set k 0} {$k < 16} {incr k} {
+  set net [[[dict get $tiles $k] findITerm hold] getNet]
+  while {1} {
+    set inst [hold_driver $net]
+    if {$inst eq "" || ![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    dict set hold_old [$inst getName] $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  if {$hold_source eq ""} {
+    set hold_source $net
+  } elseif {$net ne $hold_source} {
+    utl::error FLW 980 "tile $k's hold pin comes from [$net getName], tile 0's from [$hold_source getName]"
+  }
+}
+for {set k 0} {$k < 16} {incr k} {
+  [[dict get $tiles $k] findITerm hold] disconnect
+}
+# Old buffers go from the leaves up, each once nothing but other old buffers hangs on it.
+set removed 0
+while {[dict size $hold_old] > 0} {
+  set progress 0
+  dict for {name inst} $hold_old {
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]] > 0)} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$out ne "NULL"} {
+      odb::dbNet_destroy $out
+    }
+    dict unset hold_old $name
+    incr removed
+    set progress 1
+  }
+  if {!$progress} {
+    utl::error FLW 981 "buffers [dict keys $hold_old] of the old hold net drive more than the tiles' hold pins"
+  }
+}
+set hold_master [$db findMaster $::env(RTI_HOLD_BUFFER)]
+set hold_y [expr {$channel_y - $::env(RTI_HOLD_LINE_OFFSET)}]
+set hold_buffers 0
+foreach columns {{3 2 1 0} {4 5 6 7}} {
+  set net $hold_source
+  foreach column $columns {
+    set box [[dict get $tiles $column] getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set net [clock_buffer hold_column_$column $hold_master $net $x $hold_y]
+    $net setSigType SIGNAL
+    foreach k [list $column [expr {15 - $column}]] {
+      [[dict get $tiles $k] findITerm hold] connect $net
+    }
+    incr hold_buffers
+  }
+}
+utl::info FLW 979 "top: hold net rebuilt from [$hold_source getName], $removed placement buffers removed, $hold_buffers column buffers in the row channel"
+
 # SRAMS ON LEAVES
 # Each SRAM takes the leaf of the registers' tree that clocks the flop nearest its clock pin, among leaves with
 # no clock gate above them.
@@ -352,6 +427,9 @@ if {$::env(RTI_CTS_PORT_WINDOW_PS) > 0} {
   set pw_target $::env(RTI_CTS_PORT_WINDOW_PS)
   set pw_rounds 3
   set pw_estimate 1
+  # Early port registers' leaves get delay cells too.
+  set pw_early_master $::env(RTI_CLOCK_DELAY)
+  set pw_early_ps $::env(RTI_CLOCK_DELAY_PS)
   source $::env(RTI_FLOW)/top_port_window.tcl
 }
 detailed_placement

@@ -13,7 +13,12 @@
 # moved node moves with it. On routed run rti_top_v5 the vertex intake's first gate had its leaves from +125 to
 # +152 ps and one leaf at +244 ps (derated, sign-off's SS parasitics), which one shift for the whole gate cannot
 # bring inside. Arrivals are the timer's late ones at SS, derates included, for the registers and their mean alike.
-# Early port registers are reported only.
+# Early port registers are reported only, unless the caller sets pw_early_master (a delay cell) and pw_early_ps
+# (its delay at SS, ps): then each leaf buffer whose port registers are earlier than pw_target gets a chain of
+# those cells ahead of its clock input, enough to centre them on the mean without taking its latest one past
+# pw_target. On the clock trees of run rti_top_v6 the subtriangle table's tag comparison registers, which take the
+# ray port's tag through 16 comparators, were clocked up to 128 ps before the ray intake's tag registers (trial
+# v6h, placement estimates at SS) and missed setup by 90 to 99 ps after repair.
 #
 # Needs: a loaded, timed design with propagated clocks, and from the caller pw_target (ps), pw_rounds (rounds of
 # moves at most; one more reports) and pw_estimate (1: placement estimates again between rounds; 0 keeps the
@@ -161,6 +166,9 @@ proc pw_move {node shift stop what} {
 }
 
 set ::port_window_touched {}
+if {![info exists ::port_window_delays]} {
+  set ::port_window_delays 0
+}
 lassign [pw_port_registers] pw_core pw_ports
 set pw_block [ord::get_db_block]
 for {set pw_round 0} {$pw_round <= $pw_rounds} {incr pw_round} {
@@ -177,7 +185,8 @@ for {set pw_round 0} {$pw_round <= $pw_rounds} {incr pw_round} {
   utl::info FLW 962 [format "port window: round %d, %d port registers of %d, from %.1f to %.1f ps of the mean %.1f\
     ps at SS; %d beyond %.1f ps" $pw_round [dict size $pw_ports] [dict size $pw_core] $pw_early $pw_late \
     $pw_mean_arrival $pw_over $pw_target]
-  if {$pw_round == $pw_rounds || $pw_late <= $pw_target} {
+  set pw_delay_early [expr {[info exists pw_early_master] && $pw_early_master ne ""}]
+  if {$pw_round == $pw_rounds || ($pw_late <= $pw_target && !($pw_delay_early && $pw_early < -$pw_target))} {
     break
   }
   # Group every port register under its clock node, and under its leaf buffer within a clock gate's group.
@@ -230,6 +239,53 @@ for {set pw_round 0} {$pw_round <= $pw_rounds} {incr pw_round} {
               $leaf_low $leaf_high]] > 0} {
         incr pw_moved
       }
+    }
+  }
+  # Early leaves: delay cells ahead of the leaf's clock input.
+  if {$pw_delay_early} {
+    set pw_early_leaves {}
+    dict for {name pin} $pw_ports {
+      set db_pin [[$pw_block findInst $name] findITerm CLK]
+      set leaf [lindex [pw_clock_path $db_pin] 0 0]
+      dict lappend pw_early_leaves [$leaf getName] [dict get $pw_lateness $name]
+    }
+    set pw_early_master_db [[ord::get_db] findMaster $pw_early_master]
+    dict for {leaf_name values} $pw_early_leaves {
+      set high [tcl::mathfunc::max {*}$values]
+      set low [tcl::mathfunc::min {*}$values]
+      if {$low >= -$pw_target} {
+        continue
+      }
+      set delay [expr {min(-($high + $low) / 2.0, $pw_target - $high)}]
+      set count [expr {int(round($delay / $pw_early_ps))}]
+      if {$count < 1} {
+        utl::info FLW 966 [format "port window: %s (%d port registers, %.1f to %.1f ps) left early, %.1f ps of room" \
+          $leaf_name [llength $values] $low $high $delay]
+        continue
+      }
+      set leaf [$pw_block findInst $leaf_name]
+      set input [pw_clock_input $leaf]
+      set box [$leaf getBBox]
+      set old [$input getNet]
+      set net $old
+      for {set i 0} {$i < $count} {incr i} {
+        set name port_window_delay_[incr ::port_window_delays]
+        set inst [odb::dbInst_create $pw_block $pw_early_master_db $name]
+        set out [odb::dbNet_create $pw_block ${name}_net]
+        $out setSigType CLOCK
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $out
+        $inst setLocation [$box xMin] [$box yMin]
+        $inst setPlacementStatus PLACED
+        set net $out
+      }
+      $input disconnect
+      $input connect $net
+      dict set ::port_window_touched [$old getName] $old
+      dict set ::port_window_touched [$net getName] $net
+      utl::info FLW 965 [format "port window: %s (%d port registers, %.1f to %.1f ps) delayed by %d cells of %.1f ps" \
+        $leaf_name [llength $values] $low $high $count $pw_early_ps]
+      incr pw_moved
     }
   }
   if {$pw_moved == 0} {

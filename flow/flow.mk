@@ -226,7 +226,11 @@ RTI_TOP_ECO_MAX_FEEDS ?= 400
 RTI_TOP_ECO_REROUTE_ALL ?= 1
 # The west end's clock brought level with the routed tile's again (top_eco.tcl, CLOCK REMATCH)
 RTI_TOP_ECO_CLOCK_REMATCH ?= 1
-# Delay buffers at register endpoints that repair_timing -hold leaves, while their setup keeps the guard
+# repair_timing -hold ahead of the delay buffers at the endpoints (1), or only those buffers (0): in run
+# rti_top_v5_eco the repair put an HB4 delay cell on the shared ray_valid net (setup -290.6 ps at SS) and HB1
+# cells driving the long ahb_hwdata wires (slew 0.80 ns)
+RTI_TOP_ECO_HOLD_REPAIR ?= 0
+# Delay buffers at register endpoints under the hold margin, while their setup keeps the guard
 RTI_TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 RTI_TOP_ECO_HOLD_GUARD ?= 20
 RTI_TOP_ECO_HOLD_STAGES ?= 16
@@ -242,7 +246,8 @@ rti_top_eco_vars = RTI_TOP_ECO_DRC=$(RTI_TOP_ECO_DRC) RTI_TOP_ECO_SPEF_DIR=$(RTI
   RTI_TOP_ECO_HOLD_STAGES=$(RTI_TOP_ECO_HOLD_STAGES) RTI_TOP_ECO_PORT_WINDOW_PS=$(RTI_TOP_ECO_PORT_WINDOW_PS) \
   RTI_TOP_ECO_CLOCK_SLEW_PS=$(RTI_TOP_ECO_CLOCK_SLEW_PS) \
   RTI_TOP_ECO_SETUP_MARGIN=$(RTI_TOP_ECO_SETUP_MARGIN) RTI_TOP_ECO_HOLD_MARGIN=$(RTI_TOP_ECO_HOLD_MARGIN) \
-  RTI_TOP_ECO_MAX_FEEDS=$(RTI_TOP_ECO_MAX_FEEDS) RTI_TOP_ECO_REROUTE_ALL=$(RTI_TOP_ECO_REROUTE_ALL)
+  RTI_TOP_ECO_MAX_FEEDS=$(RTI_TOP_ECO_MAX_FEEDS) RTI_TOP_ECO_REROUTE_ALL=$(RTI_TOP_ECO_REROUTE_ALL) \
+  RTI_TOP_ECO_HOLD_REPAIR=$(RTI_TOP_ECO_HOLD_REPAIR)
 # rti_top-grid-vias gives a saved database of the top (RTI_GRID_VIA_STAGE) the grid's V6 cut spacing in place
 # (grid_via_spacing.tcl), for a database built before the post-PDN hook had it.
 RTI_GRID_VIA_STAGE ?= 5_route

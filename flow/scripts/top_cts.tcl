@@ -315,6 +315,7 @@ foreach pin [$port_net getITerms] {
 set hold_sta_pin [get_pins -of_objects [get_cells [[$hold_pin getInst] getName]] -filter "name == CLK"]
 set register_pins [lsearch -all -inline -not -exact $register_pins $hold_sta_pin]
 set west_net $port_net
+set west_first NULL
 set array_first clock_trunk_0
 set added 0
 set step $::env(RTI_CLOCK_DELAY_PS)
@@ -363,7 +364,11 @@ if {$::env(RTI_CLOCK_WEST_BRANCH)} {
       $pin disconnect
       $pin connect $west_net
     }
-    # Delay for the array now goes in after the tap, where it leaves the west end alone.
+    # Delay for the west end goes in ahead of the line, where each cell drives one line buffer: after the line it
+    # drove the whole west tree, and in trial v6e one cell there gave 95 ps where 30 were asked for, and the array
+    # was then delayed by 72 ps to meet it. Delay for the array goes in after the tap, where it leaves the west end
+    # alone.
+    set west_first [$block findInst clock_west_line_1]
     set array_first [expr {[$block findInst clock_trunk_[expr {$i + 1}]] ne "NULL" ? "clock_trunk_[expr {$i + 1}]" : "clock_array_root"}]
     utl::info FLW 978 [format "top: west end fed from clock_trunk_%d at x %.1f um, %.2f ps/um along the trunk, %.1f ps expected against the array's %.1f ps" $i $x $rate $best_estimate $array]
   }
@@ -380,7 +385,13 @@ for {set round 0} {$round < 8} {incr round} {
   }
   set count [expr {max(1, int(0.8 * abs($gap) / $step))}]
   for {set i 0} {$i < $count} {incr i} {
-    if {$gap > 0} {
+    if {$gap > 0 && $west_first ne "NULL"} {
+      set box [$west_first getBBox]
+      set pin [$west_first findITerm A]
+      set net [clock_buffer clock_west_delay_$added $delay_master [$pin getNet] [um [$box xMin]] [um [$box yMin]]]
+      $pin disconnect
+      $pin connect $net
+    } elseif {$gap > 0} {
       set box [[[lindex $west_loads 0] getInst] getBBox]
       set west_net [clock_buffer clock_west_delay_$added $delay_master $west_net [um [$box xMin]] [um [$box yMin]]]
       foreach pin $west_loads {

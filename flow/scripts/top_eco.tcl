@@ -99,21 +99,35 @@ if {$::env(RTI_TOP_ECO_CLOCK_REMATCH)} {
   for {set i 0} {[$block findInst clock_west_delay_$i] ne "NULL"} {incr i} {
     lappend chain [$block findInst clock_west_delay_$i]
   }
-  if {[llength $chain] < 2} {
-    utl::error FLW 969 "top eco: the west end's delay chain has [llength $chain] buffers"
-  }
+  # With the west end fed from the trunk, the chain stands ahead of the west line and may be short or missing;
+  # a single buffer is taken at RTI_CLOCK_DELAY_PS, and every buffer may go.
   set array [expr {[mean_arrival $tile_pins] + $tile_insertion}]
   set west [mean_arrival $register_pins]
-  set first_y [get_pins [[lindex $chain 0] getName]/Y]
-  set last_y [get_pins [[lindex $chain end] getName]/Y]
-  set stage [expr {([get_property $last_y arrival_max_rise] - [get_property $first_y arrival_max_rise]) / \
-    ([llength $chain] - 1)}]
-  set remove [expr {min([llength $chain] - 1, max(0, round(($west - $array) / $stage)))}]
+  set fed_from_trunk [expr {[$block findInst clock_west_line_1] ne "NULL"}]
+  if {[llength $chain] == 0 || ([llength $chain] < 2 && !$fed_from_trunk)} {
+    utl::warn FLW 969 [format "top eco: the west end's delay chain has %d buffers; west end %.1f ps, array %.1f ps at SS, not rematched" \
+      [llength $chain] $west $array]
+    set chain {}
+  }
+  if {[llength $chain] >= 2} {
+    set first_y [get_pins [[lindex $chain 0] getName]/Y]
+    set last_y [get_pins [[lindex $chain end] getName]/Y]
+    set stage [expr {([get_property $last_y arrival_max_rise] - [get_property $first_y arrival_max_rise]) / \
+      ([llength $chain] - 1)}]
+  } else {
+    set stage $::env(RTI_CLOCK_DELAY_PS)
+  }
+  set keep_one [expr {$fed_from_trunk ? 0 : 1}]
+  set remove [expr {[llength $chain] == 0 ? 0 : min([llength $chain] - $keep_one, max(0, round(($west - $array) / $stage)))}]
   utl::info FLW 970 [format "top eco: west end %.1f ps, array %.1f ps at SS, %.1f ps a delay buffer: %d of %d taken out" \
     $west $array $stage $remove [llength $chain]]
   if {$remove > 0} {
-    set kept [lindex $chain end-$remove]
-    set kept_net [[$kept findITerm Y] getNet]
+    # The loads of the last buffer go to the output of the last one kept, or to the first one's input when all go.
+    if {$remove < [llength $chain]} {
+      set kept_net [[[lindex $chain end-$remove] findITerm Y] getNet]
+    } else {
+      set kept_net [[[lindex $chain 0] findITerm A] getNet]
+    }
     set last_net [[[lindex $chain end] findITerm Y] getNet]
     foreach pin [$last_net getITerms] {
       if {[$pin getInst] ne [lindex $chain end]} {
@@ -166,10 +180,13 @@ unset_case_analysis [get_ports $::env(RTI_SCAN_EN)]
 repair_design -verbose
 set_case_analysis 0 [get_ports $::env(RTI_SCAN_EN)]
 repair_timing -setup -setup_margin $::env(RTI_TOP_ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin $::env(RTI_TOP_ECO_HOLD_MARGIN) -verbose
+if {$::env(RTI_TOP_ECO_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin $::env(RTI_TOP_ECO_HOLD_MARGIN) -verbose
+}
 eco_slack "after repair (placement estimates on the new nets)"
 
 # HOLD AT THE PIN
+# With RTI_TOP_ECO_HOLD_REPAIR = 0 this step makes every hold repair, so that no delay cell lands on a shared net.
 # repair_timing -hold judges a buffer by the setup slack of the whole driver net: it left the vertex data ports'
 # hold at -94.4 ps, though their endpoints had +197.5 ps of setup at SS, since each port's input buffer also
 # drives paths with no setup to spare (run rti_top_eco). So each endpoint still under the margin gets

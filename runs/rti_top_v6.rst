@@ -145,6 +145,92 @@ the tiles at y = 226 and 272 um, where the top has no M6 track. The channel's to
 of the root it carries 211 gcell uses on M6 against 747 in routed v5. By the project's rule (no
 detailed route with overflow, nor with setup 110 ps short), v6e was not routed.
 
+Cause of the overflow: the hold nets' trunks
+---------------------------------------------
+
+A second look at the guides corrects the paragraph above. Routed v5's clock-tree database with the grid via step
+(the same die) routes the hold net of tiles 8 to 11 (``net22298``) along the row channel only from the root to
+x = 426 um; from there it runs on M6 in the gcell row at y = 288.4 um, the 1.9 um strip between the north tiles'
+top edge (288.384 um) and the core's (290.25 um), and drops on M7 to each pin. v6h's net has the same shape, but
+its M6 trunk lies at y = 272 and 226 um, over the tiles. The row channel is nearly empty in both: averaged over
+60 um bins, its gcells carry 0 to 5 horizontal guide segments on M2, M4 and M6 together.
+
+The global router's Steiner tree joins the four hold pins, all at the tiles' centres (y = 219.45 um), by a
+horizontal trunk at that height, over the tiles, where the top has no horizontal capacity; rip-up and reroute
+then moves it within a window around the pins. The detour to the row channel (68 um down and back up for each
+pin) and the one to the strip above the tiles are about as long; in v5 the strip still had room, and in v6 the
+strip is taken and the trunk stays over the tiles. The cause is the net's shape, not the new RTL: placement's
+repair drives four tiles' hold pins from one buffer. The tiles' ``hold`` pin is in the same corridor as the clock
+pin, and the H-tree avoids the same trap by driving each column's two tiles from its own buffer in the channel.
+
+Hold net rebuilt (trial v6i)
+----------------------------
+
+The clock-tree stage (``top_cts.tcl``, HOLD DISTRIBUTION) now rebuilds the hold net the same way: it follows
+each tile's hold pin back through buffers to the hold source (the inverter after the hold register, net
+``hold_q``), removes those buffers, and places a line of ``BUFx6f`` cells in the row channel, 2.16 um below the
+clock line, one at each column's centre, west and east from the source; each drives its column's south and north
+tile. The rest of the stage is v6e's.
+
+.. code-block:: text
+
+   [INFO FLW-0979] top: hold net rebuilt from hold_q, 10 placement buffers removed, 8 column buffers in the row channel
+   worst slack max -109.35   worst slack min -1.55          (v6e's figures again)
+   global route (eight threads, 8 min 54 s):
+   M5  0 / 0 / 0   M6  0 / 0 / 0   M7  0 / 0 / 0           Total 0 / 0 / 0, 1,047,365 um (v6k)
+
+The overflow is gone: 0 on every layer (49,759 in v6h), and M7's demand falls from 146,243 to 93,028 gcell uses.
+
+Early port registers and the west end's delay (trial v6k)
+----------------------------------------------------------
+
+v6e's clock-tree stage left the port registers from -70.4 ps to +64.3 ps of their mean at SS, and moved only the
+late ones (to +23.2 ps); sign-off holds them within 44.4 ps either way. The early ones are the vertex intake's
+beat registers, on 31 leaves of one clock gate. The port window (``top_port_window.tcl``) now also gives each
+leaf whose port registers are all early a chain of ``BUFx4_ASAP7_75t_R`` delay cells ahead of its clock input,
+enough to centre them on the mean without taking the latest past the window (``pw_early_master``,
+``pw_early_ps``; set in the clock-tree stage, not in the ECO). Tried first on v6h's saved tree (a session of its
+own, placement estimates): from -70.5 to +23.2 ps, 256 beyond 35 ps, to -25.2 to +22.0 ps, none beyond.
+
+The west end's delay cells now go ahead of the west line rather than after it. After the line one cell drove the
+whole west tree: in v6e it gave 95 ps where 30 were asked for, and the array was then delayed by 72 ps to meet
+it. Ahead of the line a cell drives one line buffer.
+
+.. code-block:: text
+
+   [INFO FLW-0978] top: west end fed from clock_trunk_7 at x 532.1 um, 0.47 ps/um along the trunk, 982.9 ps expected against the array's 972.8 ps
+   [INFO FLW-0996] top: west end 902.0 ps, hold register 619.2 ps, array 922.9 ps (626.4 at the pins and 296.5 inside)
+   [INFO FLW-0996] top: west end 940.4 ps, hold register 618.3 ps, array 922.1 ps (625.6 at the pins and 296.5 inside)
+   [INFO FLW-0996] top: west end 940.4 ps, hold register 934.1 ps, array 922.1 ps (625.6 at the pins and 296.5 inside)
+   [INFO FLW-0999] top: 10 delay buffers match the west end and the hold register to the array
+   [INFO FLW-0962] port window: round 0, 1174 port registers of 13209, from -76.7 to 58.0 ps of the mean 940.4 ps at SS; 273 beyond 35.0 ps
+   [INFO FLW-0962] port window: round 1, 1174 port registers of 13209, from -28.9 to 23.0 ps of the mean 941.5 ps at SS; 0 beyond 35.0 ps
+   worst slack max -91.49    worst slack min -5.41   (after the stage's repair; v6e: -109.35 and -1.55)
+
+The array's estimate at SS falls from 994.6 ps (v6e) to 922.1 ps, and the west end from 996.3 ps to 940.4 ps.
+Trial v6j, the port window change alone, was stopped in its repair when the west end's change was ready.
+
+What still misses setup
+-----------------------
+
+A session of its own on v6k's clock-tree database (SS, placement estimates, clock wires on M7) lists the
+endpoints under 0 ps by start: 54 in all, 38 from ``ray_data`` (worst -93.1 ps, the subtriangle table's tag
+comparison register ``tag_equal_q[12]``), 7 from ``vtx_data`` (-8.4 ps), 4 from ``hit_ready`` (-73.9 ps, the
+register slave's event register ``count_event_q[1]``), 3 from ``vtx_valid`` (-9.6 ps), 1 from ``ray_valid``
+(-2.3 ps), 1 inside the launcher. Every output port and every other input meets setup.
+
+These are input paths, and most of their loss is the clock's depth, not their logic. The port budgets count from
+the mean clock arrival of the top's registers, some 940 ps after the clock port, and the 5% derates apply to that
+whole latency with no common-path credit (the report's clock reconvergence pessimism is 0.0), since the launch
+is an input delay and not a register. On v6h's tree (``ray_data[250]`` to ``tag_equal_q[12]``, SS): the
+reference register's clock at 997.3 ps late, the capture register's at 868.8 ps early, 128.5 ps apart, of which
+the derates alone make some 93 ps (10% of about 930 ps). A path from an input therefore has some 345 ps for its
+logic and wires (888.9 ps less 400, the 27 ps uncertainty, some 24 ps of setup time and the 93 ps), not 440. The ray intake's tag comparison takes ``ray_data`` through a
+multiplexer and 16 comparators into ``tag_equal_q`` (some 380 ps with its buffering), and ``hit_ready`` reaches
+the register slave's event register from the result stage. Both call for an RTL change: a register stage at the
+ray port, and the sent-record event registered in the result stage before the register slave counts it. That
+change is being made for the next build; v6k is routed on the RTL as it is, so that every check has a figure.
+
 Not done
 --------
 

@@ -87,7 +87,7 @@ come from a second reading of the plan and the requirements. A run named here is
      - two field groups four cycles apart, seven logic cycles a tile, stages budgeted from bit widths
      - signoff ``slack`` on the routed tile: setup -5.3 ps at SS on 6 of 7,913 endpoints, all in the distance
        divider (run ``rti_tile_v4_signoff``); after the routed tile's ECO, +14.8 ps at SS and +0.33 ps of hold at
-       FF, every item passed (run ``rti_tile_v5_eco``); ``FIGURE latency_cycles`` of run ``workload``: 105
+       FF, every item passed (run ``rti_tile_v5_eco``); ``FIGURE latency_cycles`` of run ``workload``: 106
    * - R11
      - a tile sized at 58% of its synthesized area placed at 67-77%, and the SRAM stack did not fit the south half
      - serious

@@ -249,15 +249,17 @@ A ray with tag ``r`` is bound as follows, in the cycle it is first considered:
    every open subtriangle is closed and the ray waits.
 4. Else the ray leaves at once as an error record with cause 1, and nothing is closed.
 
-A waiting ray holds ``ray_ready`` low from the cycle after it starts to wait, so one more ray can be taken
-behind it. It is bound when its subtriangle becomes resident. It leaves as an error record
-with cause 1 when a subtriangle newer than ``r`` is received, and with cause 2 once it has waited ``WAIT_LIMIT`` cycles.
-A subtriangle received while a ray waits, with a tag older than ``r``, is closed as it arrives. A closed subtriangle that
-no ray was bound to is dropped. A subtriangle's table entry is freed once it is closed and its last ray has entered the
-tile chain; its vertex bank words are freed once they have been read into the chain.
+A waiting ray is bound when its subtriangle becomes resident. It leaves as an error record with cause 1 when a
+subtriangle newer than ``r`` is received, and with cause 2 once it has waited ``WAIT_LIMIT`` cycles. At most two more
+rays are taken behind a waiting ray. A subtriangle received while a ray waits, with a tag older than ``r``, is closed as
+it arrives. A closed subtriangle that no ray was bound to is dropped. A subtriangle's table entry is freed once it is
+closed and its last ray has entered the tile chain; its vertex bank words are freed once they have been read into the
+chain.
 
-``vtx_ready`` is low while the table or the vertex banks have no room for the next subtriangle. ``ray_ready`` is low
-while the ray banks have no room. Both are low while ``CONTROL`` disables them.
+``vtx_ready`` is low while the table or the vertex banks have no room for the next subtriangle. ``ray_ready`` comes
+straight from a register and does not depend on ``ray_valid``. The block holds up to three taken rays ahead of their
+binding, and ``ray_ready`` is low while it holds three, as it does when a ray waits or the ray banks have no room. Both
+are low while ``CONTROL`` disables them.
 
 Framing. After a core reset, and after any beat whose index is not the one expected, the block discards beats until it
 sees a beat with index 0, and sets ``ERROR_STATUS.framing``. A subtriangle cut this way is lost. A beat 0 in the middle

@@ -23,7 +23,8 @@ Units
    * - ``rti_subtri_table``
      - the 16-entry subtriangle table: tags, headers, open and closed state, pending ray counts, slots
    * - ``rti_ray_intake``
-     - takes rays, binds each to its subtriangle, runs the wait limit, admits rays to the conversion
+     - takes rays through a port register stage into a two-entry queue, binds each to its subtriangle, runs the wait
+       limit, admits rays to the conversion
    * - ``rti_ray_convert``
      - FP32 to local grid: specials, dominant axis, shear dividers, origin, zmax
    * - ``rti_launch``
@@ -117,8 +118,8 @@ Latency from the ray handshake to ``hit_valid``, with the subtriangle resident a
 
    * - section
      - cycles
-   * - ray port flop, binding, FP32 conversion, shear constants
-     - 12
+   * - ray port register, queue, binding, FP32 conversion, shear constants
+     - 13
    * - ray bank write and read, launch decision
      - 3
    * - entry-edge projection and hop into tile 0
@@ -128,9 +129,9 @@ Latency from the ray handshake to ``hit_valid``, with the subtriangle resident a
    * - hop out, last compare, dividers, output queue and port flop
      - 18
    * - total (limit 110)
-     - 105
+     - 106
 
-The testbench measures 105 cycles from the ray handshake to ``hit_valid`` (run ``workload``).
+The testbench measures 106 cycles from the ray handshake to ``hit_valid`` (run ``workload``).
 
 Tile ports
 ----------
@@ -222,6 +223,16 @@ freeze in the same cycle. The loader's vertex bank chip enables are gated in tha
 read data, so no load beat is dropped or read twice. The ray banks need no gate: the launcher issues a ray bank
 read only while its output register holds nothing still to be taken, and nothing is taken while frozen. The intakes, the SRAM writes and the return bus never stop
 for ``hold``.
+
+Ray port. ``ray_valid`` and ``ray_data`` go only to the registers of a one-entry port stage, because the input budget
+leaves too little of the cycle for the tag compare or the queue control behind them. The stage moves into the
+intake's two-entry queue whenever the queue has a free entry, and the head of the queue is bound. The head's next tag,
+which the subtriangle table compares a cycle ahead, comes from the queue's second entry or from the stage. ``ray_ready``
+is a register and does not see ``ray_valid``, so it counts a ray as taken whenever it is high. It is set for the next
+cycle when the rays in the stage and the queue, plus one if ``ray_ready`` is high, number at most two, or at most three
+in a cycle in which the head leaves. A ray taken in the next cycle then finds room even if the head stays. At one ray a
+cycle the stage and one queue entry are full and the head leaves every cycle, so ``ray_ready`` stays high.
+A head that stops can have two rays behind it, one in the queue and one in the stage, and then ``ray_ready`` is low.
 
 Clocks, resets and crossings
 ----------------------------

@@ -38,6 +38,11 @@ module rti_ray_intake (
   output logic         ray_taken
 );
 
+  // PORT STAGE
+  logic         stage_valid_q;
+  logic [255:0] stage_data_q;
+  logic [2:0]   occupancy_reserved;          // stage, queue and a ray that may be taken now
+
   // RAY QUEUE
   logic [255:0] record_q [2];
   logic         write_pointer_q;
@@ -81,25 +86,45 @@ module rti_ray_intake (
   logic [9:0]   in_header_q;
   logic [7:0]   in_scale_q;
 
+  // PORT STAGE
+  // ray_valid and ray_data reach these registers only, because the input budget leaves too little
+  // of the cycle for the tag compare or the queue control. The stage is free or moves on whenever
+  // ray_ready is high, so its data register captures the port without the handshake term.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid_q <= 1'b0;
+      taken_q <= 1'b0;
+    end else begin
+      stage_valid_q <= (ray_valid && ready_q) || (stage_valid_q && !push);
+      taken_q <= ray_valid && ready_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ready_q) begin
+      stage_data_q <= ray_data;
+    end
+  end
+
   // QUEUE
-  // The entry at the write pointer is free whenever ray_ready is high, so it captures the port
-  // without the handshake term.
-  assign push = ray_valid && ready_q;
+  // The stage moves on whenever the queue has a free entry, which is then the one at the write
+  // pointer, so that entry captures the stage without the valid term.
+  assign push = stage_valid_q && !count_q[1];
   assign head_valid = count_q != 2'd0;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
-      if (ready_q && write_pointer_q == 1'(i)) begin
-        record_q[i] <= ray_data;
+      if (!count_q[1] && write_pointer_q == 1'(i)) begin
+        record_q[i] <= stage_data_q;
       end
     end
   end
 
   // The head's tag has its own register so that the table's comparators start from a flop. The
-  // ray that becomes the head is the other entry when both are full, else the one on the port.
+  // ray that becomes the head is the other entry when both are full, else the one in the stage.
   assign next_read_pointer = read_pointer_q ^ pop;
   assign advance = pop || !head_valid;
-  assign candidate_tag = count_q == 2'd2 ? record_q[!read_pointer_q][255:240] : ray_data[255:240];
+  assign candidate_tag = count_q[1] ? record_q[!read_pointer_q][255:240] : stage_data_q[255:240];
 
   // BINDING
   // A ray is considered only in a cycle in which it can enter the conversion. It binds to a
@@ -165,7 +190,11 @@ module rti_ray_intake (
   end
 
   // QUEUE CONTROL
+  // ray_ready does not see ray_valid, so a ray is counted as taken whenever ready is high. Ready
+  // stays high only if a ray taken in the next cycle finds room in the stage and queue even when
+  // the head does not leave then.
   assign count_next = count_q + 2'(push) - 2'(pop);
+  assign occupancy_reserved = 3'(count_q) + 3'(stage_valid_q) + 3'(ready_q);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -173,14 +202,12 @@ module rti_ray_intake (
       write_pointer_q <= 1'b0;
       read_pointer_q <= 1'b0;
       ready_q <= 1'b0;
-      taken_q <= 1'b0;
       in_flight_q <= 4'd0;
     end else begin
       count_q <= count_next;
       write_pointer_q <= write_pointer_q ^ push;
       read_pointer_q <= next_read_pointer;
-      ready_q <= ray_enable && count_next <= 2'd1;
-      taken_q <= push;
+      ready_q <= ray_enable && (pop ? occupancy_reserved <= 3'd3 : occupancy_reserved <= 3'd2);
       in_flight_q <= in_flight_q + 4'(pop) - 4'(write_valid);
     end
   end

@@ -1738,7 +1738,12 @@ module rti_tb;
       ray_item item;
       ray_item waiting;
       ray_item behind;
+      ray_item behind_second;
       ray_item held;
+      ray_item stream[20];
+      subtriangle first;
+      subtriangle later;
+      int early;
       logic [15:0] t;
       power_on(20, 10);
       write_ok(ADDR_WAIT_LIMIT, 300, "r2 wait limit");
@@ -1773,7 +1778,7 @@ module rti_tb;
       send_rays_for(st[7], 6);
       drain(20000, "r2 never sent");
 
-      // a never-sent newer tag waits out the wait limit; rays behind it are held, apart from one that the port
+      // a never-sent newer tag waits out the wait limit; rays behind it are held, apart from two that the port
       // may have taken before the wait began
       t = t + 3;
       waiting = send_ray(plain_ray(st[7], next_id++), 0, 3);
@@ -1783,12 +1788,17 @@ module rti_tb;
       wait_taken(waiting);
       st[8] = make_subtriangle(t + 6, 0);
       behind = send_ray(aim_ray(st[8], $urandom_range(15), AIM_INSIDE), 0, 1);
+      behind_second = send_ray(aim_ray(st[8], $urandom_range(15), AIM_INSIDE), 0, 1);
       held = send_ray(aim_ray(st[8], $urandom_range(15), AIM_INSIDE), 0, 1);
       wait_ray_done(waiting, 2000);
       if (behind.taken && behind.taken_cycle > waiting.taken_cycle + 4 && behind.taken_cycle < waiting.taken_cycle + 250)
         fail($sformatf("r2: a ray was taken %0d cycles after a waiting one", behind.taken_cycle - waiting.taken_cycle));
+      if (behind_second.taken && behind_second.taken_cycle > waiting.taken_cycle + 4 &&
+          behind_second.taken_cycle < waiting.taken_cycle + 250)
+        fail($sformatf("r2: a second ray was taken %0d cycles after a waiting one",
+                       behind_second.taken_cycle - waiting.taken_cycle));
       if (held.taken && held.taken_cycle < waiting.taken_cycle + 250)
-        fail($sformatf("r2: two rays were taken %0d cycles after a waiting one", held.taken_cycle - waiting.taken_cycle));
+        fail($sformatf("r2: three rays were taken %0d cycles after a waiting one", held.taken_cycle - waiting.taken_cycle));
 
       // the wait limit not reached: the next ray's subtriangle arrives 60 cycles after the first ray left
       send_subtriangle(st[8], cycle + 60);
@@ -1856,6 +1866,29 @@ module rti_tb;
       item = send_ray(aim_ray(st[15], 2, AIM_INSIDE), 0, 2);
       drain(20000, "r2 closed by a wait");
       check_counters("r2 closed by a wait");
+
+      // one ray a cycle up to a ray whose subtriangle comes later: the rays up to it are taken back to back, and at
+      // most two behind it before its subtriangle is resident
+      first = make_subtriangle(t + 25, 0);
+      later = make_subtriangle(t + 26, 0);
+      send_subtriangle(first);
+      wait_resident(t + 25);
+      core_cycles(40);
+      for (int i = 0; i < 12; i++) stream[i] = send_ray(aim_ray(first, $urandom_range(15), AIM_INSIDE), 0, 1);
+      for (int i = 12; i < 20; i++) stream[i] = send_ray(aim_ray(later, $urandom_range(15), AIM_INSIDE), 0, 1);
+      send_subtriangle(later, cycle + 150);
+      drain(20000, "r2 full rate into a wait");
+      for (int i = 1; i <= 12; i++) begin
+        if (stream[i].taken_cycle != stream[i-1].taken_cycle + 1)
+          fail($sformatf("r2: ray %0d of a stream at one ray a cycle was taken %0d cycles after the one before", i,
+                         stream[i].taken_cycle - stream[i-1].taken_cycle));
+      end
+      early = 0;
+      for (int i = 13; i < 20; i++) early += stream[i].taken_cycle < tracks[16'(t + 26)].resident_cycle;
+      $display("r2: %0d rays taken behind a waiting one before its subtriangle was resident", early);
+      if (early > 2) fail($sformatf("r2: %0d rays were taken behind a waiting one before its subtriangle was resident",
+                                    early));
+      check_counters("r2 full rate into a wait");
     endtask
 
     // No handshake on a disabled port for a while, with both ports offered

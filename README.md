@@ -52,7 +52,7 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 | core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile +14.7 ps at sign-off (routed, after its ECO); top -290.6 ps at sign-off, from `ray_valid` into the ray intake's count register through a delay cell of the ECO's hold repair (routed v5 after its ECO; -152.1 ps before it) | `rti_tile_v6`, `rti_top_v5_eco` |
 | hold | 0 at every corner | tile +0.85 ps at FF at sign-off; top -41.9 ps at SS, -63.3 ps at TT and -74.4 ps at FF at sign-off, scan-chain hops into the subtriangle table's SI pins (after its ECO; -168.4 ps before it) | `rti_tile_v6`, `rti_top_v5_eco` |
 | ray-triangle tests per tile-cycle | 100% | 100% with the decoder ahead; 97.0% without (open) | bench `workload`, `rti_top_slot_order` |
-| ray entry to hit record | at most 110 cycles | 105 | bench `workload` |
+| ray entry to hit record | at most 110 cycles | 106 | bench `workload` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | signoff `--only mutants` |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% | `rti_tile_v6`, `rti_top_v5_eco` |
 | tile cells | estimate 24,000, limit 48,000 | 50,819 synthesized; 59,088 in the routed tile after its ECO; signoff `size` passes | `rti_tile_v6` |

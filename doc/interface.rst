@@ -406,9 +406,11 @@ handshake and adds wait states meanwhile.
      - 1
      - [0] core in reset
 
-Counters are 32 bits and wrap. Unused register bits read 0.
+Counters are 32 bits and wrap. Unused register bits read 0. Every event reaches its counter, and every error its
+``ERROR_STATUS`` bit, two cycles after it takes place. A ray or a record is counted in the second cycle after the cycle
+of its handshake, so a read includes it from the third cycle after the handshake on.
 
-Accesses that meet in one cycle:
+Accesses that meet in one cycle, where the cycle of an event is the cycle in which it is counted:
 
 - A core register is read or written in one ``core_clk`` cycle. A read returns the value before that cycle's events.
 - A write to a counter in the cycle of one of its events leaves the written value plus one.

@@ -97,8 +97,8 @@ module rti_regs_core (
   end
 
   // EVENT REGISTERS
-  // Event pulses are registered before they count because several come from input ports late in
-  // the cycle. Every event and every access moves by the same cycle, so the collision rules hold.
+  // Every event pulse leaves its own unit from a register and is registered again here, next to the
+  // counters. Every event therefore counts two cycles after it happened, so the collision rules hold.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       count_event_q <= '0;

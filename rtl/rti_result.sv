@@ -295,9 +295,35 @@ module rti_result (
   assign hit_data = {{(128 - RECORD_BITS){1'b0}}, queue_data};
 
   // EVENTS
-  assign record_sent = hit_valid & hit_ready;
-  assign hit_sent = record_sent & queue_data[16];
-  assign error_sent = record_sent & queue_data[17];
-  assign error_cause = queue_data[20:18];
+  // Registered here, so that hit_ready, which arrives late in the cycle, reaches no register outside
+  // the result stage.
+  logic sent;
+  logic record_sent_q;
+  logic hit_sent_q;
+  logic error_sent_q;
+  logic [2:0] error_cause_q;
+
+  assign sent = hit_valid & hit_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      record_sent_q <= 1'b0;
+      hit_sent_q <= 1'b0;
+      error_sent_q <= 1'b0;
+    end else begin
+      record_sent_q <= sent;
+      hit_sent_q <= sent & queue_data[16];
+      error_sent_q <= sent & queue_data[17];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    error_cause_q <= queue_data[20:18];
+  end
+
+  assign record_sent = record_sent_q;
+  assign hit_sent = hit_sent_q;
+  assign error_sent = error_sent_q;
+  assign error_cause = error_cause_q;
 
 endmodule

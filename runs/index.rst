@@ -285,3 +285,13 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      - 48,814
      -
      -
+   * - ``rti_top_intake_stage``
+     - top
+     - ray port behind a register stage, record events registered in the result stage: rate 100.0%, latency 106
+       cycles (105 before), every bench run passes
+     -
+     -
+     -
+     -
+     -
+     -

@@ -246,9 +246,9 @@ Clocks, resets and crossings
   raises the acknowledge. The fabric side starts a new request only after it sees the acknowledge low.
 - Counter events and errors leave their units from registers (the ray intake's taken flag, the result stage's sent
   flags, the table's and the vertex intake's event flags) and are registered again in ``rti_regs_core``, next to the
-  counters. Every event is therefore counted two cycles after it. The result stage registers ``hit_valid`` and
-  ``hit_ready`` before they leave it, because ``hit_ready`` arrives late in the cycle and must reach no register
-  outside it. These registers are cleared with the units, so a core reset leaves no event to count after it.
+  counters. Every event is therefore counted two cycles after it. The result stage registers its sent flags (a
+  cycle with ``hit_valid`` and ``hit_ready`` both high) before they leave it, because ``hit_ready`` arrives late in
+  the cycle and must reach no register outside it. These registers are cleared with the units, so a core reset leaves no event to count after it.
 - The core-in-reset flag is ``core_rst_n`` synchronised into the fabric domain by ``rti_sync``. While it is set, core
   register accesses get ERROR at once, and a handshake in flight is abandoned with ERROR.
 

@@ -3,8 +3,8 @@ Top: the ray port behind a register stage, and registered record events
 
 The timing of the top's clock-tree stage in run ``rti_top_v6`` (trial v6k, SS, placement estimates) left 54
 endpoints short of setup after repair. The top's registers are clocked about 940 ps after the clock port, and
-sign-off's 5% derates apply to that whole latency on input paths, so some 95 ps of each input's budget goes to
-them. Most of the misses started at ports with logic behind them:
+sign-off's 5% derates apply to that whole latency on input paths, so some 93 ps of each input's budget goes to
+them (run ``rti_top_v6``). Most of the misses started at ports with logic behind them:
 
 - 38 paths from ``ray_data[255:240]`` through the ray intake's candidate tag mux and the table's 16 comparators
   into ``u_table/tag_equal_q`` (-93 ps);

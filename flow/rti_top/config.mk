@@ -83,6 +83,12 @@ export RTI_SCAN_EN_FANOUT = 24
 export RTI_SCAN_EN_LEAF_BUFFER = BUFx4_ASAP7_75t_L
 export RTI_SCAN_EN_BRANCH_BUFFER = BUFx12_ASAP7_75t_L
 export RTI_SCAN_EN_PORT_BUFFER = BUFx4_ASAP7_75t_L
+# Branches beyond this many um east of the root hang on a line of spine buffers in the row channel, this many um
+# above its middle (scan_enable_tree.tcl).
+export RTI_SCAN_EN_SPINE = 150
+export RTI_SCAN_EN_SPINE_OFFSET = 3.24
+# The enable's nets get the stock electrical repair once the tree is built, with the enable's case lifted.
+export RTI_SCAN_EN_REPAIR = 1
 # Tie cells are split before the clock tree (tie_fanout.tcl).
 export RTI_TIE_FANOUT = 8
 export RTI_TIE_SQUARE = 12

@@ -92,10 +92,64 @@ dict for {key pins} $branches {
     incr branch_count
   }
 }
-set root [tree_buffer scan_en_root $branch_master $enable $root_loads]
 set box [$port getBBox]
-$root setLocation [expr {min(max([$box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - 2 * $units)}] [expr {min(max([$box yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - $units)}]
-utl::info FLW 942 "scan enable: root, $branch_count branch and $count leaf buffers"
+set root_x [expr {min(max([$box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - 2 * $units)}]
+set root_y [expr {min(max([$box yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - $units)}]
+
+# SPINE
+# At the top the branches reach from the west edge to the turn at the east end, some 1,000 um; on one root net
+# the farthest branch inputs saw 2.16 ns of slew at SS (run rti_top_v6). With RTI_SCAN_EN_SPINE (um) above 0, a
+# branch more than that east of the root hangs on a line of spine buffers in the row channel between the tile
+# rows, one every RTI_SCAN_EN_SPINE um, each driving the next one and the branches of its stretch.
+set spine_count 0
+if {[info exists ::env(RTI_SCAN_EN_SPINE)] && $::env(RTI_SCAN_EN_SPINE) > 0} {
+  set step [expr {round($::env(RTI_SCAN_EN_SPINE) * $units)}]
+  set stretches {}
+  set near {}
+  foreach pin $root_loads {
+    set k [expr {max(0, ([[[$pin getInst] getBBox] xMin] - $root_x) / $step)}]
+    if {$k == 0} {
+      lappend near $pin
+    } else {
+      dict lappend stretches $k $pin
+    }
+  }
+  if {[dict size $stretches] > 0} {
+    set lower ""
+    set upper ""
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "BLOCK" || [[$inst getMaster] getName] ne "rti_tile"} {
+        continue
+      }
+      set tile_box [$inst getBBox]
+      if {$lower eq "" || [$tile_box yMin] < [lindex $lower 0]} {
+        set lower [list [$tile_box yMin] [$tile_box yMax]]
+      }
+      if {$upper eq "" || [$tile_box yMin] > [lindex $upper 0]} {
+        set upper [list [$tile_box yMin] [$tile_box yMax]]
+      }
+    }
+    if {$lower eq "" || [lindex $upper 0] <= [lindex $lower 1]} {
+      utl::error FLW 806 "scan enable: no row channel between two rows of tiles for the spine"
+    }
+    set spine_y [expr {([lindex $lower 1] + [lindex $upper 0]) / 2 + round($::env(RTI_SCAN_EN_SPINE_OFFSET) * $units)}]
+    set last [tcl::mathfunc::max {*}[dict keys $stretches]]
+    set next ""
+    for {set k $last} {$k >= 1} {incr k -1} {
+      set loads [expr {[dict exists $stretches $k] ? [dict get $stretches $k] : {}}]
+      if {$next ne ""} {
+        lappend loads [$next findITerm A]
+      }
+      set next [tree_buffer scan_en_spine_$k $branch_master $enable $loads]
+      $next setLocation [expr {$root_x + $k * $step}] $spine_y
+      incr spine_count
+    }
+    set root_loads [concat $near [list [$next findITerm A]]]
+  }
+}
+set root [tree_buffer scan_en_root $branch_master $enable $root_loads]
+$root setLocation $root_x $root_y
+utl::info FLW 942 "scan enable: root, $spine_count spine, $branch_count branch and $count leaf buffers"
 
 # PORT BUFFERS
 # The stock port buffering skips an input under case analysis, and the tile passes its enable on to the next
@@ -141,3 +195,17 @@ foreach bterm [$enable getBTerms] {
 }
 utl::info FLW 944 "scan enable: port buffer on [$port getName], $outputs output port buffers"
 detailed_placement
+
+# ELECTRICAL REPAIR
+# With RTI_SCAN_EN_REPAIR = 1 the enable's nets get the stock electrical repair, with the enable's case lifted
+# meanwhile. At the top the root drives some 33 branch inputs over the west end's 290 um: 0.93 ns of slew at SS
+# on placement estimates (trial v6k's placed database), 2.16 ns in routed v6's sign-off.
+if {[info exists ::env(RTI_SCAN_EN_REPAIR)] && $::env(RTI_SCAN_EN_REPAIR)} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  set enable_port [get_ports $::env(RTI_SCAN_EN)]
+  unset_case_analysis $enable_port
+  estimate_parasitics -placement
+  repair_design
+  set_case_analysis 0 $enable_port
+  detailed_placement
+}

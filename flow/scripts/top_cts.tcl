@@ -207,7 +207,7 @@ while {[dict size $hold_old] > 0} {
     set progress 1
   }
   if {!$progress} {
-    utl::error FLW 981 "buffers [dict keys $hold_old] of the old hold net drive more than the tiles' hold pins"
+    utl::error FLW 805 "buffers [dict keys $hold_old] of the old hold net drive more than the tiles' hold pins"
   }
 }
 set hold_master [$db findMaster $::env(RTI_HOLD_BUFFER)]

@@ -10,7 +10,7 @@ if {[info commands rti_global_route] eq ""} {
   rename global_route rti_global_route
   proc global_route {args} {
     if {"-start_incremental" in $args || "-end_incremental" in $args} {
-      utl::info FLW 962 "top: incremental global route skipped, no cell has changed"
+      utl::info FLW 807 "top: incremental global route skipped, no cell has changed"
       return
     }
     if {"-allow_congestion" ni $args} {

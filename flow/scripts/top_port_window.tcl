@@ -283,7 +283,7 @@ for {set pw_round 0} {$pw_round <= $pw_rounds} {incr pw_round} {
       $input connect $net
       dict set ::port_window_touched [$old getName] $old
       dict set ::port_window_touched [$net getName] $net
-      utl::info FLW 965 [format "port window: %s (%d port registers, %.1f to %.1f ps) delayed by %d cells of %.1f ps" \
+      utl::info FLW 801 [format "port window: %s (%d port registers, %.1f to %.1f ps) delayed by %d cells of %.1f ps" \
         $leaf_name [llength $values] $low $high $count $pw_early_ps]
       incr pw_moved
     }

@@ -47,6 +47,15 @@ set fabric_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[6]
 set_output_delay {*}$fabric_outside -max $side $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 
+# SCAN ENABLE
+# One scan_en port drives the scan-enable pins of both clocks' registers, the fabric chain's among them. It gets
+# the same budget against fabric_clk as against core_clk, and each arrival is timed only into its own clock's
+# registers: timed against core_clk into the fabric chain it fell under the crossing bound below, which counts
+# the 4 ns input delay into 888.9 ps (setup -4.79 ns at SS in run rti_top_v6's sign-off).
+set_input_delay {*}$fabric_outside -max $side -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
+set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 # RESETS
 # Both resets are asynchronous at the port and enter only synchronisers. A zero input delay gives each an
 # arrival; its paths are bounded by one functional core period and have no hold check.

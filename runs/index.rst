@@ -277,14 +277,16 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      -
    * - ``rti_top_v6``
      - top
-     - the slot order RTL, clock wires estimated on M7, HB delay cells for hold, west end fed from the trunk; global
-       route with overflow, not routed
-     - -109.4 (estimate)
-     -
-     - -1.6 (estimate)
-     - 48,814
-     -
-     -
+     - the slot order RTL, clock wires estimated on M7, HB delay cells for hold, west end fed from the trunk (v6e:
+       global route overflow 48,814); the hold net rebuilt in the row channel (v6i: no overflow); early port
+       registers delayed, the west end's delay ahead of its line (v6k): routed, no ECO, sign-off without drc SIGNOFF
+       FAIL, 20 pass; skew 143.3 ps at SS and 90.3 ps at FF
+     - -65.8 (sign-off, SS)
+     - -1,099
+     - -49.6 (sign-off, FF)
+     - 0
+     - 50 router violations
+     - 1,114.176 x 293.568 die
    * - ``rti_top_intake_stage``
      - top
      - ray port behind a register stage, record events registered in the result stage: rate 100.0%, latency 106

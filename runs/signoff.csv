@@ -15,16 +15,16 @@ rti_tile,timed_endpoints,21221
 rti_tile,wire_length_um,292928
 rti_top,bench_latency_cycles,105
 rti_top,bench_test_rate_pct,100
-rti_top,cell_area_um2,16479.7
+rti_top,cell_area_um2,15586.7
 rti_top,core_area_um2,318108
 rti_top,die_area_um2,327086
 rti_top,excepted_endpoints,1306
 rti_top,exceptions,13
-rti_top,hold_slack_ns,-0.074356
+rti_top,hold_slack_ns,-0.049642
 rti_top,max_delays_ns,0.8889
 rti_top,period_ns,0.8889
-rti_top,power_mw,501.863
-rti_top,setup_slack_ns,-4.48311
+rti_top,power_mw,499.069
+rti_top,setup_slack_ns,-4.78746
 rti_top,synth_cells,107018
 rti_top,timed_endpoints,91847
-rti_top,wire_length_um,897622
+rti_top,wire_length_um,829617

@@ -9,10 +9,10 @@ slave. The load-store unit's 512-bit return bus passes through the tiles from th
 
 ![the routed top](runs/rti_top_routed.png)
 
-The routed top after its ECO (run `rti_top_v5_eco`): the west end with its two SRAM columns, two rows of eight
-tiles with the row channel between them, and the turn region at the east end; the M7 to M9 supply straps cover
-the picture. The routed tile is in `runs/rti_tile_routed.png` (run `rti_tile_v6`), the top after its clock tree in
-`runs/rti_top_clock_tree.png`.
+The routed top of run `rti_top_v6` (trial v6k, before its ECO): the west end with its two SRAM columns, two rows
+of eight tiles with the row channel between them, and the turn region at the east end; the M7 to M9 supply
+straps cover the picture. The routed tile is in `runs/rti_tile_routed.png` (run `rti_tile_v6`), the top after its
+clock tree in `runs/rti_top_clock_tree.png`.
 
 **Status: not signed off.** This is the first full pass.
 
@@ -21,26 +21,24 @@ the picture. The routed tile is in `runs/rti_tile_routed.png` (run `rti_tile_v6`
   `signoff run` with `--record` reads SIGNOFF PASS (25 checks pass). The port registers lie within 43.98 ps of the
   mean at SS, against 44.44 ps. Setup is +14.7 ps at SS, hold +0.85 ps at FF, and the tile's own skew check reads
   81.6 ps at SS and 52.6 ps at FF.
-- Top: routed v5 went through its ECO and was routed again (run `rti_top_v5_eco`). Every check of its sign-off
-  but `drc` has run in one sign-off run: SIGNOFF FAIL, 21 checks pass. The rail feeds under the SRAM halos bring the IR drop to
-  2.249%, inside the 2.25% limit. The port window halves the port registers' spread (123.1 ps from the mean at SS,
-  from 220.7), and hold is -74.4 ps at worst (from -168.4). Setup is worse (-290.6 ps at SS), because the ECO's
-  hold repair put a delay cell on the `ray_valid` net and delay cells on the north tiles' `lsu_in` inputs. The
-  route left 133 violations (37 before), most in one spot of the ray conversion at the west edge, with 16
-  shorts. The kit's DRC deck, on 672 of the die's 3,360 windows, finds only two M4 spacing markers, in that spot.
-  Size, electrical and clocks stay open.
-- The top's own checks on that run: pin offsets 0.000 um over 11,346 connections, the floorplan check passes,
-  skew 216.6 ps at SS and 174.9 ps at FF, insertion up to 1,034.4 ps at SS. Flat timing meets every hop and the
-  turn at SS and FF; the design misses setup by 309.6 ps and hold by 74.4 ps, and lsu_in into the north tiles
-  misses setup by up to 152.0 ps at SS. The scan shift simulation flushes every chain of the routed netlist
-  (PASS).
-- The vertex slots now alternate between the two banks (run `rti_top_slot_order`): without a head start for the
-  decoder the rate is 97.0%, from 57%. The routed top predates this change.
-- The top's clock-tree stage now estimates clock wires on M7, frees the HB delay cells for hold repair and feeds
-  the west end from the trunk, so that it follows the array at FF as well as at SS (run `rti_top_v6`). The top
-  was built again to global route with the new RTL; the global route overflows on the tiles' `hold` nets, with
-  routed v5's clock-tree settings as well, so the overflow comes with the new placement. It was not
-  detailed-routed.
+- Top: run `rti_top_v6` rebuilt the top from synthesis on the slot order RTL and routed it (trial v6k): the hold
+  net is now a line of column buffers in the row channel, which took the global route's overflow from 49,759 to
+  0; early port registers get delay cells; the west end takes its clock from the trunk. Its sign-off without
+  `drc`, before any ECO: SIGNOFF FAIL, 20 checks pass. Setup is -65.8 ps at SS (inside the launcher) and met at
+  TT and FF; hold -49.6 ps at worst; port registers within 50.95 ps of the mean at SS (44.4 allowed); 48 pins
+  over the slew limit, 37 of them the scan-enable branches; IR 5.47%, which the ECO's rail feeds fixed on routed
+  v5 (2.249%); 50 router violations and 3 shorts. The `levels` check fails until the tile's sign-off is run again
+  on the present RTL.
+- The top's own checks on routed v6: skew 143.3 ps at SS and 90.3 ps at FF (216.6 and 174.9 on routed v5 after
+  its ECO), insertion 957.9 ps at SS and 614.2 ps at FF against 595 ps, pin offsets 0.000 um over 11,346
+  connections, and the floorplan check passes.
+- Input paths lose some 93 ps of their budget to the 5% derates on the top's 940 ps clock latency, which they do
+  not share with a launching register. The ray port and the sent-record event now reach only registers (run
+  `rti_top_intake_stage`: rate 100.0%, latency 106 cycles); the shift SDC times `scan_en` against each clock into
+  its own registers; the scan-enable tree gets a spine and electrical repair. None of these has been through a
+  routed top yet.
+- The vertex slots alternate between the two banks (run `rti_top_slot_order`): without a head start for the
+  decoder the rate is 97.0%, from 57%.
 - Every miss stands in `signoff/pending` and in the table below. RTL freeze is not declared.
 
 ## Targets and results
@@ -49,22 +47,22 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile +14.7 ps at sign-off (routed, after its ECO); top -290.6 ps at sign-off, from `ray_valid` into the ray intake's count register through a delay cell of the ECO's hold repair (routed v5 after its ECO; -152.1 ps before it) | `rti_tile_v6`, `rti_top_v5_eco` |
-| hold | 0 at every corner | tile +0.85 ps at FF at sign-off; top -41.9 ps at SS, -63.3 ps at TT and -74.4 ps at FF at sign-off, scan-chain hops into the subtriangle table's SI pins (after its ECO; -168.4 ps before it) | `rti_tile_v6`, `rti_top_v5_eco` |
+| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile +14.7 ps at sign-off (routed, after its ECO); top -65.8 ps at sign-off inside the launcher, 78 endpoints, met at TT (+85.3) and FF (+135.8) (routed v6 before its ECO; routed v5 after its ECO read -290.6 ps) | `rti_tile_v6`, `rti_top_v6` |
+| hold | 0 at every corner | tile +0.85 ps at FF at sign-off; top -48.2 ps at SS (vtx_data into the vertex intake), -45.9 ps at TT and -49.6 ps at FF (hit_ready into the output queue's count) at sign-off (routed v6 before its ECO) | `rti_tile_v6`, `rti_top_v6` |
 | ray-triangle tests per tile-cycle | 100% | 100% with the decoder ahead; 97.0% without (open) | bench `workload`, `rti_top_slot_order` |
 | ray entry to hit record | at most 110 cycles | 106 | bench `workload` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | signoff `--only mutants` |
-| coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% | `rti_tile_v6`, `rti_top_v5_eco` |
+| coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% (100% of 1,063 lines and 405 branches on the present RTL) | `rti_tile_v6`, `rti_top_v6`, `rti_top_intake_stage` |
 | tile cells | estimate 24,000, limit 48,000 | 50,819 synthesized; 59,088 in the routed tile after its ECO; signoff `size` passes | `rti_tile_v6` |
-| top cells of its own | estimate 16,000, limit 32,000 | 96,324 in the routed top, buffers and ties aside (signoff `size`, open); 128,232 cells in all after the ECO; 107,018 synthesized | `rti_top_v5_eco` |
-| clock insertion delay | at most 595 ps | tile mean 276.3 ps at SS (320.0 ps at the latest register), 164.4 ps at FF (routed); top 1,034.4 ps at SS and 610.3 ps at FF from the port to the last register, tiles included (mean 887.6 ps at SS; routed v5 after its ECO) | `rti_tile_v6`, `rti_top_v5_eco` |
-| clock skew | at most 100 ps | tile 81.6 ps at SS, 52.6 ps at FF (routed); top 216.6 ps at SS and 174.9 ps at FF over 76,493 registers (routed v5 after its ECO: the top's flops 817.8 to 1,034.4 ps at SS, the tiles' pins 601.9 to 619.7 ps) | `rti_tile_v6`, `rti_top_v5_eco` |
+| top cells of its own | estimate 16,000, limit 32,000 | 96,324 in the routed top, buffers and ties aside (signoff `size`, open); 115,031 cells in all in routed v6 before its ECO; 107,018 synthesized | `rti_top_v6` |
+| clock insertion delay | at most 595 ps | tile mean 276.3 ps at SS (320.0 ps at the latest register), 164.4 ps at FF (routed); top 957.9 ps at SS and 614.2 ps at FF from the port to the last register, tiles included (mean 875.4 ps at SS; routed v6) | `rti_tile_v6`, `rti_top_v6` |
+| clock skew | at most 100 ps | tile 81.6 ps at SS, 52.6 ps at FF (routed); top 143.3 ps at SS and 90.3 ps at FF over 76,493 registers (routed v6: the top's flops 814.6 to 957.9 ps at SS, the tiles' pins 583.1 to 613.0 ps) | `rti_tile_v6`, `rti_top_v6` |
 | port flop offset in the tile | inputs 30 ps before outputs at FF | 34.9 ps between the group means at FF (routed v6, sta with sign-off's parasitics); port registers within 43.98 ps of the mean at SS, 35.35 ps at TT and 30.24 ps at FF, against sign-off's 44.44 ps | `rti_tile_v6` |
-| SLVT share | at most 28% | tile 12.1%, top 1.0% (routed) | `rti_tile_v6`, `rti_top_v5_eco` |
-| utilization | tile 58%, top 52% | tile 52.7%, top 46.1% of the west end, turn and strips (routed) | `rti_tile_v6`, `rti_top_v5_eco` |
-| power at the workload | | tile 25.95 mW at TT (16.6 internal, 9.2 switching, 0.12 leakage; 7.45 in the clock network); top 501.9 mW at TT, the 16 tiles and 4 SRAMs 448.1 mW of it, the clock network 15.9 mW | `rti_tile_v6`, `rti_top_v5_eco` |
-| IR drop | tile 0.75%, top 2.25% | tile 0.30% (2.13 mV); top 2.249% on VDD (15.7 mV) and 1.99% on VSS with the ECO's rail feeds under the SRAM halos (static, bumps at 38.4 um; 9.16% before them) | `rti_tile_v6`, `rti_top_v5_eco` |
-| pin offsets | 0 | 0.000 um over 11,346 connections (routed top) | `rti_top_v5_eco` |
+| SLVT share | at most 28% | tile 12.1%, top 0.8% (routed) | `rti_tile_v6`, `rti_top_v6` |
+| utilization | tile 58%, top 52% | tile 52.7%, top 44.3% of the west end, turn and strips (routed v6, before its ECO) | `rti_tile_v6`, `rti_top_v6` |
+| power at the workload | | tile 25.95 mW at TT (16.6 internal, 9.2 switching, 0.12 leakage; 7.45 in the clock network); top 499.1 mW at TT, the 16 tiles and 4 SRAMs 448.0 mW of it, the clock network 16.1 mW | `rti_tile_v6`, `rti_top_v6` |
+| IR drop | tile 0.75%, top 2.25% | tile 0.30% (2.13 mV); top 5.47% on VDD (38.3 mV) and 2.98% on VSS before the ECO's rail feeds under the SRAM halos (routed v6); 2.249% and 1.99% with them (routed v5 after its ECO) | `rti_tile_v6`, `rti_top_v6`, `rti_top_v5_eco` |
+| pin offsets | 0 | 0.000 um over 11,346 connections (routed top) | `rti_top_v6` |
 | flat timing, hops | met | routed top after its ECO: every hop and the turn meet setup (at least 221.2 ps at SS, the turn) and hold (at least 15.5 ps at FF); lsu_in into the north tiles misses setup by up to 152.0 ps at SS and the entry into tile 0 by 264.4 ps, both behind the ECO's delay cells; the design: setup -309.6 ps at SS, hold -41.9 ps at SS and -74.4 ps at FF; shift mode -4.50 ns setup from scan_en | `rti_top_v5_eco` |
 
 Both cell counts are far above the estimates. The tile's count is dominated by its eleven Booth multipliers and
@@ -76,12 +74,12 @@ eight tile columns, which two rows of six or seven tiles cannot carry. That conf
 
 ### RTL freeze and proposed outlines
 
-RTL freeze is not declared. The top's `rtl` check passes on its routed netlist (runs `rti_top_v5_signoff`,
-`rti_top_v5_eco`, synthesis with read_slang's `--no-implicit-memories`, run `rti_top_rtl_names`). The last RTL
-change, the vertex slot order (run `rti_top_slot_order`), took the rate without head start from 57% to 97.0%; it
-has passed every bench run but has not yet been through a routed top and its sign-off. The runs may still call
-for changes that reach the RTL: the top's cell count, and the setup from `ray_valid` if the next ECO cannot
-close it. Coverage stays out of CI until freeze.
+RTL freeze is not declared. The top's `rtl` check passes on the routed netlist of run `rti_top_v6` (synthesis with
+read_slang's `--no-implicit-memories`, run `rti_top_rtl_names`). The last RTL changes put the ray port behind a
+register stage and register the sent-record events in the result stage (run `rti_top_intake_stage`), since the
+input paths behind them missed setup after the clock tree of run `rti_top_v6` (trial v6k, -93.1 ps and -73.9 ps at
+SS by placement estimates); they pass every bench run, coverage and mutants, but have not yet been through
+synthesis and a routed top. Coverage stays out of CI until freeze.
 
 The outlines that the routed areas give, by the plan's rules (arithmetic not scripted, from the figures of the runs
 named):

@@ -58,8 +58,9 @@ come from a second reading of the plan and the requirements. A run named here is
        the tiles' registers 835.4 to 935.3 ps and the top's flops 909.6 to 1,208.2 ps, insertion 1,208.2 ps at SS
        and 728.2 ps at FF, skew 372.7 ps at SS and 231.8 ps at FF; after its ECO (run ``rti_top_v5_eco``)
        insertion 1,034.4 ps at SS and 610.3 ps at FF, skew 216.6 ps at SS and 174.9 ps at FF, the west end matched
-       at SS but some 85 ps early at FF; the west end fed from the trunk follows the array at both corners by
-       the clock-tree stage's estimate (run ``rti_top_v6``), not yet routed; open
+       at SS but some 85 ps early at FF; with the west end fed from the trunk, routed v6 before its ECO (run
+       ``rti_top_v6``): tile clock pins 583.1 to 613.0 ps at SS, insertion 957.9 ps at SS and 614.2 ps at FF,
+       skew 143.3 ps at SS and 90.3 ps at FF; open
    * - R7
      - top utilization counted over the free west-end area read 14%, whatever the width
      - serious

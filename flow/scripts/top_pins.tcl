@@ -101,3 +101,9 @@ west_edge $middle M4 $sram_low $sram_high $m4_pin
 global gv_spacing
 set gv_spacing {V6 0.045}
 source $::env(RTI_FLOW)/grid_via_spacing.tcl
+
+# RAIL FEEDS
+# Via stacks from the M7 straps to the M2 rails under the SRAMs' grid halos (rail_feeds.tcl).
+global rf_max
+set rf_max 400
+source $::env(RTI_FLOW)/rail_feeds.tcl

@@ -171,3 +171,13 @@ top's tree, balanced to v5's views, has to be matched again. A top built on thes
 the same work folder (run ``rti_top_v4``); no top on them has been routed.
 The scan shift simulation of the final netlist (``make check-scan-tile RTI_SCAN_STAGE=6_final``) passes: four
 chains of 988 and 989 flops, a pattern flushed through each in shift mode, 0 bits wrong (11 s).
+
+Sign-off again on the present RTL
+---------------------------------
+
+The top's ``levels`` check of run ``rti_top_v6`` failed because this tile's sign-off report predates the RTL
+changes of runs ``rti_top_slot_order`` and ``rti_top_intake_stage`` (``rti_loader``, ``rti_vtx_intake``,
+``rti_ray_intake``, ``rti_regs_core``, ``rti_result``; none is a tile file). The whole tile sign-off ran again on
+the same GDS and views at commit ``4a18e1e`` (``signoff run signoff/rti_tile.toml -j 2 --out
+build/signoff/rti_tile_v6_rtl2``, 54 minutes on two threads beside other runs): SIGNOFF PASS, 26 checks pass,
+``record`` compared its 16 figures and passed. The top's next sign-off reads this report.

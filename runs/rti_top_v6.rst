@@ -308,10 +308,16 @@ The project's own checks on the routed database:
 Skew at FF is inside the 100 ps limit for the first time (90.3 ps), and 143.3 ps at SS; insertion is 957.9 ps at
 SS and 614.2 ps at FF against 595 ps.
 
+drc (``signoff run signoff/rti_top.toml --only drc``, ten threads, 64 minutes, folder
+``build/signoff/rti_top_v6_drc``): the kit's deck on 672 of the die's 3,360 windows finds nothing in the judged
+rules (3 of 4 items pass; 940,165 markers lie in the 19 rules that stock blocks break too). The fourth item fails
+only because the pending row ``rti_top:drc`` (routed v5 after its ECO: two M4.S.2 markers in its west-edge spot)
+has nothing under it any more; the row is removed.
+
 Not done
 --------
 
 - The ECO of v6k: the changed clock rematch and hold repair at the endpoint pins have not run.
-- drc, flat timing and the scan shift simulation of routed v6k are recorded below once they end.
+- The scan shift simulation of routed v6k is recorded below once it ends.
 - v6k is of the RTL before run ``rti_top_intake_stage``; the next build starts from synthesis with it, with the
   shift SDC and the scan-enable tree above.

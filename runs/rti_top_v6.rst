@@ -314,6 +314,25 @@ rules (3 of 4 items pass; 940,165 markers lie in the 19 rules that stock blocks 
 only because the pending row ``rti_top:drc`` (routed v5 after its ECO: two M4.S.2 markers in its west-edge spot)
 has nothing under it any more; the row is removed.
 
+Flat timing (``make flat-timing``: the top's and the tile's final netlists with each level's own extraction, one
+session a mode and corner; the two slow sessions were stopped by the kernel for memory beside sign-off and ran
+again alone; the shift sessions read the present shift SDC):
+
+.. code-block:: text
+
+   mode   corner  design setup  design hold  hops and turn         lsu_in into north tiles  entry into tile 0
+                                             setup / hold min      setup / hold min         setup / hold
+   func   SS      -65.8         -48.8        216.8 / 55.5          103.9 / -27.8            38.2 / 17.3
+   func   FF      +130.1        -44.9        467.9 / 9.1           278.3 / -30.1            210.5 / -13.0
+   shift  SS      +179.3        -48.8        all met               met / -27.8
+   shift  FF      +499.0        -44.9        all met               met / -30.1
+
+Every hop and the turn meet setup and hold at both corners in both modes; hop 11 to 12 is the closest in hold
+(9.1 ps at FF). The bus columns through the tiles and out to ``lsu_out`` meet both (hold at least 34.0 ps at FF).
+The hold misses on ``lsu_in`` (tiles 8 to 15) and at the entry into tile 0 are the ECO's to mend; at SS the
+``lsu_in`` paths keep at least 103.9 ps of setup for it. The west end's mean clock arrival follows the array at
+FF now: routed v5 after its ECO needed delay cells on ``lsu_in`` that cost 150 ps of setup at SS.
+
 Not done
 --------
 

@@ -333,10 +333,37 @@ The hold misses on ``lsu_in`` (tiles 8 to 15) and at the entry into tile 0 are t
 ``lsu_in`` paths keep at least 103.9 ps of setup for it. The west end's mean clock arrival follows the array at
 FF now: routed v5 after its ECO needed delay cells on ``lsu_in`` that cost 150 ps of setup at SS.
 
+ECO session on routed v6k
+-------------------------
+
+``make rti_top-eco-repair`` with sign-off's SS and FF parasitics of run v6k (four threads), as a trial of the ECO's
+changed steps; its detailed route was not started, since it takes some two hours and 41 GB and the session's
+time was short.
+
+.. code-block:: text
+
+   [INFO FLW-0946] top eco: before repair, worst setup -65.8 ps, worst hold -52.1 ps
+   [INFO FLW-0970] top eco: west end 947.3 ps, array 933.7 ps at SS, 30.0 ps a delay buffer: 0 of 1 taken out
+   [INFO FLW-0946] top eco: after the port window, worst setup -103.9 ps, worst hold -41.8 ps
+   [INFO FLW-0946] top eco: after repair (placement estimates on the new nets), worst setup -88.8 ps, worst hold -85.8 ps
+   [INFO FLW-0972] top eco: 2251 delay buffers at 1402 endpoints; 7 endpoints left under the hold margin
+   [INFO FLW-0946] top eco: after hold at the pin, worst setup -88.8 ps, worst hold -2.4 ps
+   [INFO FLW-0949] rail feeds: 84 via stacks added from M7 to M2 rails of VDD (8 shapes each)
+   [INFO FLW-0949] rail feeds: 84 via stacks added from M7 to M2 rails of VSS (8 shapes each)
+   [INFO FLW-0939] top eco: 36 supply via stacks taken out (288 shapes)
+   [INFO FLW-0940] top eco: 6283 signal nets routed again, 9 of them named by violations
+
+The clock rematch now reads the chain ahead of the west line: with sign-off's parasitics the west end is 13.6 ps
+after the array at SS, less than half a delay buffer, and nothing is taken out. Hold repaired at the endpoint pins
+alone (``RTI_TOP_ECO_HOLD_REPAIR = 0``) takes hold from -85.8 ps to -2.4 ps with 2,251 delay buffers, and puts
+none on a shared net. The port window costs setup: moving the late port registers' clocks earlier takes the
+setup of the ray port's paths into the tag comparison registers from -65.8 ps to -103.9 ps, the same conflict
+between port skew and input paths that the ray port stage of run ``rti_top_intake_stage`` removes.
+
 Not done
 --------
 
-- The ECO of v6k: the changed clock rematch and hold repair at the endpoint pins have not run.
+- The ECO's detailed route, finish and sign-off on v6k.
 - The scan shift simulation of routed v6k is recorded below once it ends.
 - v6k is of the RTL before run ``rti_top_intake_stage``; the next build starts from synthesis with it, with the
   shift SDC and the scan-enable tree above.

@@ -111,7 +111,7 @@ OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the ASAP7 platf
 | `make rti_tile-place`, `make rti_top-place` | the flow of one level up to a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `finish`) |
 | `make rti_top-from-cts` | that stage and every later one from the saved databases, for inputs that changed in content only |
 | `make rti_tile-eco` | the ECO stage on the routed tile: hold endpoints from sign-off's FF parasitics (`RTI_ECO_SPEF`), delay buffers at them, the scan-enable root net split, every net routed again from its guides in a session of its own, then finish and GDS again |
-| `make rti_top-eco` | the ECO stage on the routed top: the west end's clock matched again to the tiles, late port registers' clock gates and leaves moved up their clock paths, leaf clock nets over the slew limit buffered at their sinks, repair with sign-off's SS and FF parasitics (`RTI_TOP_ECO_SPEF_DIR`), delay buffers at the hold endpoints that repair leaves, rail feeds under the SRAM halos, every signal wire destroyed and the whole design routed globally again, then the detailed route in a session of its own (`rti_top-eco-route`), finish and GDS; its clock rematch still expects the west end's delay chain from the port and stops (FLW-0969) on a tree whose west end is fed from the trunk |
+| `make rti_top-eco` | the ECO stage on the routed top: the west end's clock matched again to the tiles (the delay chain ahead of the west line), late port registers' clock gates and leaves moved up their clock paths, leaf clock nets over the slew limit buffered at their sinks, repair with sign-off's SS and FF parasitics (`RTI_TOP_ECO_SPEF_DIR`), hold mended by delay buffers at the endpoint pins (`RTI_TOP_ECO_HOLD_REPAIR = 1` adds the stock hold repair ahead of them), rail feeds under the SRAM halos where a database lacks them, every signal wire destroyed and the whole design routed globally again, then the detailed route in a session of its own (`rti_top-eco-route`), finish and GDS |
 | `make rti_tile-gds`, `make rti_top-gds` | the GDS streamed again from the final DEF (short wire ends fixed; the tile's via cells take its name) |
 | `make rti_tile-abstract` | the tile's LEF and one Liberty view for each corner, each from a session of its own |
 | `make bump-sources` | the top's supply points for the IR check (`signoff/rti_top.power.toml`) |

@@ -303,7 +303,7 @@ The project's own checks on the routed database:
                            (routed v5 after its ECO: 216.6 and 174.9 ps of skew, 1,034.4 and 610.3 ps of insertion)
    make check-pin-offset   11,346 connections, offset total 0.000 um: PASS
    make check-floorplan-top  PASS
-   make check-scan-top     the first try was stopped by the kernel for memory while sign-off ran; run again
+   make check-scan-top     PASS, 0 wrong bits in every chain (below)
 
 Skew at FF is inside the 100 ps limit for the first time (90.3 ps), and 143.3 ps at SS; insertion is 957.9 ps at
 SS and 614.2 ps at FF against 595 ps.
@@ -353,17 +353,22 @@ time was short.
    [INFO FLW-0939] top eco: 36 supply via stacks taken out (288 shapes)
    [INFO FLW-0940] top eco: 6283 signal nets routed again, 9 of them named by violations
 
-The clock rematch now reads the chain ahead of the west line: with sign-off's parasitics the west end is 13.6 ps
+The whole design's global route after the ECO has no overflow (0 on every layer). The clock rematch now reads the
+chain ahead of the west line: with sign-off's parasitics the west end is 13.6 ps
 after the array at SS, less than half a delay buffer, and nothing is taken out. Hold repaired at the endpoint pins
 alone (``RTI_TOP_ECO_HOLD_REPAIR = 0``) takes hold from -85.8 ps to -2.4 ps with 2,251 delay buffers, and puts
 none on a shared net. The port window costs setup: moving the late port registers' clocks earlier takes the
 setup of the ray port's paths into the tag comparison registers from -65.8 ps to -103.9 ps, the same conflict
 between port skew and input paths that the ray port stage of run ``rti_top_intake_stage`` removes.
 
+The scan shift simulation of the routed netlist (``make check-scan-top RTI_SCAN_STAGE=6_final
+RTI_SCAN_TILE_STAGE=6_final``, run again alone after the first try was stopped by the kernel for memory):
+SCAN PASS, every chain flushed with 0 wrong bits (chains of 15,808, 15,824, 15,824, 15,824, 6,604, 6,605 and 80
+flops; 9,090 s).
+
 Not done
 --------
 
 - The ECO's detailed route, finish and sign-off on v6k.
-- The scan shift simulation of routed v6k is recorded below once it ends.
 - v6k is of the RTL before run ``rti_top_intake_stage``; the next build starts from synthesis with it, with the
   shift SDC and the scan-enable tree above.

@@ -32,7 +32,8 @@ clock tree in `runs/rti_top_clock_tree.png`.
 - The top's own checks on routed v6: skew 143.3 ps at SS and 90.3 ps at FF (216.6 and 174.9 on routed v5 after
   its ECO), insertion 957.9 ps at SS and 614.2 ps at FF against 595 ps, pin offsets 0.000 um over 11,346
   connections, and the floorplan check passes. Flat timing meets every hop and the turn at SS and FF in both
-  modes. The kit's DRC deck finds nothing in the judged rules on 672 of the die's 3,360 windows.
+  modes. The kit's DRC deck finds nothing in the judged rules on 672 of the die's 3,360 windows. The scan shift
+  simulation flushes every chain of the routed netlist (PASS).
 - Input paths lose some 93 ps of their budget to the 5% derates on the top's 940 ps clock latency, which they do
   not share with a launching register. The ray port and the sent-record event now reach only registers (run
   `rti_top_intake_stage`: rate 100.0%, latency 106 cycles); the shift SDC times `scan_en` against each clock into

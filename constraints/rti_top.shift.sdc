@@ -47,15 +47,6 @@ set fabric_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[6]
 set_output_delay {*}$fabric_outside -max $side $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 
-# SCAN ENABLE
-# One scan_en port drives the scan-enable pins of both clocks' registers, the fabric chain's among them. It gets
-# the same budget against fabric_clk as against core_clk, and each arrival is timed only into its own clock's
-# registers: timed against core_clk into the fabric chain it fell under the crossing bound below, which counts
-# the 4 ns input delay into 888.9 ps (setup -4.79 ns at SS in run rti_top_v6's sign-off).
-set_input_delay {*}$fabric_outside -max $side -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
-set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 # RESETS
 # Both resets are asynchronous at the port and enter only synchronisers. A zero input delay gives each an
 # arrival; its paths are bounded by one functional core period and have no hold check.
@@ -68,7 +59,10 @@ set_false_path -hold -from $reset_ports
 # CLOCK CROSSINGS
 # The two shift clocks come from separate tester pins and chains stay within one clock, so paths between the
 # clocks are bounded as in the functional mode and have no hold check.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+# The bound from core_clk covers paths from its registers: scan_en, timed against core_clk, also reaches the
+# fabric chain's scan-enable pins, and under a bound from the clock its 4 ns input delay counted into 888.9 ps
+# (setup -4.79 ns at SS in run rti_top_v6's sign-off). Timed by the two shift clocks instead, it has their 10 ns.
+set_max_delay 888.9 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks fabric_clk]
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

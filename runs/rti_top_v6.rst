@@ -285,9 +285,13 @@ Two of the failures are of the project's own making and are fixed in the flow si
 
 - Shift mode: the shift SDC gave ``scan_en`` an input delay against core_clk only, so its paths into the fabric
   chain's scan-enable pins fell under the core-to-fabric crossing bound of 888.9 ps with the 4 ns input delay
-  inside it. ``scan_en`` now has the same budget against fabric_clk, and each arrival is timed only into its own
-  clock's registers; a session of its own on this database (placement estimates) reads +5.2 ns into the fabric
-  chain. Not yet through sign-off.
+  inside it. A first fix gave ``scan_en`` a budget against fabric_clk too, with false paths keeping each arrival to
+  its own clock's registers; sign-off's ``exceptions`` check on the synthesized netlist, where ``scan_en`` has no
+  load yet, failed it (those false paths matched no path; CI on commit ``4a18e1e``). The crossing bound from
+  core_clk now starts at core_clk's registers only, so ``scan_en`` is timed by the two 10 ns shift clocks: a
+  session of its own on this database (placement estimates) reads +4.17 ns into the fabric chain, and
+  ``signoff run --early`` on the synthesized netlist passes ``exceptions``, ``constrained`` and ``sdc``. Not yet
+  through a whole sign-off.
 - Electrical: the scan-enable root drove all 37 branch buffers on one net from the west edge. The tree now hangs
   branches more than 150 um east of the root on a spine of buffers in the row channel, and gives the enable's nets
   the stock electrical repair with the enable's case lifted (``scan_enable_tree.tcl``). On v6k's placed database,

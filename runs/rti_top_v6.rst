@@ -320,7 +320,7 @@ has nothing under it any more; the row is removed.
 
 Flat timing (``make flat-timing``: the top's and the tile's final netlists with each level's own extraction, one
 session a mode and corner; the two slow sessions were stopped by the kernel for memory beside sign-off and ran
-again alone; the shift sessions read the present shift SDC):
+again alone; the shift sessions read the first fix of the shift SDC, with false paths through scan_en, below):
 
 .. code-block:: text
 

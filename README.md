@@ -36,8 +36,8 @@ clock tree in `runs/rti_top_clock_tree.png`.
   simulation flushes every chain of the routed netlist (PASS).
 - Input paths lose some 93 ps of their budget to the 5% derates on the top's 940 ps clock latency, which they do
   not share with a launching register. The ray port and the sent-record event now reach only registers (run
-  `rti_top_intake_stage`: rate 100.0%, latency 106 cycles); the shift SDC times `scan_en` against each clock into
-  its own registers; the scan-enable tree gets a spine and electrical repair. None of these has been through a
+  `rti_top_intake_stage`: rate 100.0%, latency 106 cycles); the shift SDC bounds the crossing from core_clk at its
+  registers, so `scan_en` is timed by the 10 ns shift clocks; the scan-enable tree gets a spine and electrical repair. None of these has been through a
   routed top yet.
 - The vertex slots alternate between the two banks (run `rti_top_slot_order`): without a head start for the
   decoder the rate is 97.0%, from 57%.
@@ -65,7 +65,7 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 | power at the workload | | tile 25.95 mW at TT (16.6 internal, 9.2 switching, 0.12 leakage; 7.45 in the clock network); top 499.1 mW at TT, the 16 tiles and 4 SRAMs 448.0 mW of it, the clock network 16.1 mW | `rti_tile_v6`, `rti_top_v6` |
 | IR drop | tile 0.75%, top 2.25% | tile 0.30% (2.13 mV); top 5.47% on VDD (38.3 mV) and 2.98% on VSS before the ECO's rail feeds under the SRAM halos (routed v6); 2.249% and 1.99% with them (routed v5 after its ECO) | `rti_tile_v6`, `rti_top_v6`, `rti_top_v5_eco` |
 | pin offsets | 0 | 0.000 um over 11,346 connections (routed top) | `rti_top_v6` |
-| flat timing, hops | met | routed v6 before its ECO: every hop and the turn meet setup (at least 216.8 ps at SS, the turn) and hold (at least 9.1 ps at FF, hop 11 to 12) in both modes; lsu_in into the north tiles misses hold by up to 30.1 ps at FF and the entry into tile 0 by 13.0 ps; the design: setup -65.8 ps at SS, hold -48.8 ps at SS and -44.9 ps at FF; shift mode setup +179.3 ps at SS with the present shift SDC | `rti_top_v6` |
+| flat timing, hops | met | routed v6 before its ECO: every hop and the turn meet setup (at least 216.8 ps at SS, the turn) and hold (at least 9.1 ps at FF, hop 11 to 12) in both modes; lsu_in into the north tiles misses hold by up to 30.1 ps at FF and the entry into tile 0 by 13.0 ps; the design: setup -65.8 ps at SS, hold -48.8 ps at SS and -44.9 ps at FF; shift mode setup +179.3 ps at SS with the first fix of the shift SDC | `rti_top_v6` |
 
 Both cell counts are far above the estimates. The tile's count is dominated by its eleven Booth multipliers and
 their buffering, and the top's by the conversion and result dividers. They are reported as they are; nothing was

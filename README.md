@@ -34,11 +34,11 @@ clock tree in `runs/rti_top_clock_tree.png`.
   connections, and the floorplan check passes. Flat timing meets every hop and the turn at SS and FF in both
   modes. The kit's DRC deck finds nothing in the judged rules on 672 of the die's 3,360 windows. The scan shift
   simulation flushes every chain of the routed netlist (PASS).
-- Input paths lose some 93 ps of their budget to the 5% derates on the top's 940 ps clock latency, which they do
-  not share with a launching register. The ray port and the sent-record event now reach only registers (run
+- Input paths lose some 93 ps of their budget to the 5% derates on the top's 940 ps clock latency, which they do not
+  share with a launching register. The ray port and the sent-record event now reach only registers (run
   `rti_top_intake_stage`: rate 100.0%, latency 106 cycles); the shift SDC bounds the crossing from core_clk at its
-  registers, so `scan_en` is timed by the 10 ns shift clocks; the scan-enable tree gets a spine and electrical repair. None of these has been through a
-  routed top yet.
+  registers, so `scan_en` is timed by the 10 ns shift clocks; the scan-enable tree gets a spine and electrical
+  repair. None of these has been through a routed top yet.
 - The vertex slots alternate between the two banks (run `rti_top_slot_order`): without a head start for the
   decoder the rate is 97.0%, from 57%.
 - Every miss stands in `signoff/pending` and in the table below. RTL freeze is not declared.

@@ -376,3 +376,5 @@ Not done
 - The ECO's detailed route, finish and sign-off on v6k.
 - v6k is of the RTL before run ``rti_top_intake_stage``; the next build starts from synthesis with it, with the
   shift SDC and the scan-enable tree above.
+- The flow's FLW message numbers repeat across scripts (14 numbers, each in two or three scripts); commit
+  ``9ac6181`` made four of them unique, not all.

@@ -297,3 +297,13 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      -
      -
      -
+   * - ``rti_top_v7``
+     - top
+     - the present RTL (ray port stage) and flow (rail feeds, scan-enable spine) to global route: 884 port
+       registers, within 35.1 ps of their mean by estimate
+     - -9.5 (estimate)
+     -
+     - -24.9 (estimate)
+     - 0
+     -
+     - 1,114.944 wide outline (from the synthesized area)

@@ -22,8 +22,8 @@ not routed in detail, since that takes some two hours and the session was ending
 
 With the ray port behind its stage, the port registers are 884 instead of 1,174: the subtriangle table's tag
 comparison registers and the ray intake's queue control no longer take a port path. Setup after the clock-tree
-stage's repair goes from -91.5 ps (v6k) to -9.5 ps by estimate; the setup repair's last worst endpoint was the vertex intake's
-ready register. The worst hold, -24.9 ps, is the new ``record_sent`` register in the result stage, which takes
-``hit_ready`` from the port with a minimum input delay of 0, and which the stage's repair left.
+stage's repair goes from -91.5 ps (v6k) to -9.5 ps by estimate; the setup repair's last worst endpoint was the
+vertex intake's ready register. The worst hold, -24.9 ps, is the new ``record_sent`` register in the result stage,
+which takes ``hit_ready`` from the port with a minimum input delay of 0, and which the stage's repair left.
 
 Not done: the detailed route, finish, ECO and sign-off of v7.

@@ -38,7 +38,9 @@ clock tree in `runs/rti_top_clock_tree.png`.
   share with a launching register. The ray port and the sent-record event now reach only registers (run
   `rti_top_intake_stage`: rate 100.0%, latency 106 cycles); the shift SDC bounds the crossing from core_clk at its
   registers, so `scan_en` is timed by the 10 ns shift clocks; the scan-enable tree gets a spine and electrical
-  repair. None of these has been through a routed top yet.
+  repair. None of these has been through a routed top yet; the top built on them reached global route with no
+  overflow, setup -9.5 ps and hold -24.9 ps after its clock tree by estimate (run `rti_top_v7`, -91.5 and -5.4 ps on
+  v6k).
 - The vertex slots alternate between the two banks (run `rti_top_slot_order`): without a head start for the
   decoder the rate is 97.0%, from 57%.
 - Every miss stands in `signoff/pending` and in the table below. RTL freeze is not declared.

@@ -126,7 +126,7 @@ OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the ASAP7 platf
 
 `make ci` runs `signoff run --only lock,design,bench,mutants`, the tile bench, the tile's flow through global
 placement with the project's placement and floorplan checks, `signoff run --early` on each level, and the
-four-state check. From a fresh clone of commit `225f8ff` it passed in 42 minutes (2,515 s) on three cores, with an
+four-state check. From a fresh clone of commit `65cea21` it passed in 43 minutes (2,551 s) on three cores, with an
 empty HOME and other runs sharing the machine.
 Coverage joins it at RTL freeze, which has not been declared.
 

@@ -299,11 +299,13 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      -
    * - ``rti_top_v7``
      - top
-     - the present RTL (ray port stage) and flow (rail feeds, scan-enable spine) to global route: 884 port
-       registers, within 35.1 ps of their mean by estimate
-     - -9.5 (estimate)
-     -
-     - -24.9 (estimate)
+     - the present RTL (ray port stage) and flow (rail feeds, scan-enable spine): 884 port registers, within 35.1
+       ps of their mean after the clock tree by estimate; routed, before its ECO: sign-off without drc SIGNOFF FAIL,
+       20 pass (lvs and levels fail only on their stale pending rows); shift mode met; IR 2.270%; skew 175.2 ps at
+       SS and 121.1 ps at FF
+     - -361.4 (sign-off, SS)
+     - -52,920
+     - -75.9 (sign-off, SS)
      - 0
-     -
-     - 1,114.944 wide outline (from the synthesized area)
+     - 35 router violations
+     - 1,114.944 x 293.568 die, 327,312

@@ -27,3 +27,88 @@ vertex intake's ready register. The worst hold, -24.9 ps, is the new ``record_se
 which takes ``hit_ready`` from the port with a minimum input delay of 0, and which the stage's repair left.
 
 Not done: the detailed route, finish, ECO and sign-off of v7.
+
+Detailed route, finish and sign-off before the ECO
+--------------------------------------------------
+
+The detailed route of the global route above (ORFS ``do-5_2_route`` to ``do-5_route.sdc`` on eight threads, then
+``make rti_top-from-finish``) took 1 h 45 min, 40.5 GB at its peak, and left 35 violations (routed v6k: 50). Then
+``signoff run --only parasitics`` gave the ECO its parasitics, and ``signoff run`` with every check but ``drc``,
+with ``--record`` and the tile's report of its whole sign-off on the present RTL (``-D tile_report=``), ran beside
+the ECO's repair session (39 min on six threads).
+
+.. code-block:: text
+
+   SIGNOFF FAIL rti_top (not signed off): 20 passed; failed: lvs, levels; open: size, routing, ir, slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, faults, record; not run: drc
+   FAIL  lvs      fail pending/*: nothing fails under the pending row rti_top:lvs: remove the row
+   FAIL  levels   fail pending/*: nothing fails under the pending row rti_top:levels: remove the row
+   OPEN  size     97129 cells (at most 48000), buffers and ties aside
+   OPEN  routing  rules/Metal_Spacing/M3: 35 (each between VDD or VSS and a signal, in the west end)
+   OPEN  ir       drop/VDD: 2.2701 % (at most 2.25), 15.9 mV at u_tile[0] (189.621, 73.392); drop/VSS 2.0216 % passes
+   OPEN  slack    setup/func/SS: -0.36139 ns, u_vtx_intake/read_pointer_q to u_table/slot_grid_z_q[58];
+                  542 of 39135 endpoints miss, by 52.92 ns in all
+                  setup/func/TT -0.1171 ns (44 endpoints), setup/func/FF -0.022501 ns (1 endpoint)
+                  hold/func/SS -0.075856, TT -0.072543, FF -0.073956 ns, hit_ready to u_result/record_sent;
+                  1047 of 39130 endpoints miss at FF; shift mode: setup met, hold as in func
+   OPEN  clocks   port_skew SS 0.058585 ns (at most 0.044445), u_result/hit_sent at 0.9833, mean 0.9248, 4 of 883;
+                  TT 0.050677, FF 0.046734; clock-pin slew at TT 96.098 ps (at most 60), 13 pins in the launcher
+   OPEN  electrical  slew SS: 118 pins over, worst u_ray_intake/u_convert/scale_0[3]/D 0.824 ns (at most 0.32);
+                  TT 48, FF 45
+   figures: power_mw=499.77 setup_slack_ns=-0.36139 hold_slack_ns=-0.075856 die_area_um2=3.2731e+05
+
+``lvs`` and ``levels`` pass in substance: the router left no short, and the tile's report is of the present RTL.
+Both fail only because their pending rows still stood; the rows are removed. The shift SDC's crossing bound now
+starts at core_clk's registers, and shift mode meets setup (routed v6k: -4.79 ns from ``scan_en``). The
+scan-enable spine left two branch inputs just over the limit (330 and 326 ps), against 37 at up to 2.16 ns on v6k.
+IR drop with the rail feeds in the floorplan is 2.270% on VDD, against 5.47% on v6k without them.
+
+The worst setup path runs from the vertex intake's read pointer through a BUFx2 that drives 21 loads (354 ps) and an
+HB4xp67 delay cell that the placement stage's hold repair put on a shared net (283 ps); its launch register is
+clocked 206 ps after its capture register, both in the west end. The slew misses are long routed nets behind small
+drivers in the ray conversion, the loader and the vertex intake. The worst hold is the result stage's new
+``record_sent`` register, which takes ``hit_ready`` from the port with a minimum input delay of 0 and is clocked
+58.6 ps after the mean, the latest of the port registers.
+
+The project's own checks on this database (``make check-skew-top``, ``check-pin-offset``,
+``check-floorplan-top``, ``rti_top-image``):
+
+.. code-block:: text
+
+   slow  flop 13472 registers min 868.5 max 1005.9; SRAM max 1007.6; tile pins 593.9 to 633.7 ps, spread 39.8 ps
+         insertion 76756 registers min 832.4 max 1007.6 mean 896.6 ps (limit 595.0); skew 175.2 ps (limit 100.0)
+   fast  tile pins 402.5 to 434.9 ps; insertion max 665.5 ps, mean 586.0 ps; skew 121.1 ps
+   check_pin_offset 6_final.odb: 11346 connections, offset total 0.000 um: PASS
+   check_floorplan rti_top 6_final.odb: 115632 cells, SLVT 0.4%, utilization 44.4% of 49948 um2,
+         outline 1114.944 x 293.568 um: PASS
+
+Skew and insertion are worse than on routed v6k (143.3 and 957.9 ps at SS): the tiles' clock pins spread 39.8 ps
+(29.9 on v6k), and the west end's SRAMs are the latest sinks. The layout picture ``runs/rti_top_routed.png`` is
+of this database. The scan shift simulation of this netlist ran beside the ECO (below).
+
+The ECO's repair
+----------------
+
+``make rti_top-eco-repair RTI_ABSTRACT_SOURCE=6_final`` with ``RTI_TOP_ECO_SPEF_DIR`` at the parasitics of
+``signoff run --only parasitics`` on the routed database (12 min, beside the sign-off above), with the stage's
+defaults (hold mended only at the endpoint pins):
+
+.. code-block:: text
+
+   [INFO FLW-0946] top eco: before repair, worst setup -361.4 ps, worst hold -75.5 ps
+   [INFO FLW-0970] top eco: west end 987.0 ps, array 952.1 ps at SS, 30.0 ps a delay buffer: 1 of 1 taken out
+   [INFO FLW-0971] top eco: west end 938.0 ps, array 952.0 ps at SS after the rematch
+   [INFO FLW-0962] port window: round 0, 884 port registers of 13472, from -34.4 to 61.3 ps of the mean 938.0 ps at SS; 77 beyond 35.0 ps
+   [INFO FLW-0962] port window: round 1, 884 port registers of 13472, from -34.1 to 35.0 ps of the mean 937.7 ps at SS; 1 beyond 35.0 ps
+   [INFO FLW-0958] clock slew: 3 leaf nets over 55 ps at SS buffered at their sinks
+   [INFO RSZ-0034] Found 95 slew violations.
+   [INFO RSZ-0038] Inserted 29 buffers in 95 nets.
+   [INFO FLW-0946] top eco: after repair (placement estimates on the new nets), worst setup -24.1 ps, worst hold -58.5 ps
+   [INFO FLW-0972] top eco: 3088 delay buffers at 1874 endpoints; 3 endpoints left under the hold margin
+   [INFO FLW-0946] top eco: after hold at the pin, worst setup -24.1 ps, worst hold -0.8 ps
+   [INFO FLW-0939] top eco: 35 supply via stacks taken out (280 shapes)
+   [INFO FLW-0975] top eco: every signal wire destroyed (122065 nets); global route of the whole design
+   global route   0 / 0 / 0 overflow, 1,098,548 um
+
+The 35 stacks taken out are those under the router's 35 M3 violations; each strap stays joined to its rail on
+the other rows. The figures above are the ECO session's own, with placement estimates on new nets.

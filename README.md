@@ -36,11 +36,13 @@ clock tree in `runs/rti_top_clock_tree.png`.
   simulation flushes every chain of the routed netlist (PASS).
 - Input paths lose some 93 ps of their budget to the 5% derates on the top's 940 ps clock latency, which they do not
   share with a launching register. The ray port and the sent-record event now reach only registers (run
-  `rti_top_intake_stage`: rate 100.0%, latency 106 cycles); the shift SDC bounds the crossing from core_clk at its
-  registers, so `scan_en` is timed by the 10 ns shift clocks; the scan-enable tree gets a spine and electrical
-  repair. None of these has been through a routed top yet; the top built on them reached global route with no
-  overflow, setup -9.5 ps and hold -24.9 ps after its clock tree by estimate (run `rti_top_v7`, -91.5 and -5.4 ps on
-  v6k).
+  `rti_top_intake_stage`: rate 100.0%, latency 106 cycles). Run `rti_top_v7` built the top on that RTL and on the
+  present flow (rail feeds in the floorplan, scan-enable spine, the shift SDC's crossing bound from core_clk's
+  registers) and routed it. Its sign-off before the ECO, without `drc`: SIGNOFF FAIL, 20 checks pass; `lvs` and
+  `levels` pass in substance (no short; the tile's report is of the present RTL) and failed only on their stale
+  pending rows, now removed. Shift mode meets setup; 2 scan-enable inputs are just over the slew limit (37 on
+  v6k); IR is 2.270% (limit 2.25%). Setup is -361.4 ps at SS (a hold delay cell of the placement stage on a
+  shared net), hold -75.9 ps, 118 pins over the slew limit, skew 175.2 ps at SS. Its ECO is in the record.
 - The vertex slots alternate between the two banks (run `rti_top_slot_order`): without a head start for the
   decoder the rate is 97.0%, from 57%.
 - Every miss stands in `signoff/pending` and in the table below. RTL freeze is not declared.

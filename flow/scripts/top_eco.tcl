@@ -159,6 +159,34 @@ if {$::env(RTI_TOP_ECO_PORT_WINDOW_PS) > 0} {
   dict for {name net} $::port_window_touched {
     dict set clock_touched $name $net
   }
+  # IDLE DELAY CELLS
+  # A delay cell of the port window whose every load has moved to an earlier net drives nothing; the global route
+  # gives its output no guide, and the detailed route stops on that pin (DRT-0222, run rti_top_v7). Such cells
+  # go, and again while a cell drove only cells that went.
+  set idle 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match port_window_delay_* [$inst getName]]} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && [llength [$out getITerms]] + [llength [$out getBTerms]] > 1} {
+        continue
+      }
+      if {$out ne "NULL"} {
+        set clock_touched [dict remove $clock_touched [$out getName]]
+      }
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL"} {
+        odb::dbNet_destroy $out
+      }
+      incr idle
+      set found 1
+    }
+  }
+  utl::info FLW 909 "top eco: $idle idle delay cells of the port window taken out"
   eco_slack "after the port window"
 }
 

@@ -112,3 +112,19 @@ defaults (hold mended only at the endpoint pins):
 
 The 35 stacks taken out are those under the router's 35 M3 violations; each strap stays joined to its rail on
 the other rows. The figures above are the ECO session's own, with placement estimates on new nets.
+
+The ECO's first detailed route stopped five minutes in, before its first pass:
+
+.. code-block:: text
+
+   [ERROR DRT-0222] Pin port_window_delay_7/Y is not visited by any guide
+   (and five more port_window_delay cells)
+   Error: eco_route.tcl, 52 DRT-0222
+
+The port window had moved every load of those six delay cells to an earlier net of the same chain, so they drove
+nothing, and the global route gave their outputs no guide. The ECO now takes such cells out after the port window
+(commit ``218b7c2``), and its repair ran again from the same routed database:
+
+.. code-block:: text
+
+   [INFO FLW-0909] top eco: 6 idle delay cells of the port window taken out

@@ -84,7 +84,16 @@ The project's own checks on this database (``make check-skew-top``, ``check-pin-
 
 Skew and insertion are worse than on routed v6k (143.3 and 957.9 ps at SS): the tiles' clock pins spread 39.8 ps
 (29.9 on v6k), and the west end's SRAMs are the latest sinks. The layout picture ``runs/rti_top_routed.png`` is
-of this database. The scan shift simulation of this netlist ran beside the ECO (below).
+of this database. The scan shift simulation of its netlist (``make check-scan-top RTI_SCAN_STAGE=6_final``, one
+thread, beside the ECO's repair and route):
+
+.. code-block:: text
+
+   check_scan: rti_top chain 0 scan_in[0] -> scan_out[0], 15808 flops, not inverted
+   (chains 1 to 3: 15824 flops each; chains 4 and 5: 6736; chain 6, the fabric chain: 80)
+   SCAN PASS
+   check_scan: simulation in 7495 s
+   check_scan: PASS, rti_top
 
 The ECO's repair
 ----------------

@@ -9,7 +9,7 @@ slave. The load-store unit's 512-bit return bus passes through the tiles from th
 
 ![the routed top](runs/rti_top_routed.png)
 
-The routed top of run `rti_top_v6` (trial v6k, before its ECO): the west end with its two SRAM columns, two rows
+The routed top of run `rti_top_v7` (before its ECO): the west end with its two SRAM columns, two rows
 of eight tiles with the row channel between them, and the turn region at the east end; the M7 to M9 supply
 straps cover the picture. The routed tile is in `runs/rti_tile_routed.png` (run `rti_tile_v6`), the top after its
 clock tree in `runs/rti_top_clock_tree.png`.
@@ -21,28 +21,25 @@ clock tree in `runs/rti_top_clock_tree.png`.
   `signoff run` with `--record` reads SIGNOFF PASS (25 checks pass). The port registers lie within 43.98 ps of the
   mean at SS, against 44.44 ps. Setup is +14.7 ps at SS, hold +0.85 ps at FF, and the tile's own skew check reads
   81.6 ps at SS and 52.6 ps at FF.
-- Top: run `rti_top_v6` rebuilt the top from synthesis on the slot order RTL and routed it (trial v6k): the hold
-  net is now a line of column buffers in the row channel, which took the global route's overflow from 49,759 to
-  0; early port registers get delay cells; the west end takes its clock from the trunk. Its sign-off without
-  `drc`, before any ECO: SIGNOFF FAIL, 20 checks pass. Setup is -65.8 ps at SS (inside the launcher) and met at
-  TT and FF; hold -49.6 ps at worst; port registers within 50.95 ps of the mean at SS (44.4 allowed); 48 pins
-  over the slew limit, 37 of them the scan-enable branches; IR 5.47%, which the ECO's rail feeds fixed on routed
-  v5 (2.249%); 50 router violations and 3 shorts. The `levels` check fails until the tile's sign-off is run again
-  on the present RTL.
-- The top's own checks on routed v6: skew 143.3 ps at SS and 90.3 ps at FF (216.6 and 174.9 on routed v5 after
-  its ECO), insertion 957.9 ps at SS and 614.2 ps at FF against 595 ps, pin offsets 0.000 um over 11,346
-  connections, and the floorplan check passes. Flat timing meets every hop and the turn at SS and FF in both
-  modes. The kit's DRC deck finds nothing in the judged rules on 672 of the die's 3,360 windows. The scan shift
-  simulation flushes every chain of the routed netlist (PASS).
+- Top: run `rti_top_v7` built the top from synthesis on the present RTL (the ray port behind a register stage, the
+  sent-record events registered: run `rti_top_intake_stage`, rate 100.0%, latency 106 cycles) and flow (rail
+  feeds in the floorplan, scan-enable spine, the shift SDC's crossing bound from core_clk's registers), and routed
+  it: 35 router violations, all M3 spacing at supply via stacks. Its sign-off before the ECO, without `drc`:
+  SIGNOFF FAIL, 20 checks pass. `lvs` and `levels` pass in substance (no short; the tile's report is of the
+  present RTL) and failed only on their stale pending rows, now removed. Shift mode meets setup (-4.79 ns on
+  routed v6); 2 scan-enable inputs are just over the slew limit (37 on v6); IR is 2.270% against 2.25% (5.47%
+  on v6 without the rail feeds). Setup is -361.4 ps at SS (a hold delay cell of the clock-tree stage on a shared
+  net), hold -75.9 ps, 118 pins over the slew limit, port registers up to 58.6 ps from the mean.
+- The top's own checks on routed v7 before its ECO: skew 175.2 ps at SS and 121.1 ps at FF, insertion 1,007.6 ps
+  at SS and 665.5 ps at FF (routed v6: 143.3, 90.3, 957.9 and 614.2 ps), pin offsets 0.000 um over 11,346
+  connections, the floorplan check passes, and the scan shift simulation flushes every chain (PASS). Flat timing
+  has not run on v7; on routed v6 it met every hop and the turn at SS and FF in both modes. The kit's DRC deck
+  found nothing in the judged rules on 672 of the die's 3,360 windows of routed v6; `drc` has not run on v7.
+- The ECO of routed v7 reached setup -24.1 ps and hold -0.8 ps by its own estimate; its first detailed route
+  stopped on six idle port-window delay cells, which the ECO now takes out; its second detailed route had not
+  ended at this commit (record `rti_top_v7`).
 - Input paths lose some 93 ps of their budget to the 5% derates on the top's 940 ps clock latency, which they do not
-  share with a launching register. The ray port and the sent-record event now reach only registers (run
-  `rti_top_intake_stage`: rate 100.0%, latency 106 cycles). Run `rti_top_v7` built the top on that RTL and on the
-  present flow (rail feeds in the floorplan, scan-enable spine, the shift SDC's crossing bound from core_clk's
-  registers) and routed it. Its sign-off before the ECO, without `drc`: SIGNOFF FAIL, 20 checks pass; `lvs` and
-  `levels` pass in substance (no short; the tile's report is of the present RTL) and failed only on their stale
-  pending rows, now removed. Shift mode meets setup; 2 scan-enable inputs are just over the slew limit (37 on
-  v6k); IR is 2.270% (limit 2.25%). Setup is -361.4 ps at SS (a hold delay cell of the placement stage on a
-  shared net), hold -75.9 ps, 118 pins over the slew limit, skew 175.2 ps at SS. Its ECO is in the record.
+  share with a launching register; insertion above 595 ps is the root of the skew and input-path budgets.
 - The vertex slots alternate between the two banks (run `rti_top_slot_order`): without a head start for the
   decoder the rate is 97.0%, from 57%.
 - Every miss stands in `signoff/pending` and in the table below. RTL freeze is not declared.
@@ -53,23 +50,23 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile +14.7 ps at sign-off (routed, after its ECO); top -65.8 ps at sign-off inside the launcher, 78 endpoints, met at TT (+85.3) and FF (+135.8) (routed v6 before its ECO; routed v5 after its ECO read -290.6 ps) | `rti_tile_v6`, `rti_top_v6` |
-| hold | 0 at every corner | tile +0.85 ps at FF at sign-off; top -48.2 ps at SS (vtx_data into the vertex intake), -45.9 ps at TT and -49.6 ps at FF (hit_ready into the output queue's count) at sign-off (routed v6 before its ECO) | `rti_tile_v6`, `rti_top_v6` |
+| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile +14.7 ps at sign-off (routed, after its ECO); top -361.4 ps at sign-off, 542 endpoints, -117.1 ps at TT and -22.5 ps at FF (routed v7 before its ECO: a hold delay cell of the clock-tree stage on a shared net in the vertex intake's read path); routed v6 before its ECO read -65.8 ps | `rti_tile_v6`, `rti_top_v7`, `rti_top_v6` |
+| hold | 0 at every corner | tile +0.85 ps at FF at sign-off; top -75.9 ps at SS, -72.5 ps at TT and -74.0 ps at FF (hit_ready into the result stage's record_sent) at sign-off (routed v7 before its ECO) | `rti_tile_v6`, `rti_top_v7` |
 | ray-triangle tests per tile-cycle | 100% | 100% with the decoder ahead; 97.0% without (open) | bench `workload`, `rti_top_slot_order` |
 | ray entry to hit record | at most 110 cycles | 106 | bench `workload` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | signoff `--only mutants` |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% (100% of 1,063 lines and 405 branches on the present RTL) | `rti_tile_v6`, `rti_top_v6`, `rti_top_intake_stage` |
 | tile cells | estimate 24,000, limit 48,000 | 50,819 synthesized; 59,088 in the routed tile after its ECO; signoff `size` passes | `rti_tile_v6` |
-| top cells of its own | estimate 16,000, limit 32,000 | 96,324 in the routed top, buffers and ties aside (signoff `size`, open); 115,031 cells in all in routed v6 before its ECO; 107,018 synthesized | `rti_top_v6` |
-| clock insertion delay | at most 595 ps | tile mean 276.3 ps at SS (320.0 ps at the latest register), 164.4 ps at FF (routed); top 957.9 ps at SS and 614.2 ps at FF from the port to the last register, tiles included (mean 875.4 ps at SS; routed v6) | `rti_tile_v6`, `rti_top_v6` |
-| clock skew | at most 100 ps | tile 81.6 ps at SS, 52.6 ps at FF (routed); top 143.3 ps at SS and 90.3 ps at FF over 76,493 registers (routed v6: the top's flops 814.6 to 957.9 ps at SS, the tiles' pins 583.1 to 613.0 ps) | `rti_tile_v6`, `rti_top_v6` |
+| top cells of its own | estimate 16,000, limit 32,000 | 97,129 in the routed top, buffers and ties aside (signoff `size`, open); 115,632 cells in all in routed v7 before its ECO; 107,853 synthesized | `rti_top_v7` |
+| clock insertion delay | at most 595 ps | tile mean 276.3 ps at SS (320.0 ps at the latest register), 164.4 ps at FF (routed); top 1,007.6 ps at SS and 665.5 ps at FF from the port to the last register, tiles included (mean 896.6 ps at SS; routed v7 before its ECO; routed v6 read 957.9 and 614.2 ps) | `rti_tile_v6`, `rti_top_v7` |
+| clock skew | at most 100 ps | tile 81.6 ps at SS, 52.6 ps at FF (routed); top 175.2 ps at SS and 121.1 ps at FF over 76,756 registers (routed v7 before its ECO: the top's flops 868.5 to 1,005.9 ps at SS, the SRAMs up to 1,007.6 ps, the tiles' pins 593.9 to 633.7 ps); routed v6 read 143.3 and 90.3 ps | `rti_tile_v6`, `rti_top_v7` |
 | port flop offset in the tile | inputs 30 ps before outputs at FF | 34.9 ps between the group means at FF (routed v6, sta with sign-off's parasitics); port registers within 43.98 ps of the mean at SS, 35.35 ps at TT and 30.24 ps at FF, against sign-off's 44.44 ps | `rti_tile_v6` |
-| SLVT share | at most 28% | tile 12.1%, top 0.8% (routed) | `rti_tile_v6`, `rti_top_v6` |
-| utilization | tile 58%, top 52% | tile 52.7%, top 44.3% of the west end, turn and strips (routed v6, before its ECO) | `rti_tile_v6`, `rti_top_v6` |
-| power at the workload | | tile 25.95 mW at TT (16.6 internal, 9.2 switching, 0.12 leakage; 7.45 in the clock network); top 499.1 mW at TT, the 16 tiles and 4 SRAMs 448.0 mW of it, the clock network 16.1 mW | `rti_tile_v6`, `rti_top_v6` |
-| IR drop | tile 0.75%, top 2.25% | tile 0.30% (2.13 mV); top 5.47% on VDD (38.3 mV) and 2.98% on VSS before the ECO's rail feeds under the SRAM halos (routed v6); 2.249% and 1.99% with them (routed v5 after its ECO) | `rti_tile_v6`, `rti_top_v6`, `rti_top_v5_eco` |
-| pin offsets | 0 | 0.000 um over 11,346 connections (routed top) | `rti_top_v6` |
-| flat timing, hops | met | routed v6 before its ECO: every hop and the turn meet setup (at least 216.8 ps at SS, the turn) and hold (at least 9.1 ps at FF, hop 11 to 12) in both modes; lsu_in into the north tiles misses hold by up to 30.1 ps at FF and the entry into tile 0 by 13.0 ps; the design: setup -65.8 ps at SS, hold -48.8 ps at SS and -44.9 ps at FF; shift mode setup +179.3 ps at SS with the first fix of the shift SDC | `rti_top_v6` |
+| SLVT share | at most 28% | tile 12.1%, top 0.4% (routed) | `rti_tile_v6`, `rti_top_v7` |
+| utilization | tile 58%, top 52% | tile 52.7%, top 44.4% of the west end, turn and strips (routed v7, before its ECO) | `rti_tile_v6`, `rti_top_v7` |
+| power at the workload | | tile 25.95 mW at TT (16.6 internal, 9.2 switching, 0.12 leakage; 7.45 in the clock network); top 499.8 mW at TT (routed v7 before its ECO; 499.1 mW on routed v6, the 16 tiles and 4 SRAMs 448.0 mW of it, the clock network 16.1 mW) | `rti_tile_v6`, `rti_top_v7`, `rti_top_v6` |
+| IR drop | tile 0.75%, top 2.25% | tile 0.30% (2.13 mV); top 2.270% on VDD (15.9 mV, in tile 0) and 2.02% on VSS with the rail feeds in the floorplan (routed v7 before its ECO); 5.47% without them (routed v6) | `rti_tile_v6`, `rti_top_v7`, `rti_top_v6` |
+| pin offsets | 0 | 0.000 um over 11,346 connections (routed top) | `rti_top_v7` |
+| flat timing, hops | met | not yet run on routed v7; routed v6 before its ECO: every hop and the turn meet setup (at least 216.8 ps at SS, the turn) and hold (at least 9.1 ps at FF, hop 11 to 12) in both modes; lsu_in into the north tiles misses hold by up to 30.1 ps at FF and the entry into tile 0 by 13.0 ps; the design: setup -65.8 ps at SS, hold -48.8 ps at SS and -44.9 ps at FF; shift mode setup +179.3 ps at SS with the first fix of the shift SDC | `rti_top_v6` |
 
 Both cell counts are far above the estimates. The tile's count is dominated by its eleven Booth multipliers and
 their buffering, and the top's by the conversion and result dividers. They are reported as they are; nothing was
@@ -80,12 +77,12 @@ eight tile columns, which two rows of six or seven tiles cannot carry. That conf
 
 ### RTL freeze and proposed outlines
 
-RTL freeze is not declared. The top's `rtl` check passes on the routed netlist of run `rti_top_v6` (synthesis with
-read_slang's `--no-implicit-memories`, run `rti_top_rtl_names`). The last RTL changes put the ray port behind a
-register stage and register the sent-record events in the result stage (run `rti_top_intake_stage`), since the
-input paths behind them missed setup after the clock tree of run `rti_top_v6` (trial v6k, -93.1 ps and -73.9 ps at
-SS by placement estimates); they pass every bench run, coverage and mutants, but have not yet been through
-synthesis and a routed top. Coverage stays out of CI until freeze.
+RTL freeze is not declared. The top's `rtl`, `equiv`, `bench`, `coverage` and `mutants` checks pass on the routed
+netlist of run `rti_top_v7`, which carries the last RTL changes: the ray port behind a register stage and the
+sent-record events registered in the result stage (run `rti_top_intake_stage`), made since the input paths behind
+them missed setup after the clock tree of run `rti_top_v6`. The runs still call for RTL change: the top's own
+cells are twice the `size` limit (97,129 against 48,000, mostly the conversion and result dividers and the
+launcher's projections), and the rate without head start is 97.0%. Coverage stays out of CI until freeze.
 
 The outlines that the routed areas give, by the plan's rules (arithmetic not scripted, from the figures of the runs
 named):

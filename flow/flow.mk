@@ -270,7 +270,9 @@ RTI_ECO_ROUTE_ITERATIONS_rti_tile ?= 64
 # At the top the tenth pass (iteration 9) grew to 49 GB and the kernel ended it; the ninth left 46 violations
 # (run rti_top_v3). A second route of the same database grew to 47 GB half way through the ninth pass and was
 # ended too; both routes had 46 violations after the eighth pass, which the ninth did not lower in the first.
-RTI_ECO_ROUTE_ITERATIONS_rti_top ?= 8
+# At eight passes the eighth (the router's first stubborn-tiles pass) grew to 49 GB and the kernel ended it, with
+# 46 violations after the sixth and the seventh (run rti_top_v7): the route stops after seven.
+RTI_ECO_ROUTE_ITERATIONS_rti_top ?= 7
 .PHONY: rti_tile-eco-route rti_top-eco-route
 rti_tile-eco-route rti_top-eco-route: rti_%-eco-route:
 	for try in $$(seq $(RTI_ECO_ROUTE_TRIES)); do \

@@ -137,3 +137,17 @@ nothing, and the global route gave their outputs no guide. The ECO now takes suc
 .. code-block:: text
 
    [INFO FLW-0909] top eco: 6 idle delay cells of the port window taken out
+
+Its second detailed route (``make rti_top-eco-route``, eight passes at most, eight threads, nothing else running
+from its fifth pass on) ran 2 h 14 min and did not end:
+
+.. code-block:: text
+
+   pass          0       1      2      3    4    5    6    7
+   violations    51305   7798   7478   414  70   46   46   (ended)
+   Out of memory: Killed process 18837 (openroad.bin) total-vm:49685284kB, anon-rss:48976384kB
+
+The eighth pass, the router's first on stubborn tiles, grew from 37 GB to 49 GB and the kernel ended it; the sixth
+and seventh passes had left 46 violations. Run ``rti_top_v3`` met the same growth in its tenth pass. The ECO's
+route now stops after seven passes (``RTI_ECO_ROUTE_ITERATIONS_rti_top``, commit after this run), which has not
+yet been run. No post-ECO database exists, and routed v7 before its ECO (above) stays the latest signed-off top.

@@ -36,8 +36,9 @@ clock tree in `runs/rti_top_clock_tree.png`.
   has not run on v7; on routed v6 it met every hop and the turn at SS and FF in both modes. The kit's DRC deck
   found nothing in the judged rules on 672 of the die's 3,360 windows of routed v6; `drc` has not run on v7.
 - The ECO of routed v7 reached setup -24.1 ps and hold -0.8 ps by its own estimate; its first detailed route
-  stopped on six idle port-window delay cells, which the ECO now takes out; its second detailed route had not
-  ended at this commit (record `rti_top_v7`).
+  stopped on six idle port-window delay cells, which the ECO now takes out; its second ran 2 h 14 min, left 46
+  violations after its seventh pass, and grew to 49 GB in its eighth, where the kernel ended it. The ECO's route
+  now stops after seven passes, which has not yet run (record `rti_top_v7`).
 - Input paths lose some 93 ps of their budget to the 5% derates on the top's 940 ps clock latency, which they do not
   share with a launching register; insertion above 595 ps is the root of the skew and input-path budgets.
 - The vertex slots alternate between the two banks (run `rti_top_slot_order`): without a head start for the

@@ -151,3 +151,28 @@ The eighth pass, the router's first on stubborn tiles, grew from 37 GB to 49 GB 
 and seventh passes had left 46 violations. Run ``rti_top_v3`` met the same growth in its tenth pass. The ECO's
 route now stops after seven passes (``RTI_ECO_ROUTE_ITERATIONS_rti_top``, commit after this run), which has not
 yet been run. No post-ECO database exists, and routed v7 before its ECO (above) stays the latest signed-off top.
+
+Flat timing of routed v7 before its ECO
+---------------------------------------
+
+``make RTI_CORES=2 flat-timing RTI_ABSTRACT_SOURCE=6_final`` on routed v7 before its ECO and the routed tile of run
+``rti_tile_v6``, each copy's parasitics from the project's extraction, after the ECO's route had ended:
+
+.. code-block:: text
+
+   func SS  hops: setup 366.1 ps (3->4) to 417.5 ps, hold 47.6 ps (11->12) to 98.5 ps; turn setup 222.2, hold 223.5
+            entry ->0 setup 18.7 ps (scan_in[2] to an SI pin), hold 53.8 ps
+            lsu_in ->15, ->14, ->13 hold -11.2, -11.7, -22.5 ps; every lsu_in setup at least 90.8 ps
+            hold spread  data 91.4 ps, capture clock 119.8 ps over 16 tiles
+            FAIL: design: setup slack -361.4 ps at u_table/slot_grid_z_q[58]$_DFFE_PP_/D
+            FAIL: design: hold slack -94.0 ps at u_result/record_sent$_SDFF_PP0_/D
+   func FF  hops: setup at least 580.6 ps (3->4), hold 2.5 ps (11->12) to 40.7 ps; turn hold 136.6
+            entry ->0 setup 204.3 ps, hold 16.0 ps
+            lsu_in ->15 to ->10 hold -18.1, -18.4, -27.5, -8.4, -7.8, -3.3 ps
+            FAIL: design: setup slack -22.5 ps at u_vbank1/u_macro/wd_in[39]
+            FAIL: design: hold slack -82.4 ps at u_result/record_sent$_SDFF_PP0_/D
+
+Every tile-to-tile hop and the turn meet setup and hold at SS and FF; hop 11 to 12, which straddles the root, keeps
+the least hold at FF (2.5 ps; 9.1 ps on routed v6). The entry into tile 0 now meets hold at FF (-13.0 ps on routed
+v6). lsu_in into the north tiles misses hold by up to 27.5 ps at FF, as on v6 (30.1 ps). The design's worst hold,
+-94.0 ps at SS by the project's extraction, is the result stage's record_sent, which sign-off reads at -75.9 ps.

@@ -33,7 +33,8 @@ clock tree in `runs/rti_top_clock_tree.png`.
 - The top's own checks on routed v7 before its ECO: skew 175.2 ps at SS and 121.1 ps at FF, insertion 1,007.6 ps
   at SS and 665.5 ps at FF (routed v6: 143.3, 90.3, 957.9 and 614.2 ps), pin offsets 0.000 um over 11,346
   connections, the floorplan check passes, and the scan shift simulation flushes every chain (PASS). Flat timing
-  has not run on v7; on routed v6 it met every hop and the turn at SS and FF in both modes. The kit's DRC deck
+  in func mode meets every hop and the turn at SS and FF (hold at least 2.5 ps at FF, hop 11 to 12); lsu_in into
+  the north tiles misses hold by up to 27.5 ps at FF. The kit's DRC deck
   found nothing in the judged rules on 672 of the die's 3,360 windows of routed v6; `drc` has not run on v7.
 - The ECO of routed v7 reached setup -24.1 ps and hold -0.8 ps by its own estimate; its first detailed route
   stopped on six idle port-window delay cells, which the ECO now takes out; its second ran 2 h 14 min, left 46
@@ -67,7 +68,7 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 | power at the workload | | tile 25.95 mW at TT (16.6 internal, 9.2 switching, 0.12 leakage; 7.45 in the clock network); top 499.8 mW at TT (routed v7 before its ECO; 499.1 mW on routed v6, the 16 tiles and 4 SRAMs 448.0 mW of it, the clock network 16.1 mW) | `rti_tile_v6`, `rti_top_v7`, `rti_top_v6` |
 | IR drop | tile 0.75%, top 2.25% | tile 0.30% (2.13 mV); top 2.270% on VDD (15.9 mV, in tile 0) and 2.02% on VSS with the rail feeds in the floorplan (routed v7 before its ECO); 5.47% without them (routed v6) | `rti_tile_v6`, `rti_top_v7`, `rti_top_v6` |
 | pin offsets | 0 | 0.000 um over 11,346 connections (routed top) | `rti_top_v7` |
-| flat timing, hops | met | not yet run on routed v7; routed v6 before its ECO: every hop and the turn meet setup (at least 216.8 ps at SS, the turn) and hold (at least 9.1 ps at FF, hop 11 to 12) in both modes; lsu_in into the north tiles misses hold by up to 30.1 ps at FF and the entry into tile 0 by 13.0 ps; the design: setup -65.8 ps at SS, hold -48.8 ps at SS and -44.9 ps at FF; shift mode setup +179.3 ps at SS with the first fix of the shift SDC | `rti_top_v6` |
+| flat timing, hops | met | routed v7 before its ECO: every hop and the turn meet setup (at least 222.2 ps at SS, the turn) and hold (at least 2.5 ps at FF, hop 11 to 12) in func mode; the entry into tile 0 meets hold (16.0 ps at FF); lsu_in into the north tiles misses hold by up to 22.5 ps at SS and 27.5 ps at FF; the design: setup -361.4 ps at SS and -22.5 ps at FF, hold -94.0 ps at SS and -82.4 ps at FF (record_sent) | `rti_top_v7` |
 
 Both cell counts are far above the estimates. The tile's count is dominated by its eleven Booth multipliers and
 their buffering, and the top's by the conversion and result dividers. They are reported as they are; nothing was

@@ -302,7 +302,8 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      - the present RTL (ray port stage) and flow (rail feeds, scan-enable spine): 884 port registers, within 35.1
        ps of their mean after the clock tree by estimate; routed, before its ECO: sign-off without drc SIGNOFF FAIL,
        20 pass (lvs and levels fail only on their stale pending rows); shift mode met; IR 2.270%; skew 175.2 ps at
-       SS and 121.1 ps at FF
+       SS and 121.1 ps at FF; scan shift PASS; flat: every hop and the turn met, lsu_in hold -27.5 ps at FF; the
+       ECO's route ended by the kernel at 49 GB in its eighth pass
      - -361.4 (sign-off, SS)
      - -52,920
      - -75.9 (sign-off, SS)

@@ -171,8 +171,15 @@ Flat timing of routed v7 before its ECO
             lsu_in ->15 to ->10 hold -18.1, -18.4, -27.5, -8.4, -7.8, -3.3 ps
             FAIL: design: setup slack -22.5 ps at u_vbank1/u_macro/wd_in[39]
             FAIL: design: hold slack -82.4 ps at u_result/record_sent$_SDFF_PP0_/D
+   shift SS whole design setup +169.7 ps (u_regs/u_core/count_q[174]), hold -94.0 ps (record_sent); hold on hop 11->12
+            47.6 ps, the turn 223.5 ps, the entry 53.8 ps, as in func; the hops' worst setup is scan_en into a
+            tile's SE pin, +2,910.9 ps
+   shift FF whole design setup +501.0 ps, hold -82.4 ps; lsu_in hold as in func
 
 Every tile-to-tile hop and the turn meet setup and hold at SS and FF; hop 11 to 12, which straddles the root, keeps
 the least hold at FF (2.5 ps; 9.1 ps on routed v6). The entry into tile 0 now meets hold at FF (-13.0 ps on routed
 v6). lsu_in into the north tiles misses hold by up to 27.5 ps at FF, as on v6 (30.1 ps). The design's worst hold,
 -94.0 ps at SS by the project's extraction, is the result stage's record_sent, which sign-off reads at -75.9 ps.
+Shift mode meets setup across the hierarchy (the first shift SDC fix read +179.3 ps on routed v6); its misses are
+the func mode's hold misses. ``drc`` ran on this database on six threads beside flat timing and was stopped with
+350 of its 672 windows done, since it could not end within the session; it has no verdict on v7.

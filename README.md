@@ -35,7 +35,7 @@ clock tree in `runs/rti_top_clock_tree.png`.
   connections, the floorplan check passes, and the scan shift simulation flushes every chain (PASS). Flat timing
   in func mode meets every hop and the turn at SS and FF (hold at least 2.5 ps at FF, hop 11 to 12); lsu_in into
   the north tiles misses hold by up to 27.5 ps at FF. The kit's DRC deck
-  found nothing in the judged rules on 672 of the die's 3,360 windows of routed v6; `drc` has not run on v7.
+  found nothing in the judged rules on 672 of the die's 3,360 windows of routed v6; `drc` on v7 was stopped unfinished, 350 of its 672 windows done.
 - The ECO of routed v7 reached setup -24.1 ps and hold -0.8 ps by its own estimate; its first detailed route
   stopped on six idle port-window delay cells, which the ECO now takes out; its second ran 2 h 14 min, left 46
   violations after its seventh pass, and grew to 49 GB in its eighth, where the kernel ended it. The ECO's route

@@ -64,7 +64,7 @@ scan-enable spine left two branch inputs just over the limit (330 and 326 ps), a
 IR drop with the rail feeds in the floorplan is 2.270% on VDD, against 5.47% on v6k without them.
 
 The worst setup path runs from the vertex intake's read pointer through a BUFx2 that drives 21 loads (354 ps) and an
-HB4xp67 delay cell that the placement stage's hold repair put on a shared net (283 ps); its launch register is
+HB4xp67 delay cell that the flow's hold repair (stage not traced) put on a shared net (283 ps); its launch register is
 clocked 206 ps after its capture register, both in the west end. The slew misses are long routed nets behind small
 drivers in the ray conversion, the loader and the vertex intake. The worst hold is the result stage's new
 ``record_sent`` register, which takes ``hit_ready`` from the port with a minimum input delay of 0 and is clocked

@@ -28,8 +28,8 @@ clock tree in `runs/rti_top_clock_tree.png`.
   SIGNOFF FAIL, 20 checks pass. `lvs` and `levels` pass in substance (no short; the tile's report is of the
   present RTL) and failed only on their stale pending rows, now removed. Shift mode meets setup (-4.79 ns on
   routed v6); 2 scan-enable inputs are just over the slew limit (37 on v6); IR is 2.270% against 2.25% (5.47%
-  on v6 without the rail feeds). Setup is -361.4 ps at SS (a hold delay cell of the clock-tree stage on a shared
-  net), hold -75.9 ps, 118 pins over the slew limit, port registers up to 58.6 ps from the mean.
+  on v6 without the rail feeds). Setup is -361.4 ps at SS (a hold delay cell of the flow's hold repair on a
+  shared net), hold -75.9 ps, 118 pins over the slew limit, port registers up to 58.6 ps from the mean.
 - The top's own checks on routed v7 before its ECO: skew 175.2 ps at SS and 121.1 ps at FF, insertion 1,007.6 ps
   at SS and 665.5 ps at FF (routed v6: 143.3, 90.3, 957.9 and 614.2 ps), pin offsets 0.000 um over 11,346
   connections, the floorplan check passes, and the scan shift simulation flushes every chain (PASS). Flat timing
@@ -52,7 +52,7 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile +14.7 ps at sign-off (routed, after its ECO); top -361.4 ps at sign-off, 542 endpoints, -117.1 ps at TT and -22.5 ps at FF (routed v7 before its ECO: a hold delay cell of the clock-tree stage on a shared net in the vertex intake's read path); routed v6 before its ECO read -65.8 ps | `rti_tile_v6`, `rti_top_v7`, `rti_top_v6` |
+| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile +14.7 ps at sign-off (routed, after its ECO); top -361.4 ps at sign-off, 542 endpoints, -117.1 ps at TT and -22.5 ps at FF (routed v7 before its ECO: a hold delay cell of the flow's hold repair on a shared net in the vertex intake's read path); routed v6 before its ECO read -65.8 ps | `rti_tile_v6`, `rti_top_v7`, `rti_top_v6` |
 | hold | 0 at every corner | tile +0.85 ps at FF at sign-off; top -75.9 ps at SS, -72.5 ps at TT and -74.0 ps at FF (hit_ready into the result stage's record_sent) at sign-off (routed v7 before its ECO) | `rti_tile_v6`, `rti_top_v7` |
 | ray-triangle tests per tile-cycle | 100% | 100% with the decoder ahead; 97.0% without (open) | bench `workload`, `rti_top_slot_order` |
 | ray entry to hit record | at most 110 cycles | 106 | bench `workload` |

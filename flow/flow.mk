@@ -270,9 +270,11 @@ RTI_ECO_ROUTE_ITERATIONS_rti_tile ?= 64
 # At the top the tenth pass (iteration 9) grew to 49 GB and the kernel ended it; the ninth left 46 violations
 # (run rti_top_v3). A second route of the same database grew to 47 GB half way through the ninth pass and was
 # ended too; both routes had 46 violations after the eighth pass, which the ninth did not lower in the first.
-# At eight passes the eighth (the router's first stubborn-tiles pass) grew to 49 GB and the kernel ended it, with
-# 46 violations after the sixth and the seventh (run rti_top_v7): the route stops after seven.
-RTI_ECO_ROUTE_ITERATIONS_rti_top ?= 7
+# The router's last pass is iteration -droute_end_iter, counted from 0. At 8 the iteration 7 (its first
+# stubborn-tiles pass) grew to 49 GB and the kernel ended it, and at 7 it ran that same pass, which grew past
+# 76 GB with swap; iterations 5 and 6 had left 46 violations both times (run rti_top_v7). The route stops after
+# iteration 6.
+RTI_ECO_ROUTE_ITERATIONS_rti_top ?= 6
 .PHONY: rti_tile-eco-route rti_top-eco-route
 rti_tile-eco-route rti_top-eco-route: rti_%-eco-route:
 	for try in $$(seq $(RTI_ECO_ROUTE_TRIES)); do \

@@ -152,6 +152,23 @@ and seventh passes had left 46 violations. Run ``rti_top_v3`` met the same growt
 route now stops after seven passes (``RTI_ECO_ROUTE_ITERATIONS_rti_top``, commit after this run), which has not
 yet been run. No post-ECO database exists, and routed v7 before its ECO (above) stays the latest signed-off top.
 
+The third detailed route of the same repair (``make rti_top-eco-route`` with ``RTI_ECO_ROUTE_ITERATIONS_rti_top`` at
+7, eight threads, alone) repeated the second pass for pass, and then started the stubborn-tiles pass anyway:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 6th guides tiles iteration.
+   [INFO DRT-0199]   Number of violations = 46.
+   [INFO DRT-0195] Start 7th stubborn tiles iteration.
+       Completing 50% with 46 violations.
+       elapsed time = 00:17:31, memory = 47206.50 (MB).
+   VmRSS 46.0 GB, VmSwap 26.8 GB (a swap file added while it ran)
+
+``-droute_end_iter`` names the last iteration, counted from 0, so 7 still ran iteration 7. With a swap file the
+pass went on past the machine's memory, grew to 73 GB in all and spent its time waiting on swap, so it was stopped
+at 50%. The route now ends after iteration 6 (commit ``2bafbdc``), whose 46 violations it had reached in both
+routes, and ran again from the same repair.
+
 Flat timing of routed v7 before its ECO
 ---------------------------------------
 

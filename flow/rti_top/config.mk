@@ -99,9 +99,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The stock metrics report takes minutes a stage at this size and adds nothing to the project's own reports.
 export SKIP_REPORT_METRICS = 1
 export POST_CTS_TCL = $(RTI_FLOW)/top_cts.tcl
-export RTI_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
+# The trunk and H-tree repeat an SLVT BUFx12f every 130 um, the least delay per um on M7 at SS by the Liberty
+# tables. In trial v7c the tile clock pins came at 461 ps at SS (placement estimate, derated), against 626 ps in
+# run rti_top_v7 with an LVT BUFx16f every 80 um.
+export RTI_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+export RTI_CLOCK_STEP = 130
 export RTI_CLOCK_DELAY = BUFx4_ASAP7_75t_R
-export RTI_CLOCK_STEP = 80
 export RTI_CLOCK_MATCH_PS = 20
 # The port registers of core_clk within this many ps of the mean clock arrival at SS (derated, placement
 # estimates), against sign-off's 44.4 ps (top_port_window.tcl); 0 leaves them where the tree put them.

@@ -109,11 +109,11 @@ set net [clock_buffer clock_trunk_0 $buffer_master $port_net [expr {$core_x0 + 1
 set net [clock_line clock_trunk $net [expr {$core_x0 + 1.0}] $middle_x $channel_y]
 
 # H-TREE
-# The middle drives a line to each half of the array, each half a line to each of its column pairs, and each
-# pair a line to each of its two columns. A column's last buffer sits in the row channel at the column's
-# centre and drives the clock pins of its south and north tile, at the tiles' centres, with two stubs of
-# half a row pitch each. Lines of one level have one length, so every tile sees the same delay.
-set root [clock_buffer clock_array_root $buffer_master $net $middle_x $channel_y]
+# The trunk's last buffer, at the middle, drives a line to each half of the array, each half a line to each of
+# its column pairs, and each pair a line to each of its two columns. A column's last buffer sits in the row
+# channel at the column's centre and drives the clock pins of its south and north tile, at the tiles' centres,
+# with two stubs of half a row pitch each. Lines of one level have one length, so every tile sees the same delay.
+set root $net
 set column_nets {}
 set taps 0
 foreach half {0 1} {
@@ -341,7 +341,8 @@ if {$::env(RTI_CLOCK_WEST_BRANCH)} {
   set west_x [um [$box xMin]]
   set own [expr {$west - [get_property [get_pins [[[lindex $west_loads 0] getInst] getName]/[[[lindex $west_loads 0] getMTerm] getName]] arrival_max_rise]}]
   set taps {}
-  for {set i 1} {[$block findInst clock_trunk_$i] ne "NULL"} {incr i} {
+  # The last trunk buffer is the H-tree's root, so a tap there would leave no place for the array's delay.
+  for {set i 1} {[$block findInst clock_trunk_[expr {$i + 1}]] ne "NULL"} {incr i} {
     set inst [$block findInst clock_trunk_$i]
     lappend taps [list $i [um [[$inst getBBox] xMin]] [get_property [get_pins clock_trunk_$i/Y] arrival_max_rise]]
   }
@@ -369,7 +370,7 @@ if {$::env(RTI_CLOCK_WEST_BRANCH)} {
     # was then delayed by 72 ps to meet it. Delay for the array goes in after the tap, where it leaves the west end
     # alone.
     set west_first [$block findInst clock_west_line_1]
-    set array_first [expr {[$block findInst clock_trunk_[expr {$i + 1}]] ne "NULL" ? "clock_trunk_[expr {$i + 1}]" : "clock_array_root"}]
+    set array_first clock_trunk_[expr {$i + 1}]
     utl::info FLW 978 [format "top: west end fed from clock_trunk_%d at x %.1f um, %.2f ps/um along the trunk, %.1f ps expected against the array's %.1f ps" $i $x $rate $best_estimate $array]
   }
 }

@@ -310,3 +310,14 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      - 0
      - 35 router violations
      - 1,114.944 x 293.568 die, 327,312
+   * - ``rti_top_clock_v7c``
+     - top
+     - clock-tree stage alone on v7's placed database: SLVT BUFx12f every 130 um on the trunk and H-tree, the
+       trunk's last buffer as the root; tile clock pins 461.3 ps at SS by estimate (625.8 in v7), the latest
+       register about 780 ps
+     -
+     -
+     -
+     -
+     -
+     -

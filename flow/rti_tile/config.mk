@@ -74,6 +74,7 @@ export POST_CTS_TCL = $(RTI_FLOW)/tile_cts.tcl
 # The delay stages are SLVT: their delay grows 1.73 times from FF to SS, against 1.91 for RVT, so the offset set
 # at FF takes less of the window at SS (run rti_tile_v4_signoff: 39.5 ps at FF became 80 ps at SS with RVT).
 export RTI_PORT_CLOCK_DELAY = BUFx2_ASAP7_75t_SL
+export RTI_PORT_CLOCK_STAGE_PINS = 8
 export RTI_PORT_CLOCK_OFFSET = 30
 export RTI_PORT_CLOCK_LEVEL = 7
 # Output port flop groups end within RTI_PORT_CLOCK_BAND ps of the offset's target, and the earliest internal leaf

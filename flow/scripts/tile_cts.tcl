@@ -70,8 +70,10 @@ foreach name [dict keys $inputs] {
 
 # INPUT PORT FLOPS STAY ON THEIR LEAVES
 # The first routed tile moved the input port flops one buffer up the tree. The nets above the leaves were not
-# built for those loads: clock-pin slew reached 268 ps at TT, and the flops came later, not earlier. The offset
-# is therefore made with delay stages below the leaves, mostly on the output port flops.
+# built for those loads: clock-pin slew reached 268 ps at TT, and the flops came later, not earlier. Trial t2 of
+# run rti_tile_clock_v7 gave each input leaf group a buffer of its own on the net above the leaf's driver, and
+# the 53 buffers made that net slow enough to clock the input port flops 33 ps later at FF. The offset is
+# therefore made with delay stages below the leaves, mostly on the output port flops.
 
 # OFFSET AT FF, LEAF NET BY LEAF NET
 # The offset is taken between the two groups' mean arrivals at FF, on the built tree. The tree is about twice
@@ -120,11 +122,25 @@ proc late_flops_mean {flops} {
   }
   return [late_group_mean $pins]
 }
+# A leaf net's flops in runs of at most RTI_PORT_CLOCK_STAGE_PINS along x. A leaf now drives up to 30 flops,
+# and one delay stage on all of them took 48 ps at SS (trial t1 of run rti_tile_clock_v7).
 proc leaf_groups {flops} {
-  set groups {}
+  set size $::env(RTI_PORT_CLOCK_STAGE_PINS)
+  set nets {}
   dict for {name inst} $flops {
     set pin [$inst findITerm CLK]
-    dict lappend groups [[$pin getNet] getName] $pin
+    dict lappend nets [[$pin getNet] getName] [list [[$inst getBBox] xMin] $pin]
+  }
+  set groups {}
+  dict for {net_name entries} $nets {
+    set entries [lsort -integer -index 0 $entries]
+    for {set first 0} {$first < [llength $entries]} {incr first $size} {
+      set pins {}
+      foreach entry [lrange $entries $first [expr {$first + $size - 1}]] {
+        lappend pins [lindex $entry 1]
+      }
+      dict set groups "$net_name:$first" $pins
+    }
   }
   return $groups
 }

@@ -67,7 +67,20 @@ export RTI_SCAN_EN_PORT_BUFFER = BUFx4_ASAP7_75t_L
 export RTI_TIE_FANOUT = 8
 export RTI_TIE_SQUARE = 12
 export PRE_CTS_TCL = $(RTI_FLOW)/cts_setup.tcl
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The builder sizes leaf clusters to its sink buffer's maximum capacitance times a derate of 0.01 by default,
+# 3.7 fF or about 8 flops, which gave 351 leaves and five buffer levels below the main clock gate (run
+# rti_tile_v6). At 0.05 a leaf takes 30 flops and the gate's tree is three levels deep.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 50
+export RTI_CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+export RTI_CTS_SINK_BUFFER = BUFx12f_ASAP7_75t_SL
+export RTI_CTS_SINK_CAP_DERATE = 0.05
+export RTI_CTS_CLOCK_GATE = ICGx2_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+  -root_buf $(RTI_CTS_ROOT_BUFFER) -sink_clustering_buffer $(RTI_CTS_SINK_BUFFER) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -sink_buffer_max_cap_derate $(RTI_CTS_SINK_CAP_DERATE)
 export RTI_CLOCK_WIRE_LAYER = M5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RTI_FLOW)/tile_cts.tcl

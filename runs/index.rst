@@ -321,3 +321,14 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      -
      -
      -
+   * - ``rti_tile_clock_v7``
+     - tile
+     - clock-tree stage alone on v6's placed database: SLVT leaves of 30 flops, SLVT clock gates, delay stages
+       on at most 8 flops; latest register 244.8 ps at SS from the pin by estimate (328.8 for v6's own tree),
+       skew 75.6 ps, port window -40.6/+41.3 ps
+     -
+     -
+     -
+     -
+     -
+     -

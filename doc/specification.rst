@@ -50,7 +50,8 @@ Units
    * - ``rti_result``
      - last compare, distance and barycentric dividers, record assembly, output queue, ``hold`` request
    * - ``rti_divider``
-     - pipelined restoring divider, two quotient bits a cycle
+     - pipelined radix-2 SRT divider, two quotient digits a cycle on a carry-save remainder, for a divisor with its
+       top bit set
    * - ``rti_regs``
      - AHB-Lite slave in the fabric domain, core-in-reset flag, fabric side of the handshake
    * - ``rti_regs_core``

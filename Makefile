@@ -8,11 +8,12 @@ SIGNOFF_CORES ?= 4
 RTL := rtl/rti_pkg.sv $(filter-out rtl/rti_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_RUNS := workload r1 r2 r3 r4 r5 r8 resets bus errors
 
-.PHONY: help bench tile-bench signoff-ci early-ci ci signoff signoff-tile signoff-top check-xprop
+.PHONY: help bench tile-bench divider-bench signoff-ci early-ci ci signoff signoff-tile signoff-top check-xprop
 
 help:
 	@echo "make ci          checks run on every landing (the test command)"
 	@echo "make bench       build the testbench with Verilator and run every run"
+	@echo "make divider-bench  the divider alone against the divider it replaced, at each parameter set in use"
 	@echo "make signoff     rebuild both levels to GDS and run signoff and the project's scripts"
 
 # TESTBENCH
@@ -54,6 +55,35 @@ tile-bench:
 	  else \
 	    [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(TILE_BENCH)/run.log; \
 	  fi
+
+# DIVIDER BENCH
+# The divider against the restoring divider of the first RTL (f7c4499), taken from the history under another name,
+# and against exact division, at the parameter sets of the distance, shear and barycentric dividers.
+# DIVIDER_CASE names a patch from tests/cases/divider_bench, applied to a copy of the divider, on which the bench
+# must fail.
+DIVIDER_REFERENCE ?= f7c4499
+DIVIDER_SETS := 32:25:1:58 24:16:2:42 18:16:2:1
+DIVIDER_CASE ?=
+DIVIDER_BENCH := build/divider_bench$(if $(DIVIDER_CASE),_$(DIVIDER_CASE))
+divider-bench:
+	rm -rf $(DIVIDER_BENCH) && mkdir -p $(DIVIDER_BENCH)
+	cp rtl/rti_divider.sv $(DIVIDER_BENCH)/rti_divider.sv
+	$(if $(DIVIDER_CASE),patch -s -d $(DIVIDER_BENCH) rti_divider.sv < tests/cases/divider_bench/$(DIVIDER_CASE).patch)
+	git show $(DIVIDER_REFERENCE):rtl/rti_divider.sv | sed 's/^module rti_divider /module rti_divider_reference /' \
+	  > $(DIVIDER_BENCH)/rti_divider_reference.sv
+	failed=0; for set in $(DIVIDER_SETS); do \
+	  IFS=: read divisor quotient lanes payload <<< "$$set"; \
+	  name=$${divisor}_$${quotient}_$${lanes}; \
+	  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module rti_divider_tb \
+	    -GDIVISOR_BITS=$$divisor -GQUOTIENT_BITS=$$quotient -GLANES=$$lanes -GPAYLOAD_BITS=$$payload \
+	    -Mdir $(DIVIDER_BENCH)/obj_$$name $(DIVIDER_BENCH)/rti_divider.sv $(DIVIDER_BENCH)/rti_divider_reference.sv \
+	    tb/rti_divider_tb.sv > $(DIVIDER_BENCH)/build_$$name.log 2>&1; \
+	  $(DIVIDER_BENCH)/obj_$$name/Vrti_divider_tb +seed=1 > $(DIVIDER_BENCH)/$$name.log 2>&1; \
+	  if [ $$? -eq 0 ] && grep -qx 'BENCH PASS' $(DIVIDER_BENCH)/$$name.log; then echo "$$name: pass"; \
+	  else echo "$$name: FAIL"; failed=1; fi; \
+	  grep -m 1 '^divider ' $(DIVIDER_BENCH)/$$name.log; \
+	done; \
+	if [ -n "$(DIVIDER_CASE)" ]; then [ $$failed -eq 1 ]; else [ $$failed -eq 0 ]; fi
 
 check-xprop:
 	scripts/check_xprop.sh

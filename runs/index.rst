@@ -332,3 +332,13 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      -
      -
      -
+   * - ``rti_top_divider_srt``
+     - top
+     - synthesis (CI rehearsal): radix-2 SRT dividers on a carry-save remainder, 87,604 cells in the top's
+       synthesis from 107,853; every bench run passes, mutants 28 of 30 and 20 of 20
+     -
+     -
+     -
+     -
+     -
+     - 87,604 cells synthesized

@@ -37,9 +37,16 @@ clock tree in `runs/rti_top_clock_tree.png`.
   the north tiles misses hold by up to 27.5 ps at FF. The kit's DRC deck
   found nothing in the judged rules on 672 of the die's 3,360 windows of routed v6; `drc` on v7 was stopped unfinished, 350 of its 672 windows done.
 - The ECO of routed v7 reached setup -24.1 ps and hold -0.8 ps by its own estimate; its first detailed route
-  stopped on six idle port-window delay cells, which the ECO now takes out; its second ran 2 h 14 min, left 46
-  violations after its seventh pass, and grew to 49 GB in its eighth, where the kernel ended it. The ECO's route
-  now stops after seven passes, which has not yet run (record `rti_top_v7`).
+  stopped on six idle port-window delay cells, which the ECO now takes out; its second and third routes left 46
+  violations after iteration 6 and grew past the machine's memory in iteration 7, the router's stubborn-tiles
+  pass. The ECO's route now ends after iteration 6 (record `rti_top_v7`).
+- Changes made since routed v7, not yet through the flow past the stage named: the three dividers are radix-2
+  SRT dividers on a carry-save remainder, and the top synthesizes to 87,604 cells from 107,853 (record
+  `rti_top_divider_srt`, synthesis); the top's trunk and H-tree repeat an SLVT BUFx12f every 130 um, which brings
+  the tile clock pins from 626 to 461 ps at SS by estimate (record `rti_top_clock_v7c`, clock-tree stage); the
+  tile's tree has SLVT leaves of 30 flops under SLVT clock gates, which brings its latest register from 328.8 to
+  244.8 ps after its pin at SS by estimate (record `rti_tile_clock_v7`, clock-tree stage). With both trees the
+  latest register would come at about 692 ps, against 595 ps.
 - Input paths lose some 93 ps of their budget to the 5% derates on the top's 940 ps clock latency, which they do not
   share with a launching register; insertion above 595 ps is the root of the skew and input-path budgets.
 - The vertex slots alternate between the two banks (run `rti_top_slot_order`): without a head start for the

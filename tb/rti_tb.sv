@@ -1743,8 +1743,11 @@ module rti_tb;
       ray_item stream[20];
       subtriangle first;
       subtriangle later;
+      subtriangle oldest;
+      subtriangle wanted;
       int early;
       logic [15:0] t;
+      logic [15:0] base;
       power_on(20, 10);
       write_ok(ADDR_WAIT_LIMIT, 300, "r2 wait limit");
       expect_read(ADDR_WAIT_LIMIT, 300, "r2 wait limit");
@@ -1889,6 +1892,33 @@ module rti_tb;
       if (early > 2) fail($sformatf("r2: %0d rays were taken behind a waiting one before its subtriangle was resident",
                                     early));
       check_counters("r2 full rate into a wait");
+
+      // a match closes the oldest open subtriangle from every later table entry
+      // Each pass starts from a core reset, so the oldest subtriangle is in entry 0 and the match in entry distance.
+      // The ray waits for a subtriangle that is cut after beat 3, which closes nothing, and the subtriangles sent
+      // next are older than its tag, so they are closed as they arrive and free their slots while entry 0 stays
+      // open. Only the match then closes entry 0, and a late ray for it must fail at once.
+      for (int distance = 1; distance < 16; distance++) begin
+        core_reset_pulse(20);
+        wait_core_ready();
+        base = 16'h7000 + 16'(32 * distance);
+        oldest = make_subtriangle(base, 0);
+        wanted = make_subtriangle(base + 16, 0);
+        send_subtriangle(oldest);
+        send_rays_for(oldest, 2);
+        for (int k = 0; k < 4; k++) push_beat(wanted.beat(k));
+        while (beat_queue.size() > 0) @(core_tick);
+        waiting = send_ray(aim_ray(wanted, $urandom_range(15), AIM_INSIDE), 0, 1);
+        wait_taken(waiting);
+        core_cycles(20);
+        for (int n = 1; n < distance; n++) send_subtriangle(make_subtriangle(base + 16'(n), 0));
+        send_subtriangle(wanted);
+        item = send_ray(aim_ray(oldest, $urandom_range(15), AIM_INSIDE), 0, 2);
+        drop_low += distance - 1;
+        drop_high += distance - 1;
+        drain(20000, $sformatf("r2 closed from entry %0d", distance));
+        check_counters($sformatf("r2 closed from entry %0d", distance));
+      end
     endtask
 
     // No handshake on a disabled port for a while, with both ports offered

@@ -342,3 +342,13 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      -
      -
      - 87,604 cells synthesized
+   * - ``rti_top_mutants_below_match``
+     - top
+     - bench run ``r2`` closes entry 0 from each later entry after a cut subtriangle: mutants 29 of 30 and 20 of
+       20 in control; the survivor is a constant select in the tile's leading-zero count
+     -
+     -
+     -
+     -
+     -
+     -

@@ -63,7 +63,7 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 | hold | 0 at every corner | tile +0.85 ps at FF at sign-off; top -75.9 ps at SS, -72.5 ps at TT and -74.0 ps at FF (hit_ready into the result stage's record_sent) at sign-off (routed v7 before its ECO) | `rti_tile_v6`, `rti_top_v7` |
 | ray-triangle tests per tile-cycle | 100% | 100% with the decoder ahead; 97.0% without (open) | bench `workload`, `rti_top_slot_order` |
 | ray entry to hit record | at most 110 cycles | 106 | bench `workload` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff `--only mutants` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the survivor is a constant select) | `rti_top_mutants_below_match` |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% (100% of 1,063 lines and 405 branches on the present RTL) | `rti_tile_v6`, `rti_top_v6`, `rti_top_intake_stage` |
 | tile cells | estimate 24,000, limit 48,000 | 50,819 synthesized; 59,088 in the routed tile after its ECO; signoff `size` passes | `rti_tile_v6` |
 | top cells of its own | estimate 16,000, limit 32,000 | 97,129 in the routed top, buffers and ties aside (signoff `size`, open); 115,632 cells in all in routed v7 before its ECO; 107,853 synthesized | `rti_top_v7` |

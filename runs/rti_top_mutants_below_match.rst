@@ -29,7 +29,8 @@ stays a survivor.
 
 .. code-block:: text
 
-   PASS  mutants  all 96.667 % (at least 85), 29 of 30 caught; control 100 % (at least 70), 20 of 20 caught
+   all pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   control pass 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
 
 Every bench run passes on the unchanged RTL (rate 100.0%, latency 106 cycles). The mutant check took 1,643 s.
 More mutants are marked hung than before, which counts as caught. Not run: the check with a draw other than the

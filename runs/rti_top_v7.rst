@@ -169,6 +169,20 @@ pass went on past the machine's memory, grew to 73 GB in all and spent its time 
 at 50%. The route now ends after iteration 6 (commit ``2bafbdc``), whose 46 violations it had reached in both
 routes, and ran again from the same repair.
 
+The fourth route ended as set, in 2 h 23 min on eight threads (2 h 15 min in detailed routing, 40.1 GB at its
+peak), with the CI rehearsal and clock-tree trials sharing the machine for its first two hours:
+
+.. code-block:: text
+
+   pass          0       1      2      3    4    5    6
+   violations    51305   7798   7478   414  70   46   46
+   [INFO DRT-0267] cpu time = 16:41:50, elapsed time = 02:15:30, memory = 33492.30 (MB), peak = 40117.84 (MB)
+
+The 46 are all on M3 between a supply and a signal in the west end: 44 spacing and 2 shorts (VDD against a
+loader net and a shear-divider net), 41 of them on scan-enable leaf nets. They sit at rail-feed stacks other
+than the 35 that the ECO took out, so taking out stacks under the router's markers only moves them. The feeds'
+M3 landings need a keep-out for signals, or another layer, in the floorplan stage; not done yet.
+
 Flat timing of routed v7 before its ECO
 ---------------------------------------
 

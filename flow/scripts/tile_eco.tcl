@@ -7,6 +7,8 @@
 # 5_4_eco.odb for eco_route.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
+# Repair keeps to the flow's cells, as in the top's ECO.
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 

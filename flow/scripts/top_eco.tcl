@@ -32,6 +32,10 @@ foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
 read_db $results/5_3_fillcell.odb
+# The session reads its own Liberty, so the flow's don't-use list is set here. Without it the repair below buffered
+# long wires with HB1xp67 delay cells: in routed v7 after its ECO one drove four input-port loads with a 0.71 ns
+# slew, and vtx_data[1] missed setup by 396.5 ps at SS (run rti_top_v7).
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -214,3 +214,106 @@ v6). lsu_in into the north tiles misses hold by up to 27.5 ps at FF, as on v6 (3
 Shift mode meets setup across the hierarchy (the first shift SDC fix read +179.3 ps on routed v6); its misses are
 the func mode's hold misses. ``drc`` ran on this database on six threads beside flat timing and was stopped with
 350 of its 672 windows done, since it could not end within the session; it has no verdict on v7.
+
+Sign-off after the ECO
+----------------------
+
+``make rti_top-from-finish`` wrote the post-ECO database and GDS (9 min). ``signoff run`` with every check but
+``drc``, ``--record`` and the tile's report of its sign-off on the present RTL ran from a clone at commit
+``4a920c6``, whose RTL and testbench are those the database was built from (1 h 11 min on six threads, beside
+``drc``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL rti_top (not signed off): 21 passed; failed: lvs; open: size, routing, ir, slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, faults, record; not run: drc
+   FAIL  lvs      shorts: 1 shorts: VDD to u_launch/u_loader/net22223 to u_ray_intake/u_convert/u_shear_divider/_09931_
+   OPEN  routing  rules/Metal_Spacing/M3: 44; rules/Short/M3: 2 (VDD and a signal at 42.314 127.710 um and
+                  at 106.826 27.810 um)
+   OPEN  ir       drop/VDD 2.2703 % (at most 2.25), 15.9 mV at u_tile[0] (189.621, 73.392); VSS 2.0216 % passes
+   OPEN  slack    setup/func/SS -0.39654 ns, vtx_data[1] to u_vtx_intake/beat_q[257]; 341 of 39135 endpoints
+                  miss, by 18.11 ns in all; TT -0.12397 ns (4 endpoints); FF met (+0.006714 ns)
+                  hold/func/SS -0.084015, TT -0.0694, FF -0.064127 ns, vtx_data[3] to u_vtx_intake/beat_q[3];
+                  462 of 39130 endpoints miss at FF; shift mode: setup met, hold as in func
+   OPEN  clocks   port_skew SS 0.058531 ns (at most 0.044445), u_vtx_intake/beat_q[0] at 0.9267, mean 0.8681,
+                  4 of 883; TT 0.057126, FF 0.055694; clock-pin slew 51.817 ps at TT passes
+   OPEN  electrical  slew SS: 79 pins over, worst eco_hold_17129050/A 0.8195 ns (at most 0.32); TT 33, FF 20;
+                  capacitance: 2 pins, wire28877/Y 36.13 fF (at most 23.04)
+   figures: power_mw=500.19 setup_slack_ns=-0.396543 hold_slack_ns=-0.084015 placed_cells=118745
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - before the ECO
+     - after the ECO
+   * - setup at SS (worst, endpoints, total)
+     - -361.4 ps, 542, -52.92 ns
+     - -396.5 ps, 341, -18.11 ns
+   * - setup at TT, FF
+     - -117.1 ps, -22.5 ps
+     - -124.0 ps (4 endpoints), met
+   * - hold at SS, TT, FF
+     - -75.9, -72.5, -74.0 ps
+     - -84.0, -69.4, -64.1 ps
+   * - hold endpoints missing at FF
+     - 1,047
+     - 462
+   * - port registers beyond 44.4 ps at SS
+     - 4 of 883, up to 58.6 ps
+     - 4 of 883, up to 58.5 ps
+   * - clock-pin slew at TT
+     - 96.1 ps (13 pins)
+     - 51.8 ps, passes
+   * - slew at SS, pins over
+     - 118
+     - 79
+   * - router violations
+     - 35
+     - 46 (2 shorts)
+   * - IR drop, VDD
+     - 2.270%
+     - 2.270%
+
+The ECO's own estimate (setup -24.1 ps, hold -0.8 ps) did not hold. The worst setup path now runs from
+``vtx_data[1]`` through ``wire28877``, an HB1xp67 delay cell that the ECO's ``repair_design`` put on a long wire
+with four loads (36.1 fF, 0.71 ns slew, 226 ps), and then through the first of four hold buffers at the endpoint,
+whose input slew makes it 295 ps. The ECO session reads its own Liberty and did not set the flow's don't-use
+list, so repair took eight HB1xp67 cells as wire buffers. Both ECO stages now set it (commit ``7cfd08b``). The
+worst hold is the next bit of the same bus. The LVS short and the routing markers are the route's 46 above.
+
+The project's own checks on the post-ECO database (``make check-skew-top``, ``check-pin-offset``,
+``check-floorplan-top``, two threads each):
+
+.. code-block:: text
+
+   insertion     76756 registers  min   820.4  max   955.3  mean   888.0 ps (limit 595.0)     (SS)
+   skew         135.0 ps (limit 100.0)
+   insertion     76756 registers  min   530.8  max   630.4  mean   580.5 ps (limit 595.0)     (FF)
+   skew         99.6 ps (limit 100.0)
+   total    11346 connections  offset total 0.000 um
+   check_floorplan rti_top 6_final.odb: 118745 cells, SLVT 0.4%, ... utilization 44.8% of 49948 um2 ... PASS
+
+The ECO's clock rematch took the west end from 987.0 to 938.0 ps, so the top's flops now sit at 820.4 to 930.5
+ps at SS and the SRAMs at up to 933.3 ps; the tiles' registers are where they were (834.0 to 955.3 ps, against
+832.4 to 953.7 ps), and the latest register is now a tile's. Skew meets 100 ps at FF (99.6 ps) and misses it at SS (135.0 ps).
+
+Flat timing (``make RTI_CORES=2 flat-timing RTI_ABSTRACT_SOURCE=6_final``, the project's extraction, the tile of
+run ``rti_tile_v6``):
+
+.. code-block:: text
+
+   func SS  whole design setup -428.4 ps (u_vtx_intake/beat_q[257]), hold -56.1 ps (u_vtx_intake/beat_q[3])
+            hops: setup at least 365.7 ps (3->4), hold at least 46.4 ps (11->12); turn setup 221.9, hold 236.1
+            entry ->0 setup 41.2 ps, hold -1.5 ps (u_launch/lead_out[36] to u_tile[0]/lead_q[36])
+            lsu_in hold at least 10.3 ps (->8)
+   func FF  whole design setup -17.1 ps, hold -42.7 ps; hops hold at least 1.5 ps (11->12); turn hold 134.9
+            entry ->0 hold -20.8 ps; lsu_in hold -0.1 ps (->15) and -0.9 ps (->12), the rest at least 0.1 ps
+   shift    setup +179.0 ps at SS and +510.8 ps at FF; hold as in func
+
+Every tile-to-tile hop and the turn meet setup and hold at SS and FF. The ECO's hold buffers at the tiles' bus
+inputs brought lsu_in from -27.5 ps to -0.9 ps at FF, and the entry into tile 0 now misses hold by 20.8 ps at FF
+(16.0 ps of margin before the ECO).
+
+Not run on the post-ECO database: the scan shift simulation (about two hours on one thread; its chains are those
+of the pre-ECO netlist, which passed). ``drc``: see below.

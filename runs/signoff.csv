@@ -15,16 +15,16 @@ rti_tile,timed_endpoints,21221
 rti_tile,wire_length_um,292928
 rti_top,bench_latency_cycles,106
 rti_top,bench_test_rate_pct,100
-rti_top,cell_area_um2,15694
+rti_top,cell_area_um2,15921.9
 rti_top,core_area_um2,318325
 rti_top,die_area_um2,327312
 rti_top,excepted_endpoints,1224
 rti_top,exceptions,13
-rti_top,hold_slack_ns,-0.075856
+rti_top,hold_slack_ns,-0.084015
 rti_top,max_delays_ns,0.8889
 rti_top,period_ns,0.8889
-rti_top,power_mw,499.766
-rti_top,setup_slack_ns,-0.361391
+rti_top,power_mw,500.188
+rti_top,setup_slack_ns,-0.396543
 rti_top,synth_cells,107833
 rti_top,timed_endpoints,93165
-rti_top,wire_length_um,853597
+rti_top,wire_length_um,865030

@@ -302,13 +302,15 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      - the present RTL (ray port stage) and flow (rail feeds, scan-enable spine): 884 port registers, within 35.1
        ps of their mean after the clock tree by estimate; routed, before its ECO: sign-off without drc SIGNOFF FAIL,
        20 pass (lvs and levels fail only on their stale pending rows); shift mode met; IR 2.270%; skew 175.2 ps at
-       SS and 121.1 ps at FF; scan shift PASS; flat: every hop and the turn met, lsu_in hold -27.5 ps at FF; the
-       ECO's route ended by the kernel at 49 GB in its eighth pass
-     - -361.4 (sign-off, SS)
-     - -52,920
-     - -75.9 (sign-off, SS)
+       SS and 121.1 ps at FF; scan shift PASS; flat: every hop and the turn met, lsu_in hold -27.5 ps at FF.
+       After its ECO (route ended after iteration 6): SIGNOFF FAIL, 21 pass, lvs fails on a router short at a
+       rail-feed stack; setup -396.5 ps from an HB1xp67 wire buffer of the ECO's repair, 341 endpoints; skew
+       135.0 ps at SS and 99.6 ps at FF; flat: every hop and the turn met, entry hold -20.8 ps at FF
+     - -361.4 before the ECO, -396.5 after (sign-off, SS)
+     - -52,920 before, -18,110 after
+     - -75.9 before, -84.0 after (sign-off, SS)
      - 0
-     - 35 router violations
+     - 35 router violations before, 46 after
      - 1,114.944 x 293.568 die, 327,312
    * - ``rti_top_clock_v7c``
      - top

@@ -9,7 +9,7 @@ slave. The load-store unit's 512-bit return bus passes through the tiles from th
 
 ![the routed top](runs/rti_top_routed.png)
 
-The routed top of run `rti_top_v7` (before its ECO): the west end with its two SRAM columns, two rows
+The routed top of run `rti_top_v7` (after its ECO): the west end with its two SRAM columns, two rows
 of eight tiles with the row channel between them, and the turn region at the east end; the M7 to M9 supply
 straps cover the picture. The routed tile is in `runs/rti_tile_routed.png` (run `rti_tile_v6`), the top after its
 clock tree in `runs/rti_top_clock_tree.png`.
@@ -21,25 +21,25 @@ clock tree in `runs/rti_top_clock_tree.png`.
   `signoff run` with `--record` reads SIGNOFF PASS (25 checks pass). The port registers lie within 43.98 ps of the
   mean at SS, against 44.44 ps. Setup is +14.7 ps at SS, hold +0.85 ps at FF, and the tile's own skew check reads
   81.6 ps at SS and 52.6 ps at FF.
-- Top: run `rti_top_v7` built the top from synthesis on the present RTL (the ray port behind a register stage, the
-  sent-record events registered: run `rti_top_intake_stage`, rate 100.0%, latency 106 cycles) and flow (rail
-  feeds in the floorplan, scan-enable spine, the shift SDC's crossing bound from core_clk's registers), and routed
-  it: 35 router violations, all M3 spacing at supply via stacks. Its sign-off before the ECO, without `drc`:
-  SIGNOFF FAIL, 20 checks pass. `lvs` and `levels` pass in substance (no short; the tile's report is of the
-  present RTL) and failed only on their stale pending rows, now removed. Shift mode meets setup (-4.79 ns on
-  routed v6); 2 scan-enable inputs are just over the slew limit (37 on v6); IR is 2.270% against 2.25% (5.47%
-  on v6 without the rail feeds). Setup is -361.4 ps at SS (a hold delay cell of the flow's hold repair on a
-  shared net), hold -75.9 ps, 118 pins over the slew limit, port registers up to 58.6 ps from the mean.
-- The top's own checks on routed v7 before its ECO: skew 175.2 ps at SS and 121.1 ps at FF, insertion 1,007.6 ps
-  at SS and 665.5 ps at FF (routed v6: 143.3, 90.3, 957.9 and 614.2 ps), pin offsets 0.000 um over 11,346
-  connections, the floorplan check passes, and the scan shift simulation flushes every chain (PASS). Flat timing
-  in func mode meets every hop and the turn at SS and FF (hold at least 2.5 ps at FF, hop 11 to 12); lsu_in into
-  the north tiles misses hold by up to 27.5 ps at FF. The kit's DRC deck
-  found nothing in the judged rules on 672 of the die's 3,360 windows of routed v6; `drc` on v7 was stopped unfinished, 350 of its 672 windows done.
-- The ECO of routed v7 reached setup -24.1 ps and hold -0.8 ps by its own estimate; its first detailed route
-  stopped on six idle port-window delay cells, which the ECO now takes out; its second and third routes left 46
-  violations after iteration 6 and grew past the machine's memory in iteration 7, the router's stubborn-tiles
-  pass. The ECO's route now ends after iteration 6 (record `rti_top_v7`).
+- Top: run `rti_top_v7` built the top from synthesis on the RTL before the SRT dividers (the ray port behind a
+  register stage, the sent-record events registered: run `rti_top_intake_stage`) and the flow of that time (rail
+  feeds in the floorplan, scan-enable spine), routed it, and took it through its ECO. The ECO's detailed route
+  ends after iteration 6, since its stubborn-tiles pass outgrew the machine's memory twice. Sign-off of the
+  post-ECO database, without `drc`: SIGNOFF FAIL, 21 checks pass. `lvs` fails on one short, VDD against two
+  signal nets on M3 at rail-feed stacks, which are also 2 of the route's 46 violations (all M3, supply against
+  signal, in the west end). Setup is -396.5 ps at SS (341 endpoints, -18.11 ns in all; -52.92 ns before the
+  ECO) and met at FF; the worst path runs through an HB1xp67 wire buffer that the ECO's repair took because its
+  session had no don't-use list, which both ECO stages now set. Hold is -84.0 ps at SS and -64.1 ps at FF on the
+  vertex intake's input bus (462 endpoints at FF, 1,047 before the ECO). The clock-pin slew now passes (51.8
+  ps); 4 port registers stay up to 58.5 ps from the mean; 79 pins are over the slew limit at SS; IR is 2.270%
+  against 2.25%; shift mode meets setup.
+- The top's own checks after the ECO: skew 135.0 ps at SS and 99.6 ps at FF, insertion 955.3 ps at SS and 630.4
+  ps at FF (175.2, 121.1, 1,007.6 and 665.5 ps before the ECO), pin offsets 0.000 um over 11,346 connections, and
+  the floorplan check passes. Flat timing meets every hop and the turn at SS and FF (hold at least 1.5 ps at FF,
+  hop 11 to 12); the entry into tile 0 misses hold by 20.8 ps at FF and lsu_in by at most 0.9 ps. The scan
+  shift simulation passed on the pre-ECO netlist and was not run after the ECO. The kit's DRC deck found nothing
+  in the judged rules on 672 of the die's 3,360 windows of routed v6; `drc` on v7 after its ECO ran beside this
+  landing (record `rti_top_v7`).
 - Changes made since routed v7, not yet through the flow past the stage named: the three dividers are radix-2
   SRT dividers on a carry-save remainder, and the top synthesizes to 87,604 cells from 107,853 (record
   `rti_top_divider_srt`, synthesis); the top's trunk and H-tree repeat an SLVT BUFx12f every 130 um, which brings
@@ -59,23 +59,23 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile +14.7 ps at sign-off (routed, after its ECO); top -361.4 ps at sign-off, 542 endpoints, -117.1 ps at TT and -22.5 ps at FF (routed v7 before its ECO: a hold delay cell of the flow's hold repair on a shared net in the vertex intake's read path); routed v6 before its ECO read -65.8 ps | `rti_tile_v6`, `rti_top_v7`, `rti_top_v6` |
-| hold | 0 at every corner | tile +0.85 ps at FF at sign-off; top -75.9 ps at SS, -72.5 ps at TT and -74.0 ps at FF (hit_ready into the result stage's record_sent) at sign-off (routed v7 before its ECO) | `rti_tile_v6`, `rti_top_v7` |
+| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile +14.7 ps at sign-off (routed, after its ECO); top -396.5 ps at sign-off, 341 endpoints, -124.0 ps at TT and met at FF (routed v7 after its ECO: an HB1xp67 wire buffer of the ECO's repair on the vertex input bus); -361.4 ps before the ECO | `rti_tile_v6`, `rti_top_v7` |
+| hold | 0 at every corner | tile +0.85 ps at FF at sign-off; top -84.0 ps at SS, -69.4 ps at TT and -64.1 ps at FF (vtx_data into the vertex intake's beat registers), 462 endpoints at FF, at sign-off (routed v7 after its ECO) | `rti_tile_v6`, `rti_top_v7` |
 | ray-triangle tests per tile-cycle | 100% | 100% with the decoder ahead; 97.0% without (open) | bench `workload`, `rti_top_slot_order` |
 | ray entry to hit record | at most 110 cycles | 106 | bench `workload` |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the survivor is a constant select) | `rti_top_mutants_below_match` |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% (100% of 1,063 lines and 405 branches on the present RTL) | `rti_tile_v6`, `rti_top_v6`, `rti_top_intake_stage` |
 | tile cells | estimate 24,000, limit 48,000 | 50,819 synthesized; 59,088 in the routed tile after its ECO; signoff `size` passes | `rti_tile_v6` |
-| top cells of its own | estimate 16,000, limit 32,000 | 97,129 in the routed top, buffers and ties aside (signoff `size`, open); 115,632 cells in all in routed v7 before its ECO; 107,853 synthesized | `rti_top_v7` |
-| clock insertion delay | at most 595 ps | tile mean 276.3 ps at SS (320.0 ps at the latest register), 164.4 ps at FF (routed); top 1,007.6 ps at SS and 665.5 ps at FF from the port to the last register, tiles included (mean 896.6 ps at SS; routed v7 before its ECO; routed v6 read 957.9 and 614.2 ps) | `rti_tile_v6`, `rti_top_v7` |
-| clock skew | at most 100 ps | tile 81.6 ps at SS, 52.6 ps at FF (routed); top 175.2 ps at SS and 121.1 ps at FF over 76,756 registers (routed v7 before its ECO: the top's flops 868.5 to 1,005.9 ps at SS, the SRAMs up to 1,007.6 ps, the tiles' pins 593.9 to 633.7 ps); routed v6 read 143.3 and 90.3 ps | `rti_tile_v6`, `rti_top_v7` |
+| top cells of its own | estimate 16,000, limit 32,000 | 97,129 in the routed top, buffers and ties aside (signoff `size`, open); 118,745 cells in all in routed v7 after its ECO; 107,853 synthesized; 87,604 synthesized with the SRT dividers (not yet placed) | `rti_top_v7`, `rti_top_divider_srt` |
+| clock insertion delay | at most 595 ps | tile mean 276.3 ps at SS (320.0 ps at the latest register), 164.4 ps at FF (routed); top 955.3 ps at SS and 630.4 ps at FF from the port to the last register, tiles included (mean 888.0 ps at SS; routed v7 after its ECO); about 692 ps at SS by placement estimate with the faster trees at both levels (not yet routed) | `rti_tile_v6`, `rti_top_v7`, `rti_top_clock_v7c`, `rti_tile_clock_v7` |
+| clock skew | at most 100 ps | tile 81.6 ps at SS, 52.6 ps at FF (routed); top 135.0 ps at SS and 99.6 ps at FF over 76,756 registers (routed v7 after its ECO: the top's flops 820.4 to 930.5 ps at SS, the SRAMs up to 933.3 ps, the tiles' pins 595.5 to 635.3 ps); 175.2 and 121.1 ps before the ECO | `rti_tile_v6`, `rti_top_v7` |
 | port flop offset in the tile | inputs 30 ps before outputs at FF | 34.9 ps between the group means at FF (routed v6, sta with sign-off's parasitics); port registers within 43.98 ps of the mean at SS, 35.35 ps at TT and 30.24 ps at FF, against sign-off's 44.44 ps | `rti_tile_v6` |
 | SLVT share | at most 28% | tile 12.1%, top 0.4% (routed) | `rti_tile_v6`, `rti_top_v7` |
-| utilization | tile 58%, top 52% | tile 52.7%, top 44.4% of the west end, turn and strips (routed v7, before its ECO) | `rti_tile_v6`, `rti_top_v7` |
-| power at the workload | | tile 25.95 mW at TT (16.6 internal, 9.2 switching, 0.12 leakage; 7.45 in the clock network); top 499.8 mW at TT (routed v7 before its ECO; 499.1 mW on routed v6, the 16 tiles and 4 SRAMs 448.0 mW of it, the clock network 16.1 mW) | `rti_tile_v6`, `rti_top_v7`, `rti_top_v6` |
-| IR drop | tile 0.75%, top 2.25% | tile 0.30% (2.13 mV); top 2.270% on VDD (15.9 mV, in tile 0) and 2.02% on VSS with the rail feeds in the floorplan (routed v7 before its ECO); 5.47% without them (routed v6) | `rti_tile_v6`, `rti_top_v7`, `rti_top_v6` |
+| utilization | tile 58%, top 52% | tile 52.7%, top 44.8% of the west end, turn and strips (routed v7, after its ECO) | `rti_tile_v6`, `rti_top_v7` |
+| power at the workload | | tile 25.95 mW at TT (16.6 internal, 9.2 switching, 0.12 leakage; 7.45 in the clock network); top 500.2 mW at TT (routed v7 after its ECO; the SRAMs and tiles 447.6 mW of it, the clock network 16.7 mW) | `rti_tile_v6`, `rti_top_v7` |
+| IR drop | tile 0.75%, top 2.25% | tile 0.30% (2.13 mV); top 2.270% on VDD (15.9 mV, in tile 0) and 2.02% on VSS with the rail feeds in the floorplan (routed v7 after its ECO); 5.47% without them (routed v6) | `rti_tile_v6`, `rti_top_v7`, `rti_top_v6` |
 | pin offsets | 0 | 0.000 um over 11,346 connections (routed top) | `rti_top_v7` |
-| flat timing, hops | met | routed v7 before its ECO: every hop and the turn meet setup (at least 222.2 ps at SS, the turn) and hold (at least 2.5 ps at FF, hop 11 to 12) in func mode; the entry into tile 0 meets hold (16.0 ps at FF); lsu_in into the north tiles misses hold by up to 22.5 ps at SS and 27.5 ps at FF; the design: setup -361.4 ps at SS and -22.5 ps at FF, hold -94.0 ps at SS and -82.4 ps at FF (record_sent) | `rti_top_v7` |
+| flat timing, hops | met | routed v7 after its ECO: every hop and the turn meet setup (at least 221.9 ps at SS, the turn) and hold (at least 1.5 ps at FF, hop 11 to 12) in func mode; the entry into tile 0 misses hold by 1.5 ps at SS and 20.8 ps at FF; lsu_in hold at least -0.9 ps at FF; the design: setup -428.4 ps at SS and -17.1 ps at FF, hold -56.1 ps at SS and -42.7 ps at FF (vtx_data into the beat registers) | `rti_top_v7` |
 
 Both cell counts are far above the estimates. The tile's count is dominated by its eleven Booth multipliers and
 their buffering, and the top's by the conversion and result dividers. They are reported as they are; nothing was
@@ -87,11 +87,11 @@ eight tile columns, which two rows of six or seven tiles cannot carry. That conf
 ### RTL freeze and proposed outlines
 
 RTL freeze is not declared. The top's `rtl`, `equiv`, `bench`, `coverage` and `mutants` checks pass on the routed
-netlist of run `rti_top_v7`, which carries the last RTL changes: the ray port behind a register stage and the
-sent-record events registered in the result stage (run `rti_top_intake_stage`), made since the input paths behind
-them missed setup after the clock tree of run `rti_top_v6`. The runs still call for RTL change: the top's own
-cells are twice the `size` limit (97,129 against 48,000, mostly the conversion and result dividers and the
-launcher's projections), and the rate without head start is 97.0%. Coverage stays out of CI until freeze.
+netlist of run `rti_top_v7`. The RTL has changed since: the three dividers are SRT dividers (record
+`rti_top_divider_srt`), which the flow has not yet taken past synthesis, and the testbench's run `r2` has a new
+case (record `rti_top_mutants_below_match`). The runs still call for RTL change: the top's own cells stay far
+above the `size` limit (87,604 synthesized with the SRT dividers, against 48,000 after routing), and the rate
+without head start is 97.0%. Coverage stays out of CI until freeze.
 
 The outlines that the routed areas give, by the plan's rules (arithmetic not scripted, from the figures of the runs
 named):

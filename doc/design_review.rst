@@ -62,7 +62,10 @@ come from a second reading of the plan and the requirements. A run named here is
        ``rti_top_v6``): tile clock pins 583.1 to 613.0 ps at SS, insertion 957.9 ps at SS and 614.2 ps at FF,
        skew 143.3 ps at SS and 90.3 ps at FF; on routed v7 before its ECO (run ``rti_top_v7``): tile clock pins
        593.9 to 633.7 ps at SS, insertion 1,007.6 ps at SS and 665.5 ps at FF, skew 175.2 ps at SS and 121.1 ps at
-       FF, the west end's SRAMs the latest sinks; open
+       FF, the west end's SRAMs the latest sinks; after its ECO insertion 955.3 ps at SS and 630.4 ps at FF, skew
+       135.0 ps at SS and 99.6 ps at FF; SLVT repeaters every 130 um on the trunk and H-tree put the tile clock
+       pins at 461 ps at SS by estimate (run ``rti_top_clock_v7c``), and 30-flop SLVT leaves in the tile its latest
+       register 244.8 ps after the pin (run ``rti_tile_clock_v7``), about 692 ps in all, not yet routed; open
    * - R7
      - top utilization counted over the free west-end area read 14%, whatever the width
      - serious
@@ -70,7 +73,7 @@ come from a second reading of the plan and the requirements. A run named here is
      - ``make check-floorplan-top``: 41.9% placed (run ``rti_top_placed``), 45.7% of 49,731 um2 after the clock
        tree (run ``rti_first_full_pass``) and on the routed top v2 (run ``rti_top_eco``); 45.2% on the routed top
        v5 (run ``rti_top_v5``), 46.1% after its ECO (run ``rti_top_v5_eco``); 44.4% of 49,948 um2 on the routed
-       top v7 before its ECO (run ``rti_top_v7``)
+       top v7 before its ECO and 44.8% after it (run ``rti_top_v7``)
    * - R8
      - ``hold`` froze the launch registers but not the SRAM read, so a ray or load beat was lost on release
      - serious
@@ -84,7 +87,7 @@ come from a second reading of the plan and the requirements. A run named here is
        (runs ``rti_own_checks_first``, ``rti_first_full_pass``); seen to fail on a tile moved by one track
        (``tests/cases/check_pin_offset_moved_tile.tcl``); 0.000 um over the same 11,346 connections on the routed
        top v2 (run ``rti_top_eco``), on the routed top v5 (run ``rti_top_v5``) and after its ECO (run
-       ``rti_top_v5_eco``), and on the routed top v7 (run ``rti_top_v7``)
+       ``rti_top_v5_eco``), and on the routed top v7 before and after its ECO (run ``rti_top_v7``)
    * - R10
      - three logic cycles a tile could not hold projection, edge functions and distance at SS
      - fatal to the clock target
@@ -99,7 +102,7 @@ come from a second reading of the plan and the requirements. A run named here is
      - routed tile 52.7% by ``make check-floorplan-tile`` and signoff (runs ``rti_tile_v4_signoff``,
        ``rti_tile_v5_eco``); the outline that 58% of the routed area gives is proposed in the README; routed top
        v2 45.7% of its free area (run ``rti_top_eco``), routed top v5 45.2% (run ``rti_top_v5``), 46.1% after its
-       ECO (run ``rti_top_v5_eco``), routed top v7 44.4% before its ECO (run ``rti_top_v7``)
+       ECO (run ``rti_top_v5_eco``), routed top v7 44.4% before its ECO and 44.8% after it (run ``rti_top_v7``)
    * - R12
      - the top's IR share failed with one source point a bump
      - serious
@@ -112,7 +115,8 @@ come from a second reading of the plan and the requirements. A run named here is
        SRAM columns, the worst at its clock delay chain by the west edge (run ``rti_top_v5_signoff``); with the ECO's
        stacks under the SRAM halos, routed v5 after its ECO reads 2.249% on VDD and 1.99% on VSS, and signoff
        ``ir`` passes the drop (run ``rti_top_v5_eco``); with the stacks in the floorplan stage, routed v7 before
-       its ECO reads 2.270% on VDD, in tile 0, and 2.02% on VSS (run ``rti_top_v7``); open
+       its ECO reads 2.270% on VDD, in tile 0, and 2.02% on VSS, and the same after its ECO (run ``rti_top_v7``);
+       open
    * - S1
      - the edge functions waited for the trailing group, leaving three cycles for them and the distance
      - fatal to the clock target

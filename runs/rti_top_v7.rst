@@ -315,5 +315,19 @@ Every tile-to-tile hop and the turn meet setup and hold at SS and FF. The ECO's 
 inputs brought lsu_in from -27.5 ps to -0.9 ps at FF, and the entry into tile 0 now misses hold by 20.8 ps at FF
 (16.0 ps of margin before the ECO).
 
+``signoff run --only drc`` on six threads, from the same clone, beside the sign-off above (1 h 49 min):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6531 s
+   pass gds/wires 0 wires, vias or pins of the database are missing from the GDS
+   pass gds/cells 0 cells differ between the GDS and the database
+   pass deck ran 258 rules
+   note: the deck ran on 672 of the die's 3360 windows; --seed draws others
+   note: 959616 markers lie in 19 rules that stock blocks break too, and are not judged
+
+So ``drc`` has a verdict on v7 for the first time: it passes on its 672 windows. The deck's judged rules do not
+flag the router's 46 M3 markers, which ``routing`` and ``lvs`` report.
+
 Not run on the post-ECO database: the scan shift simulation (about two hours on one thread; its chains are those
-of the pre-ECO netlist, which passed). ``drc``: see below.
+of the pre-ECO netlist, which passed).

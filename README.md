@@ -38,8 +38,8 @@ clock tree in `runs/rti_top_clock_tree.png`.
   the floorplan check passes. Flat timing meets every hop and the turn at SS and FF (hold at least 1.5 ps at FF,
   hop 11 to 12); the entry into tile 0 misses hold by 20.8 ps at FF and lsu_in by at most 0.9 ps. The scan
   shift simulation passed on the pre-ECO netlist and was not run after the ECO. The kit's DRC deck found nothing
-  in the judged rules on 672 of the die's 3,360 windows of routed v6; `drc` on v7 after its ECO ran beside this
-  landing (record `rti_top_v7`).
+  in the judged rules on 672 of the die's 3,360 windows of routed v6, and `drc` passes on its 672 windows of v7
+  after its ECO (record `rti_top_v7`).
 - Changes made since routed v7, not yet through the flow past the stage named: the three dividers are radix-2
   SRT dividers on a carry-save remainder, and the top synthesizes to 87,604 cells from 107,853 (record
   `rti_top_divider_srt`, synthesis); the top's trunk and H-tree repeat an SLVT BUFx12f every 130 um, which brings

@@ -326,8 +326,9 @@ inputs brought lsu_in from -27.5 ps to -0.9 ps at FF, and the entry into tile 0 
    note: the deck ran on 672 of the die's 3360 windows; --seed draws others
    note: 959616 markers lie in 19 rules that stock blocks break too, and are not judged
 
-So ``drc`` has a verdict on v7 for the first time: it passes on its 672 windows. The deck's judged rules do not
-flag the router's 46 M3 markers, which ``routing`` and ``lvs`` report.
+So ``drc`` has a verdict on v7 for the first time: it passes on its 672 windows. The windows are a fifth of the
+die, and we have not checked whether any holds one of the router's 46 M3 markers, which ``routing`` and ``lvs``
+report.
 
 Not run on the post-ECO database: the scan shift simulation (about two hours on one thread; its chains are those
 of the pre-ECO netlist, which passed).

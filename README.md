@@ -134,8 +134,8 @@ OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the ASAP7 platf
 
 `make ci` runs `signoff run --only lock,design,bench,mutants`, the tile bench, the tile's flow through global
 placement with the project's placement and floorplan checks, `signoff run --early` on each level, and the
-four-state check. From a fresh clone of commit `65cea21` it passed in 43 minutes (2,551 s) on three cores, with an
-empty HOME and other runs sharing the machine.
+four-state check. From a fresh clone of commit `dba01ae` it passed in 53 minutes on three cores, with an empty
+HOME and a drc run and a detailed route sharing the machine; its mutant check caught 29 of 30 and 20 of 20.
 Coverage joins it at RTL freeze, which has not been declared.
 
 `signoff` is a required tool: it is the project's sign-off, and only its SIGNOFF PASS counts. The project's own

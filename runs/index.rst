@@ -354,3 +354,13 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      -
      -
      -
+   * - ``rti_tile_v7``
+     - tile
+     - v6's placement with the faster clock tree through detailed route: port registers' mean 264.7 ps at SS
+       (345.0), 1,801 hold buffers (4,109), 0 router violations; no ECO or sign-off yet
+     - +2.2 (estimate)
+     -
+     -
+     - 0
+     - 0 router violations
+     -

@@ -30,7 +30,7 @@ this time. It ran beside the top's ECO route and sign-off.
      - met with its 20 ps margin
      - +2.2 ps, short of the 20 ps margin
    * - detailed-route violations
-     - (see its record)
+     - 0
      - 0
 
 Not run: the tile's ECO, finish, sign-off, its views, and the top on them. The database is in the work folder only.

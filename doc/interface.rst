@@ -129,16 +129,23 @@ position ``2^s * (G + (i, j, k))``.
      - 0 to 15
    * - ``[4]``
      - exit edge
-     - edge shared with the next micro-triangle: 0 is B to C, 1 is C to A
+     - edge passed to the next micro-triangle: 0 is B to C, 1 is C to A
    * - ``[15:5]``, ``[26:16]``, ``[37:27]``
      - C x, y, z
      - the micro-triangle's new vertex
    * - ``[48:38]``, ``[59:49]``, ``[70:60]``
      - A x, y, z
      - beat 0 only: first vertex of the entry edge
+   * - ``[38]``
+     - entry
+     - beats 1 to 15: 0 when the micro-triangle shares the passed edge with the one before, 1 when it shares only one
+       of its vertices
+   * - ``[39]``
+     - shared vertex
+     - beats 1 to 15 with entry 1: 0 takes the passed edge's first vertex as A, 1 its second
    * - ``[81:71]``, ``[92:82]``, ``[103:93]``
      - B x, y, z
-     - beat 0 only: second vertex of the entry edge
+     - beat 0: second vertex of the entry edge; beats 1 to 15 with entry 1: the micro-triangle's second new vertex
    * - ``[119:104]``
      - tag
      - beat 0 only
@@ -152,11 +159,22 @@ position ``2^s * (G + (i, j, k))``.
      - reserved
      - stored, not used
 
-Bits 38 to 223 of beats 1 to 15 are stored and not used.
+Every other bit of beats 1 to 15 is stored and not used: bits 40 to 223 with entry 0, and bits 40 to 70 and 104 to
+223 with entry 1.
 
-Micro-triangle vertices follow from the chain. Triangle 0 is (A, B, C) of beat 0. Triangle k > 0 takes its entry edge
-(A, B) from the exit edge of triangle k-1, reversed: exit edge 0 gives (C, B) of triangle k-1, exit edge 1 gives
-(A, C). Its C is the C of beat k. The exit edge of beat 15 is not used.
+Micro-triangle vertices follow from the chain. Triangle 0 is (A, B, C) of beat 0. Triangle k > 0 gets the exit edge of
+triangle k-1 as a pair of vertices (P, Q): (C, B) of triangle k-1 for exit edge 0, (A, C) for exit edge 1. With entry
+0, triangle k is (P, Q, C). With entry 1, it is (P, B, C) for shared vertex 0 and (Q, B, C) for shared vertex 1, with
+B and C from beat k. The exit edge of beat 15 is not used.
+
+So any order in which every micro-triangle shares at least one vertex with the one before can be sent, the mesh's own
+order included. In the regular 4 by 4 subdivision, 10 micro-triangles point one way and 6 the other, and neighbours
+across an edge always point opposite ways, so every order of the 16 has at least three steps across a vertex alone.
+The decoder names the vertices so that the next micro-triangle's shared edge is B to C or C to A. A triangle entered
+across an edge shares A to B with the one before, so this is always the case there. In a triangle entered at a vertex,
+or in triangle 0, B and C (or all three) can be swapped to bring the shared edge to one of those two. The names also
+fix the barycentric weights of the hit record, which belong to B and C as sent. Every vertex of triangle k-1 is a
+first or second vertex of one of its two pairs, so an entry at any vertex can be named.
 
 Hit record
 ----------

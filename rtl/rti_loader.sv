@@ -186,6 +186,9 @@ module rti_loader (
   assign load.bank = beat_bank_q;
   assign load.index = beat_index_q;
   assign load.exit_edge = word[4];
+  assign load.vertex_entry = beat_index_q != 4'd0 && word[38];
+  assign load.shared_second = word[39];
+  assign load.vertex_b = word[103:71];
   assign load.vertex = word[37:5];
 
   assign edge_write = !freeze && beat_valid_q && beat_index_q == 4'd0;

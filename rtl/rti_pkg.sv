@@ -66,6 +66,9 @@ package rti_pkg;
     logic bank;
     logic [3:0] index;
     logic exit_edge;                            // 0: B to C, 1: C to A
+    logic vertex_entry;                         // shares only vertex A with the triangle before
+    logic shared_second;                        // with vertex_entry: A is the passed edge's second vertex
+    vertex_t vertex_b;                          // with vertex_entry: the second new vertex
     vertex_t vertex;
   } load_t;
 

@@ -68,8 +68,14 @@ module rti_tile (
   logic load_here;
   vertex_t vertex_0;
   vertex_t vertex_1;
+  vertex_t vertex_b_0;
+  vertex_t vertex_b_1;
   logic exit_edge_0;
   logic exit_edge_1;
+  logic vertex_entry_0;
+  logic vertex_entry_1;
+  logic shared_second_0;
+  logic shared_second_1;
 
   // A frozen beat is written once, at the edge that ends the freeze, so a ray frozen in cycle 0 beside it reads the
   // same triangle as it would without the freeze.
@@ -78,22 +84,35 @@ module rti_tile (
   always_ff @(posedge core_clk) begin
     if (load_here && !lead_q.load.bank) begin
       vertex_0 <= lead_q.load.vertex;
+      vertex_b_0 <= lead_q.load.vertex_b;
       exit_edge_0 <= lead_q.load.exit_edge;
+      vertex_entry_0 <= lead_q.load.vertex_entry;
+      shared_second_0 <= lead_q.load.shared_second;
     end
     if (load_here && lead_q.load.bank) begin
       vertex_1 <= lead_q.load.vertex;
+      vertex_b_1 <= lead_q.load.vertex_b;
       exit_edge_1 <= lead_q.load.exit_edge;
+      vertex_entry_1 <= lead_q.load.vertex_entry;
+      shared_second_1 <= lead_q.load.shared_second;
     end
   end
 
   // CYCLE 0: READ TRIANGLE, PERMUTE, OFFSETS (CYCLES 0 TO 2 IN THE PROJECTION)
   // The ray reads its triangle register here only, because a load may overwrite it in the next cycle.
   vertex_t vertex;
+  vertex_t vertex_b;
   logic exit_edge;
+  logic vertex_entry;
+  logic shared_second;
   projected_t vertex_c;
+  projected_t vertex_b_new;
 
   assign vertex = lead_q.ray.bank ? vertex_1 : vertex_0;
+  assign vertex_b = lead_q.ray.bank ? vertex_b_1 : vertex_b_0;
   assign exit_edge = lead_q.ray.bank ? exit_edge_1 : exit_edge_0;
+  assign vertex_entry = lead_q.ray.bank ? vertex_entry_1 : vertex_entry_0;
+  assign shared_second = lead_q.ray.bank ? shared_second_1 : shared_second_0;
 
   rti_project u_project (
     .clk(core_clk),
@@ -109,11 +128,30 @@ module rti_tile (
     .projected(vertex_c)
   );
 
+  // A triangle entered at a vertex projects its second new vertex B here.
+  rti_project u_project_b (
+    .clk(core_clk),
+    .enable(advance),
+    .vertex(vertex_b),
+    .axis(lead_q.ray.axis),
+    .flip(lead_q.ray.flip),
+    .shear_x(lead_q.ray.shear_x),
+    .shear_y(lead_q.ray.shear_y),
+    .origin_x(lead_q.ray.origin_x),
+    .origin_y(lead_q.ray.origin_y),
+    .origin_z(lead_q.ray.origin_z),
+    .projected(vertex_b_new)
+  );
+
   // LEADING PIPELINE
   lead_t lead_1;
   lead_t lead_2;
   logic exit_1;
   logic exit_2;
+  logic at_vertex_1;
+  logic at_vertex_2;
+  logic second_1;
+  logic second_2;
 
   always_ff @(posedge core_clk) begin
     if (advance) begin
@@ -121,6 +159,10 @@ module rti_tile (
       lead_2 <= lead_1;
       exit_1 <= exit_edge;
       exit_2 <= exit_1;
+      at_vertex_1 <= vertex_entry;
+      at_vertex_2 <= at_vertex_1;
+      second_1 <= shared_second;
+      second_2 <= second_1;
     end
     if (reset_q) begin
       lead_1.ray.valid <= 1'b0;
@@ -130,24 +172,32 @@ module rti_tile (
     end
   end
 
-  // CYCLE 2: EXIT EDGE INTO THE LEADING OUTPUT FLOPS
+  // CYCLE 2: TRIANGLE VERTICES, EXIT EDGE INTO THE LEADING OUTPUT FLOPS
+  projected_t vertex_a_2;
+  projected_t vertex_b_2;
+
+  assign vertex_a_2 = (at_vertex_2 & second_2) ? lead_2.edge_b : lead_2.edge_a;
+  assign vertex_b_2 = at_vertex_2 ? vertex_b_new : lead_2.edge_b;
+
   lead_t lead_out_q;
   projected_t vertex_a_3;
   projected_t vertex_b_3;
   projected_t vertex_c_3;
   logic exit_3;
+  logic at_vertex_3;
   logic tested_3;
 
   always_ff @(posedge core_clk) begin
     if (advance) begin
       lead_out_q.ray <= lead_2.ray;
       lead_out_q.load <= lead_2.load;
-      lead_out_q.edge_a <= exit_2 ? lead_2.edge_a : vertex_c;
-      lead_out_q.edge_b <= exit_2 ? vertex_c : lead_2.edge_b;
-      vertex_a_3 <= lead_2.edge_a;
-      vertex_b_3 <= lead_2.edge_b;
+      lead_out_q.edge_a <= exit_2 ? vertex_a_2 : vertex_c;
+      lead_out_q.edge_b <= exit_2 ? vertex_c : vertex_b_2;
+      vertex_a_3 <= vertex_a_2;
+      vertex_b_3 <= vertex_b_2;
       vertex_c_3 <= vertex_c;
       exit_3 <= exit_2;
+      at_vertex_3 <= at_vertex_2;
       tested_3 <= lead_2.ray.valid & lead_2.ray.test;
     end
     if (reset_q) begin
@@ -161,6 +211,9 @@ module rti_tile (
 
   // CYCLE 3: EDGE FUNCTION PRODUCTS
   // E_BC = B.x * C.y - B.y * C.x and E_CA = A.y * C.x - A.x * C.y, with the entry edge's coordinates Booth coded.
+  // E_AB = A.x * B.y - A.y * B.x is used only by a triangle entered at a vertex, which shares no edge function.
+  logic [SUM_BITS-1:0] sum_ab;
+  logic [SUM_BITS-1:0] carry_ab;
   logic [SUM_BITS-1:0] sum_bc;
   logic [SUM_BITS-1:0] carry_bc;
   logic [SUM_BITS-1:0] sum_ca;
@@ -194,6 +247,20 @@ module rti_tile (
     .carry(carry_ca)
   );
 
+  rti_booth_sum #(
+    .PRODUCTS(2),
+    .X_BITS(PROJ_BITS),
+    .Y_BITS(PROJ_BITS),
+    .WIDTH(SUM_BITS)
+  ) u_edge_ab (
+    .x({vertex_a_3.y, vertex_a_3.x}),
+    .y({vertex_b_3.x, vertex_b_3.y}),
+    .negate(2'b10),
+    .addend(1'b0),
+    .sum(sum_ab),
+    .carry(carry_ab)
+  );
+
   // Ownership of each directed edge P to Q for either sign of det: sigma * (Q.y - P.y) < 0, or Q.y = P.y and
   // sigma * (Q.x - P.x) > 0.
   logic [2:0] owned_positive;
@@ -220,6 +287,8 @@ module rti_tile (
     .owned_negative(owned_negative[2])
   );
 
+  logic [SUM_BITS-1:0] sum_ab_4;
+  logic [SUM_BITS-1:0] carry_ab_4;
   logic [SUM_BITS-1:0] sum_bc_4;
   logic [SUM_BITS-1:0] carry_bc_4;
   logic [SUM_BITS-1:0] sum_ca_4;
@@ -230,10 +299,13 @@ module rti_tile (
   logic signed [OFFSET_BITS-1:0] depth_b_4;
   logic signed [OFFSET_BITS-1:0] depth_c_4;
   logic exit_4;
+  logic at_vertex_4;
   logic tested_4;
 
   always_ff @(posedge core_clk) begin
     if (advance) begin
+      sum_ab_4 <= sum_ab;
+      carry_ab_4 <= carry_ab;
       sum_bc_4 <= sum_bc;
       carry_bc_4 <= carry_bc;
       sum_ca_4 <= sum_ca;
@@ -244,6 +316,7 @@ module rti_tile (
       depth_b_4 <= vertex_b_3.z;
       depth_c_4 <= vertex_c_3.z;
       exit_4 <= exit_3;
+      at_vertex_4 <= at_vertex_3;
       tested_4 <= tested_3;
     end
     if (reset_q) begin
@@ -252,20 +325,27 @@ module rti_tile (
   end
 
   // CYCLE 4: EDGE FUNCTIONS AND DET
+  // E_AB comes from the trailing group for a triangle entered across an edge, else from this tile's own products.
+  logic [SUM_BITS-1:0] total_ab;
   logic [SUM_BITS-1:0] total_bc;
   logic [SUM_BITS-1:0] total_ca;
+  logic [SUM_BITS-1:0] row_ab;
+  logic [SUM_BITS-1:0] row_ab_carry;
   logic [SUM_BITS-1:0] det_sum;
   logic [SUM_BITS-1:0] det_carry;
   logic [SUM_BITS-1:0] det;
 
+  assign total_ab = sum_ab_4 + carry_ab_4;
   assign total_bc = sum_bc_4 + carry_bc_4;
   assign total_ca = sum_ca_4 + carry_ca_4;
+  assign row_ab = at_vertex_4 ? sum_ab_4 : SUM_BITS'(trail_q.edge_function);
+  assign row_ab_carry = at_vertex_4 ? carry_ab_4 : '0;
 
   rti_compressor_tree #(
-    .ROWS(5),
+    .ROWS(6),
     .WIDTH(SUM_BITS)
   ) u_det (
-    .rows({SUM_BITS'(trail_q.edge_function), sum_bc_4, carry_bc_4, sum_ca_4, carry_ca_4}),
+    .rows({row_ab, row_ab_carry, sum_bc_4, carry_bc_4, sum_ca_4, carry_ca_4}),
     .sum(det_sum),
     .carry(det_carry)
   );
@@ -286,7 +366,7 @@ module rti_tile (
 
   always_ff @(posedge core_clk) begin
     if (advance) begin
-      edge_ab_5 <= trail_q.edge_function;
+      edge_ab_5 <= at_vertex_4 ? total_ab[EDGE_BITS-1:0] : trail_q.edge_function;
       edge_bc_5 <= total_bc[EDGE_BITS-1:0];
       edge_ca_5 <= total_ca[EDGE_BITS-1:0];
       det_5 <= det;

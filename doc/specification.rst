@@ -83,19 +83,19 @@ cycle 0 and the trailing group in cycle 4, the logic cycles are:
      - candidate path
      - compare path
    * - 0
-     - read triangle register, permute by axis, three offsets
+     - read triangle register, permute by axis, three offsets of C and of B
      -
    * - 1
-     - shear products ``Sx * az``, ``Sy * az``, carry-save
+     - shear products ``Sx * az``, ``Sy * az`` of C and of B, carry-save
      -
    * - 2
-     - carry propagation, ``px``, ``py``; exit edge into the leading output flops
+     - carry propagation, ``px``, ``py``; A and B chosen; exit edge into the leading output flops
      -
    * - 3
-     - four products of ``E_BC`` and ``E_CA``, carry-save
+     - six products of ``E_AB``, ``E_BC`` and ``E_CA``, carry-save
      -
    * - 4
-     - carry propagation of ``E_BC``, ``E_CA``; ``det`` with ``E_AB`` from the trailing group
+     - carry propagation of the three; ``det`` with ``E_AB`` from the trailing group or from the tile's own products
      - normal form of the incoming candidate
    * - 5
      - ``sigma``, ``|det|``, signed numerators, inside test; products of ``T``, carry-save
@@ -156,7 +156,7 @@ Tile ports
    * - ``index_in[3:0]``, ``index_out[3:0]``
      - in, out
      - tile index; ``index_out`` is ``index_in + 1``, registered
-   * - ``lead_in[323:0]``, ``lead_out[323:0]``
+   * - ``lead_in[358:0]``, ``lead_out[358:0]``
      - in, out
      - leading group, ``rti_pkg::lead_t``
    * - ``trail_in[319:0]``, ``trail_out[319:0]``
@@ -176,10 +176,14 @@ Every chain and bus input goes straight into a flop, and every chain and bus out
 registers ``hold`` and freezes its chain registers from the next cycle on; the bus flop, the index and reset flops
 never freeze. ``reset_in`` overrides the freeze.
 
-Tile k's leading output carries its exit edge as the next tile's entry edge (A, B): (C, B) for exit edge 0, (A, C) for
-1. Its trailing output carries ``-E_BC`` or ``-E_CA`` as the next tile's ``E_AB``. The load beat passes unchanged, and
-a tile writes ``load.vertex`` and ``load.exit_edge`` into triangle register ``load.bank`` when ``load.valid`` is set and
-``load.index`` equals its own index, from the input flops.
+Tile k's leading output carries its exit edge as the pair (P, Q): (C, B) for exit edge 0, (A, C) for 1. Its trailing
+output carries ``-E_BC`` or ``-E_CA``, the function of P to Q. A triangle entered across the edge takes (A, B) = (P, Q)
+and that function as its ``E_AB``. A triangle entered at a vertex takes P or Q as A, projects its second new vertex B
+beside C, and forms ``E_AB`` from its own two products, ignoring the trailing group's function. Every tile has the
+second projection and the third pair of products, so one master serves every position of the chain. The load beat
+passes unchanged, and a tile writes the load's vertices, exit edge, entry and shared vertex into triangle register
+``load.bank`` when ``load.valid`` is set and ``load.index`` equals its own index, from the input flops. The loader
+clears the entry bit of beat 0, whose bit 38 belongs to A.
 
 Memories and batching
 ---------------------

@@ -262,6 +262,10 @@ The tiles route on M1 to M6 and the top level on M1 to M7, and M8 and M9 carry p
 are bump positions on M9. The static IR drop limit is 3% of the supply on each rail, of which 0.75% is allowed inside
 a tile and 2.25% from the bump positions to the tile and SRAM pins. Each SRAM is counted as 5 mW.
 
+The SRAM (``fakeram7_64x256``) has a typical Liberty view only. Its SS and FF arcs are that view with the cell delays
+derated by 10% either way, and the four SRAMs are empty cells in the merged GDS, because the platform has no layout
+for them. The top's timing, clock insertion and skew, power, DRC and LVS figures rest on that model and are estimates.
+
 The bumps stand on a square grid of 38.4 um, VDD and VSS alternating like a checkerboard, each over a pair of
 M9 straps (the top's M9 straps run at 19.2 um, half the bump pitch). For the IR check each bump is the set of points
 of its own net's strap under a 16 um pad. ``make bump-sources`` writes them from the top's grid; the present

@@ -248,7 +248,8 @@ Error causes:
      - origin range
      - a local origin coordinate lies outside [-4096, 4096) grid units
 
-Causes 3 to 5 are checked in that order, and the first that applies is reported.
+Causes 3 to 5 are checked in that order, and the first that applies is reported. They are checked only once the ray is
+bound, and such a ray counts as bound to its subtriangle.
 
 Subtriangles and rays
 ---------------------
@@ -280,8 +281,9 @@ binding, and ``ray_ready`` is low while it holds three, as it does when a ray wa
 are low while ``CONTROL`` disables them.
 
 Framing. After a core reset, and after any beat whose index is not the one expected, the block discards beats until it
-sees a beat with index 0, and sets ``ERROR_STATUS.framing``. A subtriangle cut this way is lost. A beat 0 in the middle
-of a subtriangle starts a new one and loses the old.
+sees a beat with index 0. ``ERROR_STATUS.framing`` is set by each beat whose index is not the one expected, and never by
+a reset alone. A subtriangle cut this way is lost. A beat 0 in the middle of a subtriangle starts a new one and loses
+the old. A lost subtriangle is not dropped and is not counted in ``DROP_COUNT``.
 
 Throughput. With every subtriangle resident ahead of its rays and 16 or more rays a subtriangle, the block takes one
 ray a cycle and sends one hit record a cycle, and each ray is tested against all 16 micro-triangles.
@@ -416,7 +418,7 @@ handshake and adds wait states meanwhile.
      - RW
      - core
      - 0
-     - subtriangles dropped without a load
+     - subtriangles closed with no ray bound to them, loaded or not
    * - 0x28
      - ``CORE_STATE``
      - RO
@@ -424,9 +426,10 @@ handshake and adds wait states meanwhile.
      - 1
      - [0] core in reset
 
-Counters are 32 bits and wrap. Unused register bits read 0. Every event reaches its counter, and every error its
-``ERROR_STATUS`` bit, two cycles after it takes place. A ray or a record is counted in the second cycle after the cycle
-of its handshake, so a read includes it from the third cycle after the handshake on.
+Counters are 32 bits and wrap. Unused register bits read 0. A write to ``ID`` or ``CORE_STATE`` is ignored and gets
+an OKAY response. Every event reaches its counter, and every error its ``ERROR_STATUS`` bit, two cycles after it takes
+place. A ray or a record is counted in the second cycle after the cycle of its handshake, so a read includes it from
+the third cycle after the handshake on.
 
 Accesses that meet in one cycle, where the cycle of an event is the cycle in which it is counted:
 

@@ -132,7 +132,8 @@ Latency from the ray handshake to ``hit_valid``, with the subtriangle resident a
    * - total (limit 110)
      - 106
 
-The testbench measures 106 cycles from the ray handshake to ``hit_valid`` (run ``workload``).
+The testbench measures 106 cycles from the ray handshake to ``hit_valid``, counted from the ``core_clk`` edge that
+takes the ray to the first edge at which ``hit_valid`` is high (run ``workload``).
 
 Tile ports
 ----------

@@ -40,6 +40,10 @@ clock tree in `runs/rti_top_clock_tree.png`.
   shift simulation passed on the pre-ECO netlist and was not run after the ECO. The kit's DRC deck found nothing
   in the judged rules on 672 of the die's 3,360 windows of routed v6, and `drc` passes on its 672 windows of v7
   after its ECO (record `rti_top_v7`).
+- The SRAM (`fakeram7_64x256`) has a typical Liberty view only. Its SS and FF arcs are that view with the cell
+  delays derated by 10% either way, and the four SRAMs are empty cells in the merged GDS, because the platform has no
+  layout for them. The top's setup, hold, clock insertion and skew, power, `drc` and `lvs` figures rest on that model
+  and are estimates.
 - Changes made since routed v7, not yet through the flow past the stage named: the three dividers are radix-2
   SRT dividers on a carry-save remainder, and the top synthesizes to 87,604 cells from 107,853 (record
   `rti_top_divider_srt`, synthesis); the top's trunk and H-tree repeat an SLVT BUFx12f every 130 um, which brings
@@ -59,23 +63,23 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile +14.7 ps at sign-off (routed, after its ECO); top -396.5 ps at sign-off, 341 endpoints, -124.0 ps at TT and met at FF (routed v7 after its ECO: an HB1xp67 wire buffer of the ECO's repair on the vertex input bus); -361.4 ps before the ECO | `rti_tile_v6`, `rti_top_v7` |
-| hold | 0 at every corner | tile +0.85 ps at FF at sign-off; top -84.0 ps at SS, -69.4 ps at TT and -64.1 ps at FF (vtx_data into the vertex intake's beat registers), 462 endpoints at FF, at sign-off (routed v7 after its ECO) | `rti_tile_v6`, `rti_top_v7` |
+| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile +14.7 ps at sign-off (routed, after its ECO); top (estimate: SRAM typical view) -396.5 ps at sign-off, 341 endpoints, -124.0 ps at TT and met at FF (routed v7 after its ECO: an HB1xp67 wire buffer of the ECO's repair on the vertex input bus); -361.4 ps before the ECO | `rti_tile_v6`, `rti_top_v7` |
+| hold | 0 at every corner | tile +0.85 ps at FF at sign-off; top (estimate: SRAM typical view) -84.0 ps at SS, -69.4 ps at TT and -64.1 ps at FF (vtx_data into the vertex intake's beat registers), 462 endpoints at FF, at sign-off (routed v7 after its ECO) | `rti_tile_v6`, `rti_top_v7` |
 | ray-triangle tests per tile-cycle | 100% | 100% with the decoder ahead; 97.0% without (open) | bench `workload`, `rti_top_slot_order` |
 | ray entry to hit record | at most 110 cycles | 106 | bench `workload` |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the survivor is a constant select) | `rti_top_mutants_below_match` |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% (100% of 1,063 lines and 405 branches on the present RTL) | `rti_tile_v6`, `rti_top_v6`, `rti_top_intake_stage` |
 | tile cells | estimate 24,000, limit 48,000 | 50,819 synthesized; 59,088 in the routed tile after its ECO; signoff `size` passes | `rti_tile_v6` |
 | top cells of its own | estimate 16,000, limit 32,000 | 97,129 in the routed top, buffers and ties aside (signoff `size`, open); 118,745 cells in all in routed v7 after its ECO; 107,853 synthesized; 87,604 synthesized with the SRT dividers (not yet placed) | `rti_top_v7`, `rti_top_divider_srt` |
-| clock insertion delay | at most 595 ps | tile mean 276.3 ps at SS (320.0 ps at the latest register), 164.4 ps at FF (routed); top 955.3 ps at SS and 630.4 ps at FF from the port to the last register, tiles included (mean 888.0 ps at SS; routed v7 after its ECO); about 692 ps at SS by placement estimate with the faster trees at both levels (not yet routed) | `rti_tile_v6`, `rti_top_v7`, `rti_top_clock_v7c`, `rti_tile_clock_v7` |
-| clock skew | at most 100 ps | tile 81.6 ps at SS, 52.6 ps at FF (routed); top 135.0 ps at SS and 99.6 ps at FF over 76,756 registers (routed v7 after its ECO: the top's flops 820.4 to 930.5 ps at SS, the SRAMs up to 933.3 ps, the tiles' pins 595.5 to 635.3 ps); 175.2 and 121.1 ps before the ECO | `rti_tile_v6`, `rti_top_v7` |
+| clock insertion delay | at most 595 ps | tile mean 276.3 ps at SS (320.0 ps at the latest register), 164.4 ps at FF (routed); top (estimate: SRAM typical view) 955.3 ps at SS and 630.4 ps at FF from the port to the last register, tiles included (mean 888.0 ps at SS; routed v7 after its ECO); about 692 ps at SS by placement estimate with the faster trees at both levels (not yet routed) | `rti_tile_v6`, `rti_top_v7`, `rti_top_clock_v7c`, `rti_tile_clock_v7` |
+| clock skew | at most 100 ps | tile 81.6 ps at SS, 52.6 ps at FF (routed); top (estimate: SRAM typical view) 135.0 ps at SS and 99.6 ps at FF over 76,756 registers (routed v7 after its ECO: the top's flops 820.4 to 930.5 ps at SS, the SRAMs up to 933.3 ps, the tiles' pins 595.5 to 635.3 ps); 175.2 and 121.1 ps before the ECO | `rti_tile_v6`, `rti_top_v7` |
 | port flop offset in the tile | inputs 30 ps before outputs at FF | 34.9 ps between the group means at FF (routed v6, sta with sign-off's parasitics); port registers within 43.98 ps of the mean at SS, 35.35 ps at TT and 30.24 ps at FF, against sign-off's 44.44 ps | `rti_tile_v6` |
 | SLVT share | at most 28% | tile 12.1%, top 0.4% (routed) | `rti_tile_v6`, `rti_top_v7` |
 | utilization | tile 58%, top 52% | tile 52.7%, top 44.8% of the west end, turn and strips (routed v7, after its ECO) | `rti_tile_v6`, `rti_top_v7` |
-| power at the workload | | tile 25.95 mW at TT (16.6 internal, 9.2 switching, 0.12 leakage; 7.45 in the clock network); top 500.2 mW at TT (routed v7 after its ECO; the SRAMs and tiles 447.6 mW of it, the clock network 16.7 mW) | `rti_tile_v6`, `rti_top_v7` |
+| power at the workload | | tile 25.95 mW at TT (16.6 internal, 9.2 switching, 0.12 leakage; 7.45 in the clock network); top (estimate: SRAM typical view) 500.2 mW at TT (routed v7 after its ECO; the SRAMs and tiles 447.6 mW of it, the clock network 16.7 mW) | `rti_tile_v6`, `rti_top_v7` |
 | IR drop | tile 0.75%, top 2.25% | tile 0.30% (2.13 mV); top 2.270% on VDD (15.9 mV, in tile 0) and 2.02% on VSS with the rail feeds in the floorplan (routed v7 after its ECO); 5.47% without them (routed v6) | `rti_tile_v6`, `rti_top_v7`, `rti_top_v6` |
 | pin offsets | 0 | 0.000 um over 11,346 connections (routed top) | `rti_top_v7` |
-| flat timing, hops | met | routed v7 after its ECO: every hop and the turn meet setup (at least 221.9 ps at SS, the turn) and hold (at least 1.5 ps at FF, hop 11 to 12) in func mode; the entry into tile 0 misses hold by 1.5 ps at SS and 20.8 ps at FF; lsu_in hold at least -0.9 ps at FF; the design: setup -428.4 ps at SS and -17.1 ps at FF, hold -56.1 ps at SS and -42.7 ps at FF (vtx_data into the beat registers) | `rti_top_v7` |
+| flat timing, hops | met | routed v7 after its ECO: every hop and the turn meet setup (at least 221.9 ps at SS, the turn) and hold (at least 1.5 ps at FF, hop 11 to 12) in func mode; the entry into tile 0 misses hold by 1.5 ps at SS and 20.8 ps at FF; lsu_in hold at least -0.9 ps at FF; the design (estimate: SRAM typical view): setup -428.4 ps at SS and -17.1 ps at FF, hold -56.1 ps at SS and -42.7 ps at FF (vtx_data into the beat registers) | `rti_top_v7` |
 
 Both cell counts are far above the estimates. The tile's count is dominated by its eleven Booth multipliers and
 their buffering, and the top's by the conversion and result dividers. They are reported as they are; nothing was

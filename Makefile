@@ -103,32 +103,42 @@ ci: signoff-ci tile-bench flow-ci early-ci check-xprop
 
 # SIGN-OFF
 # Both levels from their sources to GDS, the top on the routed tile's views, then signoff and the project's own
-# checks on each. Every step runs, and the target fails at the end if any step failed.
+# checks on each. Every step of both levels runs, each in a call of its own, and the target fails at the end if any
+# step failed. A step that needs what a failed step should have written fails on the missing file.
 # Each level's ECO answers sign-off's own parasitics of its routed database, taken first in a run of their own.
+# The finish stage's 6_final.odb and GDS are removed ahead of the ECO, so that after a failed ECO no later step
+# reads them in place of the ECO's.
+# The top is built on the views and GDS that signoff-tile leaves, and its own views follow its ECO.
 signoff-tile:
-	$(MAKE) --no-print-directory rti_tile-finish
-	signoff run signoff/rti_tile.toml --only parasitics -j $(SIGNOFF_CORES) --out build/signoff/rti_tile_routed
-	$(MAKE) --no-print-directory rti_tile-eco RTI_ECO_SPEF=$(ROOT)/build/signoff/rti_tile_routed/parasitics/FF.spef
-	$(MAKE) --no-print-directory rti_tile-abstract RTI_ABSTRACT_SOURCE=6_final
 	status=0; \
+	$(MAKE) --no-print-directory rti_tile-finish || status=1; \
+	signoff run signoff/rti_tile.toml --only parasitics -j $(SIGNOFF_CORES) --out build/signoff/rti_tile_routed || status=1; \
+	rm -f $(call rti_results,rti_tile)/6_final.odb $(call rti_results,rti_tile)/6_final.gds; \
+	$(MAKE) --no-print-directory rti_tile-eco RTI_ECO_SPEF=$(ROOT)/build/signoff/rti_tile_routed/parasitics/FF.spef || status=1; \
+	$(MAKE) --no-print-directory rti_tile-abstract RTI_ABSTRACT_SOURCE=6_final || status=1; \
 	signoff run signoff/rti_tile.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory check-skew-tile || status=1; \
 	$(MAKE) --no-print-directory check-scan-tile RTI_SCAN_STAGE=6_final || status=1; \
 	exit $$status
 
-signoff-top: signoff-tile
-	$(MAKE) --no-print-directory rti_top-finish RTI_ABSTRACT_SOURCE=6_final
-	signoff run signoff/rti_top.toml --only parasitics -j $(SIGNOFF_CORES) --out build/signoff/rti_top_routed
-	$(MAKE) --no-print-directory rti_top-eco RTI_ABSTRACT_SOURCE=6_final \
-	  RTI_TOP_ECO_SPEF_DIR=$(ROOT)/build/signoff/rti_top_routed/parasitics
+signoff-top:
 	status=0; \
+	$(MAKE) --no-print-directory rti_top-finish RTI_ABSTRACT_SOURCE=6_final || status=1; \
+	signoff run signoff/rti_top.toml --only parasitics -j $(SIGNOFF_CORES) --out build/signoff/rti_top_routed || status=1; \
+	rm -f $(call rti_results,rti_top)/6_final.odb $(call rti_results,rti_top)/6_final.gds; \
+	$(MAKE) --no-print-directory rti_top-eco RTI_ABSTRACT_SOURCE=6_final \
+	  RTI_TOP_ECO_SPEF_DIR=$(ROOT)/build/signoff/rti_top_routed/parasitics || status=1; \
+	$(MAKE) --no-print-directory rti_top-abstract || status=1; \
 	signoff run signoff/rti_top.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory check-pin-offset check-skew-top flat-timing RTI_ABSTRACT_SOURCE=6_final || status=1; \
+	$(MAKE) --no-print-directory check-pin-offset || status=1; \
+	$(MAKE) --no-print-directory check-skew-top || status=1; \
+	$(MAKE) --no-print-directory flat-timing RTI_FLAT_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory check-scan-top RTI_SCAN_STAGE=6_final RTI_ABSTRACT_SOURCE=6_final || status=1; \
 	exit $$status
 
 signoff:
 	status=0; \
+	$(MAKE) --no-print-directory signoff-tile || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory check-xprop || status=1; \
 	exit $$status

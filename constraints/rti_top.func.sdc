@@ -25,7 +25,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written with RTI_TIMING_VIEW set, without a driving cell, which write_timing_model
+# would count into every arc of the views.
+if {![info exists ::env(RTI_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 
 # RAY AND VERTEX PORTS

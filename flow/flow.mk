@@ -79,8 +79,29 @@ $(RTI_TILE_VIEWS)/rti_tile_%.lib: $(call rti_results,rti_tile)/$(RTI_ABSTRACT_SO
 	RTI_CORNER=$* RTI_ABSTRACT_SOURCE=$(RTI_ABSTRACT_SOURCE) $(call rti_orfs,rti_tile) run \
 	  RUN_SCRIPT=$(RTI_FLOW_ROOT)/flow/scripts/tile_abstract.tcl RUN_LOG_NAME_STEM=abstract_$*
 
+# A placed or clock-tree source is built when it is missing. A routed or final one comes from the flow or the ECO
+# alone, so the abstract fails without it rather than build a database that has skipped the ECO.
+ifneq ($(filter 3_% 4_%,$(RTI_ABSTRACT_SOURCE)),)
 $(call rti_results,rti_tile)/$(RTI_ABSTRACT_SOURCE).odb:
-	$(call rti_orfs,rti_tile) $(if $(filter 3_%,$(RTI_ABSTRACT_SOURCE)),place,$(if $(filter 4_%,$(RTI_ABSTRACT_SOURCE)),cts,finish))
+	$(call rti_orfs,rti_tile) $(if $(filter 3_%,$(RTI_ABSTRACT_SOURCE)),place,cts)
+else
+$(call rti_results,rti_tile)/$(RTI_ABSTRACT_SOURCE).odb:
+	@echo "$@ is missing: the tile's route, finish or ECO writes it" >&2; exit 1
+endif
+
+# TOP ABSTRACT
+# The delivered block's LEF and a Liberty view for each corner, from the final database after the ECO, each corner
+# from its own session with that corner alone loaded. A missing final database fails the views.
+RTI_TOP_VIEWS = $(call rti_results,rti_top)/views
+.PHONY: rti_top-abstract
+rti_top-abstract: $(RTI_TOP_VIEWS)/rti_top_slow.lib $(RTI_TOP_VIEWS)/rti_top_typical.lib $(RTI_TOP_VIEWS)/rti_top_fast.lib
+
+$(RTI_TOP_VIEWS)/rti_top_%.lib: $(call rti_results,rti_top)/6_final.odb
+	RTI_CORNER=$* $(call rti_orfs,rti_top) run \
+	  RUN_SCRIPT=$(RTI_FLOW_ROOT)/flow/scripts/top_abstract.tcl RUN_LOG_NAME_STEM=abstract_$*
+
+$(call rti_results,rti_top)/6_final.odb:
+	@echo "$@ is missing: the top's finish or ECO writes it" >&2; exit 1
 
 # CHECKS
 # check_place holds a placed level to each mode's constraints and to its supplies; check_floorplan holds it to
@@ -119,8 +140,8 @@ check-scan-top:
 # along a channel. check-skew-tile and check-skew-top report insertion delay and skew, one session a corner;
 # the top adds the tile's own insertion from the tile's report, so the tile goes first. flat-timing times the
 # top with its tiles flat in sta, one session for each mode and corner, from the netlists and parasitics that
-# flat-netlist writes from each level's latest placed database. RTI_CHECK_WORK moves the databases read and
-# everything written to another work folder.
+# flat-netlist writes from each level's latest placed database, or from the stage that RTI_FLAT_STAGE names.
+# RTI_CHECK_WORK moves the databases read and everything written to another work folder.
 RTI_OFFSET_STAGE ?= 6_final
 RTI_SKEW_STAGE ?= 6_final
 RTI_CORNER_NAMES = slow fast
@@ -129,6 +150,8 @@ rti_check_results = $(if $(RTI_CHECK_WORK),$(RTI_CHECK_WORK)/$(1)/results/asap7/
 rti_check_reports = $(if $(RTI_CHECK_WORK),$(RTI_CHECK_WORK),$(RTI_FLOW_ROOT)/build)/$(1)/reports/asap7/$(1)/base
 rti_check_orfs = $(call rti_orfs,$(1)) $(if $(RTI_CHECK_WORK),WORK_HOME=$(RTI_CHECK_WORK)/$(1))
 rti_latest = $(lastword $(wildcard $(addprefix $(call rti_check_results,$(1))/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+RTI_FLAT_STAGE ?=
+rti_flat_db = $(if $(RTI_FLAT_STAGE),$(call rti_check_results,$(1))/$(RTI_FLAT_STAGE).odb,$(or $(call rti_latest,$(1)),$(error $(1) has no placed database)))
 .PHONY: check-pin-offset check-skew-tile check-skew-top flat-netlist-tile flat-netlist-top flat-timing
 check-pin-offset:
 	RTI_CHECK_DB=$(call rti_check_results,rti_top)/$(RTI_OFFSET_STAGE).odb RTI_CASE=$(RTI_CASE) \
@@ -145,7 +168,7 @@ check-skew-tile check-skew-top: check-skew-%:
 	done; exit $$status
 
 flat-netlist-tile flat-netlist-top: flat-netlist-%:
-	RTI_CHECK_DB=$(or $(call rti_latest,rti_$*),$(error rti_$* has no placed database)) \
+	RTI_CHECK_DB=$(call rti_flat_db,rti_$*) \
 	  $(call rti_check_orfs,rti_$*) run RUN_SCRIPT=$(RTI_FLOW_ROOT)/scripts/flat_netlist.tcl RUN_LOG_NAME_STEM=flat_netlist
 
 flat-timing: flat-netlist-tile flat-netlist-top

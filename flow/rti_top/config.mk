@@ -29,6 +29,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RTI_TILE_VIEWS)/rti_tile_slow.lib $(RTI_SRAM_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RTI_TILE_VIEWS)/rti_tile_fast.lib $(RTI_SRAM_LIB)
+# The typical list serves the block's own typical timing view only.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(RTI_TILE_VIEWS)/rti_tile_typical.lib $(RTI_SRAM_LIB)
 export ASAP7_USE_VT = LVT RVT SLVT
 export RTI_SYNTH_VT = LVT RVT
 

@@ -125,12 +125,13 @@ OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the ASAP7 platf
 | `make rti_top-eco` | the ECO stage on the routed top: the west end's clock matched again to the tiles (the delay chain ahead of the west line), late port registers' clock gates and leaves moved up their clock paths, leaf clock nets over the slew limit buffered at their sinks, repair with sign-off's SS and FF parasitics (`RTI_TOP_ECO_SPEF_DIR`), hold mended by delay buffers at the endpoint pins (`RTI_TOP_ECO_HOLD_REPAIR = 1` adds the stock hold repair ahead of them), rail feeds under the SRAM halos where a database lacks them, every signal wire destroyed and the whole design routed globally again, then the detailed route in a session of its own (`rti_top-eco-route`), finish and GDS |
 | `make rti_tile-gds`, `make rti_top-gds` | the GDS streamed again from the final DEF (short wire ends fixed; the tile's via cells take its name) |
 | `make rti_tile-abstract` | the tile's LEF and one Liberty view for each corner, each from a session of its own |
+| `make rti_top-abstract` | the block's hand-off views from its final database after the ECO: `rti_top.lef` and `rti_top_slow.lib`, `rti_top_typical.lib` and `rti_top_fast.lib` in the top's `results/asap7/rti_top/base/views`, each Liberty view from a session of its own. It has not yet run. |
 | `make bump-sources` | the top's supply points for the IR check (`signoff/rti_top.power.toml`) |
 | `make check-scan-tile`, `check-scan-top` | the scan shift simulation through every chain (`RTI_SCAN_STAGE`, `RTI_SCAN_CASE`) |
 | `make check-pin-offset` | every hop, the turn and every bus bit pin to pin, failing on any offset |
 | `make check-skew-tile`, `check-skew-top` | insertion delay and skew over every core register, one corner a session |
 | `make flat-timing` | the top with its tiles flat in sta, both modes, SS and FF |
-| `make signoff` | rebuilds both levels to GDS, takes each level's parasitics from `signoff`, runs that level's ECO, then runs `signoff` and the project's own checks on each; it has not yet run from a clean clone |
+| `make signoff` | rebuilds both levels to GDS, takes each level's parasitics from `signoff`, runs that level's ECO and writes its views, then runs `signoff` and the project's own checks on each. Every step runs, and the target fails at the end if any failed. It has not yet run from a clean clone. |
 
 `make ci` runs `signoff run --only lock,design,bench,mutants`, the tile bench, the tile's flow through global
 placement with the project's placement and floorplan checks, `signoff run --early` on each level, and the

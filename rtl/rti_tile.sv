@@ -107,6 +107,7 @@ module rti_tile (
   logic shared_second;
   projected_t vertex_c;
   projected_t vertex_b_new;
+  logic at_vertex_1;
 
   assign vertex = lead_q.ray.bank ? vertex_1 : vertex_0;
   assign vertex_b = lead_q.ray.bank ? vertex_b_1 : vertex_b_0;
@@ -128,10 +129,15 @@ module rti_tile (
     .projected(vertex_c)
   );
 
-  // A triangle entered at a vertex projects its second new vertex B here.
+  // A triangle entered at a vertex projects its second new vertex B here. The projection's registers load only for
+  // such a ray in its cycle 0 or 1, so that it is idle in a tile entered across an edge, which is the usual case.
+  logic project_b_enable;
+
+  assign project_b_enable = advance & (vertex_entry | at_vertex_1);
+
   rti_project u_project_b (
     .clk(core_clk),
-    .enable(advance),
+    .enable(project_b_enable),
     .vertex(vertex_b),
     .axis(lead_q.ray.axis),
     .flip(lead_q.ray.flip),
@@ -148,7 +154,6 @@ module rti_tile (
   lead_t lead_2;
   logic exit_1;
   logic exit_2;
-  logic at_vertex_1;
   logic at_vertex_2;
   logic second_1;
   logic second_2;
@@ -183,6 +188,10 @@ module rti_tile (
   projected_t vertex_a_3;
   projected_t vertex_b_3;
   projected_t vertex_c_3;
+  logic signed [PROJ_BITS-1:0] own_a_x_3;     // operands of E_AB, loaded for a triangle entered at a vertex
+  logic signed [PROJ_BITS-1:0] own_a_y_3;
+  logic signed [PROJ_BITS-1:0] own_b_x_3;
+  logic signed [PROJ_BITS-1:0] own_b_y_3;
   logic exit_3;
   logic at_vertex_3;
   logic tested_3;
@@ -204,6 +213,15 @@ module rti_tile (
       lead_out_q.ray.valid <= 1'b0;
       lead_out_q.load.valid <= 1'b0;
       tested_3 <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (advance && at_vertex_2) begin
+      own_a_x_3 <= vertex_a_2.x;
+      own_a_y_3 <= vertex_a_2.y;
+      own_b_x_3 <= vertex_b_2.x;
+      own_b_y_3 <= vertex_b_2.y;
     end
   end
 
@@ -253,8 +271,8 @@ module rti_tile (
     .Y_BITS(PROJ_BITS),
     .WIDTH(SUM_BITS)
   ) u_edge_ab (
-    .x({vertex_a_3.y, vertex_a_3.x}),
-    .y({vertex_b_3.x, vertex_b_3.y}),
+    .x({own_a_y_3, own_a_x_3}),
+    .y({own_b_x_3, own_b_y_3}),
     .negate(2'b10),
     .addend(1'b0),
     .sum(sum_ab),

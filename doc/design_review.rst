@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it. Each row below is a fault that was shown
 with a concrete case, the fix that went into the specification, and the test or run that covers it. Rows S1 to S4
-come from a second reading of the plan and the requirements. A run named here is a run of the top-level testbench
+come from a second reading of the plan and the requirements. Rows V1 to V5 come from the review of the change that
+lets a micro-triangle share only a vertex with the one before it. A run named here is a run of the top-level testbench
 (``+test=NAME``) unless it names a script.
 
 .. list-table::
@@ -137,6 +138,37 @@ come from a second reading of the plan and the requirements. A run named here is
      - serious
      - the flag is synchronised at both edges; core reset at least 4 fabric cycles long
      - run ``resets`` and ``r3``; signoff ``crossings``
+   * - V1
+     - a planar 4 by 4 subtriangle sent along its longest edge-sharing chain: 13 of 16 rays through the centroids hit,
+       since every order of the 16 has at least three steps across a vertex alone and the beat carried only an edge
+     - serious
+     - beats 1 to 15 carry an entry bit, the shared vertex and a second new vertex; every tile has a second
+       projection and a third edge function for a triangle entered at a vertex
+     - run ``VERTEX_RUN``; ``make tile-bench``
+   * - V2
+     - the reference model and the testbench still read the old beat, so with random filler bits run ``workload``
+       failed 942 of 1,544 records once the RTL read bit 38
+     - fatal to verification
+     - the model derives triangles by the new text; the testbench sends 4 by 4 orders with every exit, entry and
+       shared vertex; the tile bench drives entries at a vertex
+     - every bench run; ``make tile-bench``
+   * - V3
+     - the second projection and the third edge function switch in every tile on every cycle, though only tiles
+       entered at a vertex use them, with the top's IR drop already at its limit
+     - serious
+     - their registers load only for a ray whose triangle is entered at a vertex
+     - signoff ``power`` and ``ir`` of the next routed layout (not yet run)
+   * - V4
+     - the argument for edge ownership assumed consistent winding, which the new naming rule can break (a triangle
+       entered at a vertex with B and C swapped)
+     - minor
+     - ownership is shown to be unchanged when a triangle's vertices are named in the opposite order
+     - interface, Arithmetic; run ``VERTEX_RUN``
+   * - V5
+     - the trailing group's ``E_AB`` became redundant once every tile can form it
+     - minor
+     - none: it saves the third edge function's power in the tiles entered across an edge, which are most of them
+     -
 
 Also raised, with no fault shown yet: the hops that straddle the H-tree's root (tiles 3 to 4 and 11 to 12) have the most
 uncommon clock path, so flat hold timing reports them first; the ``hold`` distribution must reach the far tiles within

@@ -319,8 +319,9 @@ shared edge's function is passed down the chain, so neighbours use the identical
 **Inside test and the top-left rule.** With ``det = 0`` the triangle gives no candidate. Otherwise let ``sigma`` be the
 sign of ``det`` (+1 or -1). A directed edge P to Q owns the points on it when ``sigma * (Q.y - P.y) < 0``, or when
 ``Q.y = P.y`` and ``sigma * (Q.x - P.x) > 0``. The ray is inside edge P to Q, with function E, when ``sigma * E > 0``,
-or when ``E = 0`` and the edge owns its points. Two consistently wound neighbours traverse their shared edge in
-opposite directions, so a point on it belongs to exactly one of them.
+or when ``E = 0`` and the edge owns its points. Naming a triangle's vertices in the opposite order negates ``sigma``
+and every edge function together, so ``sigma * E`` and the ownership of each edge stay as they were. A point on an edge
+shared by two micro-triangles therefore belongs to exactly one of them, however the decoder names their vertices.
 
 **Candidate.** ``T = E_BC * A.z + E_CA * B.z + E_AB * C.z``, ``T'' = sigma * T`` and ``D = sigma * det = |det|``. The
 micro-triangle is a candidate when the ray is tested, ``det`` is not zero, the ray is inside all three edges and

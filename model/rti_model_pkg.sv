@@ -448,6 +448,9 @@ package rti_model_pkg;
     int vertex_b[3];
     int vertex_c[16][3];
     bit exit_edge[16];
+    bit vertex_entry[16];        // beats 1 to 15: shares only one vertex with the triangle before
+    bit shared_second[16];       // with vertex_entry: A is the passed edge's second vertex
+    int second_vertex[16][3];    // with vertex_entry: B of the beat
     logic [255:0] filler[16];   // bits that are stored and not used
     int tri_a[16][3];
     int tri_b[16][3];
@@ -463,13 +466,21 @@ package rti_model_pkg;
       end
       for (int k = 0; k < 16; k++) begin
         exit_edge[k] = 0;
+        vertex_entry[k] = 0;
+        shared_second[k] = 0;
         filler[k] = '0;
-        for (int i = 0; i < 3; i++) vertex_c[k][i] = 0;
+        for (int i = 0; i < 3; i++) begin
+          vertex_c[k][i] = 0;
+          second_vertex[k][i] = 0;
+        end
       end
     endfunction
 
-    // Triangle k takes the reversed exit edge of triangle k-1 as its entry edge
+    // Triangle k gets the exit edge of triangle k-1 as (P, Q): (C, B) for exit edge 0, (A, C) for exit edge 1. It is
+    // (P, Q, C) when entered across that edge, and (P or Q, B, C) when entered at one of its vertices.
     function void derive();
+      int passed_p[3];
+      int passed_q[3];
       for (int i = 0; i < 3; i++) begin
         tri_a[0][i] = vertex_a[i];
         tri_b[0][i] = vertex_b[i];
@@ -478,11 +489,18 @@ package rti_model_pkg;
       for (int k = 1; k < 16; k++) begin
         for (int i = 0; i < 3; i++) begin
           if (exit_edge[k-1] == 0) begin
-            tri_a[k][i] = tri_c[k-1][i];
-            tri_b[k][i] = tri_b[k-1][i];
+            passed_p[i] = tri_c[k-1][i];
+            passed_q[i] = tri_b[k-1][i];
           end else begin
-            tri_a[k][i] = tri_a[k-1][i];
-            tri_b[k][i] = tri_c[k-1][i];
+            passed_p[i] = tri_a[k-1][i];
+            passed_q[i] = tri_c[k-1][i];
+          end
+          if (!vertex_entry[k]) begin
+            tri_a[k][i] = passed_p[i];
+            tri_b[k][i] = passed_q[i];
+          end else begin
+            tri_a[k][i] = shared_second[k] ? passed_q[i] : passed_p[i];
+            tri_b[k][i] = second_vertex[k][i];
           end
           tri_c[k][i] = vertex_c[k][i];
         end
@@ -509,6 +527,14 @@ package rti_model_pkg;
         data[183:152] = grid[1];
         data[215:184] = grid[2];
         data[223:216] = 8'(scale);
+      end else begin
+        data[38] = vertex_entry[k];
+        if (vertex_entry[k]) begin
+          data[39] = shared_second[k];
+          data[81:71] = 11'(second_vertex[k][0]);
+          data[92:82] = 11'(second_vertex[k][1]);
+          data[103:93] = 11'(second_vertex[k][2]);
+        end
       end
       return data;
     endfunction
@@ -521,6 +547,9 @@ package rti_model_pkg;
         vertex_c[k][0] = int'(beats[k][15:5]);
         vertex_c[k][1] = int'(beats[k][26:16]);
         vertex_c[k][2] = int'(beats[k][37:27]);
+        vertex_entry[k] = k > 0 && beats[k][38];
+        shared_second[k] = vertex_entry[k] && beats[k][39];
+        for (int i = 0; i < 3; i++) second_vertex[k][i] = vertex_entry[k] ? int'(beats[k][71 + 11*i +: 11]) : 0;
       end
       vertex_a[0] = int'(beats[0][48:38]);
       vertex_a[1] = int'(beats[0][59:49]);

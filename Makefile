@@ -6,7 +6,7 @@ include $(ROOT)/flow/flow.mk
 
 SIGNOFF_CORES ?= 4
 RTL := rtl/rti_pkg.sv $(filter-out rtl/rti_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-BENCH_RUNS := workload r1 r2 r3 r4 r5 r8 resets bus errors
+BENCH_RUNS := workload r1 r2 r3 r4 r5 r6 r7 r8 resets bus errors
 
 .PHONY: help bench tile-bench divider-bench signoff-ci early-ci ci signoff signoff-tile signoff-top check-xprop
 

@@ -72,6 +72,8 @@
       "+test=r3",
       "+test=r4",
       "+test=r5",
+      "+test=r6",
+      "+test=r7",
       "+test=r8",
       "+test=resets +verilator+rand+reset+2",
       "+test=bus",

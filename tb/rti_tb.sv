@@ -135,6 +135,7 @@ module rti_tb;
     int epoch;
     int wait_limit;
     bit done;
+    logic [127:0] seen;
     function new(logic [255:0] record);
       this.record = record;
       tag = record[255:240];
@@ -244,6 +245,7 @@ module rti_tb;
   longint count_hits = 0;
   longint count_errors = 0;
   longint count_subtriangles = 0;
+  longint resident_cycles[$];      // beat 15 handshakes since the last core reset
   logic [5:0] status_seen = '0;
   longint drop_low = 0;
   longint drop_high = 0;
@@ -260,6 +262,7 @@ module rti_tb;
   longint tested_records = 0;
   longint hit_records = 0;
   longint tie_records = 0;
+  longint vertex_entry_hits = 0;
   longint error_records = 0;
   longint lost_rays = 0;
   longint ambiguous = 0;
@@ -409,6 +412,7 @@ module rti_tb;
     count_hits = 0;
     count_errors = 0;
     count_subtriangles = 0;
+    resident_cycles.delete();
     status_seen = '0;
     drop_low = 0;
     drop_high = 0;
@@ -462,6 +466,7 @@ module rti_tb;
         receiving.model = new(receiving.tag);
         receiving.model.from_beats(receiving.beats);
         receiving.resident_cycle = cycle;
+        resident_cycles.push_back(cycle);
         count_subtriangles++;
         receiving = null;
         expect_index = 0;
@@ -504,6 +509,7 @@ module rti_tb;
       fail($sformatf("ray taken at cycle %0d should have had cause %0d: %s", item.taken_cycle, item.expect_cause,
                      record_text(hit_data)));
     item.done = 1;
+    item.seen = hit_data;
     latency = cycle - item.taken_cycle;
     if (item.max_latency > 0 && latency > item.max_latency)
       fail($sformatf("record of ray taken at cycle %0d (tag %04h) came after %0d cycles, more than %0d", item.taken_cycle,
@@ -524,7 +530,10 @@ module rti_tb;
       tested_records++;
       if (hit_data[16]) hit_records++;
       if (tracks.exists(item.tag)) begin
-        if (tracks[item.tag].model != null) tie_records += (ties_of(item.record, tracks[item.tag].model) > 0);
+        if (tracks[item.tag].model != null) begin
+          tie_records += (ties_of(item.record, tracks[item.tag].model) > 0);
+          if (accepted[0][16]) vertex_entry_hits += tracks[item.tag].model.vertex_entry[accepted[0][24:21]];
+        end
       end
       if (tested_records == rate_first_index) begin
         rate_first_cycle = cycle;
@@ -771,6 +780,21 @@ module rti_tb;
 
   logic [15:0] next_id = 16'h0000;
 
+  // MESH ORDERS
+  localparam int ORDER_STRIP = 0;
+  localparam int ORDER_ROWS = 1;
+  localparam int ORDER_RECURSIVE = 2;
+  localparam int ORDER_PATH = 3;
+
+  // Rows in turn from the edge j = 0, with steps across a vertex alone at each turn
+  localparam string ROW_ORDER = "u00 d00 u10 d10 u20 d20 u30 u21 d11 u11 d01 u01 u02 d02 u12 u03";
+
+  // Each level-1 triangle in the order corner, middle, corner, corner, and the four of them in that order
+  localparam string RECURSIVE_ORDER = "u00 d00 u10 u01 d01 u11 d11 d10 u20 d20 u30 u21 u12 d02 u02 u03";
+
+  // +order=N keeps the generator to one order, -1 mixes them
+  int forced_order = -1;
+
   class stimulus;
     // STIMULUS
     static function logic [255:0] random_bits();
@@ -802,9 +826,10 @@ module rti_tb;
       return 0;
     endfunction
 
-    // A strip of 16 micro-triangles on a displaced plane. Styles: 0 mixed sizes, 1 with degenerate triangles,
-    // 2 tiny triangles, 3 large triangles reaching the grid's bounds, 4 far grid origin (inexact origins only).
-    static function subtriangle make_subtriangle(logic [15:0] tag, int style);
+    // A strip of 16 micro-triangles on a displaced plane, each entered across an edge. Styles: 0 mixed sizes, 1 with
+    // degenerate triangles, 2 tiny triangles, 3 large triangles reaching the grid's bounds, 4 far grid origin (inexact
+    // origins only).
+    static function subtriangle make_strip(logic [15:0] tag, int style);
       subtriangle st;
       int height_axis;
       int axis_u;
@@ -894,6 +919,347 @@ module rti_tb;
       st.exit_edge[15] = $urandom_range(1);
       st.derive();
       return st;
+    endfunction
+
+    // MESH ORDERS
+    // Micro-triangles of the 4 by 4 subdivision by grid point (i, j), i + j <= 4: "u" is (i, j), (i+1, j), (i, j+1)
+    // and "d" is (i+1, j), (i, j+1), (i+1, j+1). A point is coded 5 i + j.
+    static function void order_points(string text, output int points[16][3]);
+      int i;
+      int j;
+      for (int n = 0; n < 16; n++) begin
+        i = int'(text.getc(4 * n + 1)) - int'("0");
+        j = int'(text.getc(4 * n + 2)) - int'("0");
+        if (text.getc(4 * n) == "u") points[n] = '{5 * i + j, 5 * (i + 1) + j, 5 * i + j + 1};
+        else points[n] = '{5 * (i + 1) + j, 5 * i + j + 1, 5 * (i + 1) + j + 1};
+      end
+    endfunction
+
+    static function int common_points(int a[3], int b[3], output int both[2]);
+      int count;
+      count = 0;
+      both = '{-1, -1};
+      foreach (a[i]) begin
+        foreach (b[j]) begin
+          if (a[i] == b[j] && count < 2) begin
+            both[count] = a[i];
+            count++;
+          end
+        end
+      end
+      return count;
+    endfunction
+
+    static function int third_point(int a[3], int both[2]);
+      for (int i = 0; i < 3; i++) if (a[i] != both[0] && a[i] != both[1]) return a[i];
+      return a[0];
+    endfunction
+
+    static function bit same_point(int a[3], int b[3]);
+      return a[0] == b[0] && a[1] == b[1] && a[2] == b[2];
+    endfunction
+
+    // A random walk over the 16 micro-triangles that steps across an edge three times in four where it can, and across
+    // a vertex otherwise. About one walk in eight covers all 16.
+    static function bit random_path(output int points[16][3]);
+      int all[16][3];
+      int path[16];
+      bit used[16];
+      int any_step[16];
+      int edge_step[16];
+      int any_count;
+      int edge_count;
+      int both[2];
+      int length;
+      order_points(ROW_ORDER, all);
+      for (int attempt = 0; attempt < 1000; attempt++) begin
+        used = '{default: 0};
+        path[0] = $urandom_range(15);
+        used[path[0]] = 1;
+        for (length = 1; length < 16; length++) begin
+          any_count = 0;
+          edge_count = 0;
+          for (int t = 0; t < 16; t++) begin
+            if (used[t]) continue;
+            case (common_points(all[path[length - 1]], all[t], both))
+              0: ;
+              1: begin
+                any_step[any_count] = t;
+                any_count++;
+              end
+              default: begin
+                any_step[any_count] = t;
+                any_count++;
+                edge_step[edge_count] = t;
+                edge_count++;
+              end
+            endcase
+          end
+          if (any_count == 0) break;
+          if (edge_count > 0 && $urandom_range(3) != 0) path[length] = edge_step[$urandom_range(edge_count - 1)];
+          else path[length] = any_step[$urandom_range(any_count - 1)];
+          used[path[length]] = 1;
+        end
+        if (length == 16) begin
+          foreach (path[n]) points[n] = all[path[n]];
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // Beats of a subtriangle whose micro-triangles, in order, each share at least one vertex with the one before.
+    // The names put every edge shared with the next micro-triangle at B to C or C to A, and a vertex entry takes A
+    // from the passed edge.
+    static function subtriangle label_mesh(logic [15:0] tag, int position[25][3], int points[16][3]);
+      subtriangle st;
+      int names[16][3];
+      int both[2];
+      int next[2];
+      int others[2];
+      int count;
+      int shared;
+      int turn;
+      int third;
+      bit across;
+      int passed_p;
+      int passed_q;
+      bit exit_edge;
+      st = new(tag);
+      for (int k = 0; k < 16; k++) st.filler[k] = random_bits();
+
+      // triangle 0
+      // Every random choice goes into a variable first, because the simulator draws a call in the condition of an if
+      // afresh for each element of an array assigned in its branches.
+      turn = $urandom_range(2);
+      for (int i = 0; i < 3; i++) names[0][i] = points[0][(i + turn) % 3];
+      if (common_points(points[0], points[1], both) == 2) begin
+        turn = $urandom_range(1);
+        third = third_point(points[0], both);
+        across = $urandom_range(1);
+        names[0][0] = across ? both[1 - turn] : third;
+        names[0][1] = across ? third : both[1 - turn];
+        names[0][2] = both[turn];
+      end
+
+      for (int k = 1; k < 16; k++) begin
+        count = common_points(names[k-1], points[k], both);
+        if (count == 0) fail($sformatf("mesh order: micro-triangle %0d shares no vertex with the one before", k));
+        if (count == 2) begin
+          // across the passed edge
+          if ((both[0] == names[k-1][1] || both[1] == names[k-1][1]) &&
+              (both[0] == names[k-1][2] || both[1] == names[k-1][2])) begin
+            exit_edge = 0;
+            passed_p = names[k-1][2];
+            passed_q = names[k-1][1];
+          end else begin
+            exit_edge = 1;
+            passed_p = names[k-1][0];
+            passed_q = names[k-1][2];
+            if (both[0] != names[k-1][2] && both[1] != names[k-1][2])
+              fail($sformatf("mesh labels: micro-triangle %0d is entered across A to B", k));
+          end
+          names[k][0] = passed_p;
+          names[k][1] = passed_q;
+          names[k][2] = third_point(points[k], both);
+        end else begin
+          // at one vertex, which the exit edge passes as its first or second vertex
+          shared = both[0];
+          if (shared == names[k-1][0]) exit_edge = 1;
+          else if (shared == names[k-1][1]) exit_edge = 0;
+          else exit_edge = $urandom_range(1);
+          st.vertex_entry[k] = 1;
+          st.shared_second[k] = (shared == names[k-1][1]) || (shared == names[k-1][2] && exit_edge);
+          count = 0;
+          for (int i = 0; i < 3; i++) begin
+            if (points[k][i] != shared) begin
+              others[count] = points[k][i];
+              count++;
+            end
+          end
+          turn = $urandom_range(1);
+          if (k < 15) begin
+            if (common_points(points[k], points[k+1], next) == 2) begin
+              if (next[0] == shared) turn = (others[0] == next[1]) ? 1 : 0;
+              if (next[1] == shared) turn = (others[0] == next[0]) ? 1 : 0;
+            end
+          end
+          names[k][0] = shared;
+          names[k][1] = others[turn];
+          names[k][2] = others[1 - turn];
+        end
+        st.exit_edge[k-1] = exit_edge;
+      end
+      st.exit_edge[15] = $urandom_range(1);
+
+      st.vertex_a = position[names[0][0]];
+      st.vertex_b = position[names[0][1]];
+      for (int k = 0; k < 16; k++) begin
+        st.vertex_c[k] = position[names[k][2]];
+        if (st.vertex_entry[k]) st.second_vertex[k] = position[names[k][1]];
+      end
+      st.derive();
+
+      // the chain rule must give back the named micro-triangles
+      for (int k = 0; k < 16; k++) begin
+        if (!same_point(st.tri_a[k], position[names[k][0]]) || !same_point(st.tri_b[k], position[names[k][1]]) ||
+            !same_point(st.tri_c[k], position[names[k][2]]))
+          fail($sformatf("mesh labels: the model derives micro-triangle %0d as %p %p %p, named %p %p %p", k,
+                         st.tri_a[k], st.tri_b[k], st.tri_c[k], position[names[k][0]], position[names[k][1]],
+                         position[names[k][2]]));
+      end
+      return st;
+    endfunction
+
+    // The 4 by 4 subdivision of a random triangle, displaced along one axis, in one of the mesh orders, under a
+    // random choice of its corners and direction. Styles as for the strip.
+    static function subtriangle make_mesh(logic [15:0] tag, int style, int order);
+      int position[25][3];
+      int base_position[25][3];
+      int points[16][3];
+      int reversed[16][3];
+      int corner_order[3];
+      real corner_u[3];
+      real corner_v[3];
+      int height_axis;
+      int axis_u;
+      int axis_v;
+      real size;
+      real side;
+      real room;
+      real base_u;
+      real base_v;
+      real base_h;
+      real slope_u;
+      real slope_v;
+      real bump;
+      real jitter;
+      real u;
+      real v;
+      real point[3];
+      int p;
+      int q;
+      int swap;
+      bit flatten;
+      subtriangle st;
+      height_axis = $urandom_range(2);
+      axis_u = (height_axis + 1 + $urandom_range(1)) % 3;
+      axis_v = 3 - height_axis - axis_u;
+      case (style)
+        2: size = uniform(1.0, 6.0);
+        3: size = uniform(380.0, 650.0);
+        default: size = (($urandom_range(3) == 0) ? uniform(2.0, 12.0) : uniform(12.0, 260.0));
+      endcase
+      side = 4.0 * size;
+      room = 2047.0 - 1.1 * side;
+      base_u = (room > 0.0) ? uniform(0.0, room) : uniform(room, 0.0);
+      base_v = (room > 0.0) ? uniform(0.0, room) : uniform(room, 0.0);
+      base_h = uniform(0.0, 2047.0);
+      slope_u = uniform(-0.7, 0.7);
+      slope_v = uniform(-0.7, 0.7);
+      bump = (style == 3) ? 300.0 : size * uniform(0.0, 0.6);
+      jitter = (style == 0 && $urandom_range(1) == 0) ? 0.2 * size : 0.0;
+
+      // corners, in a random order
+      corner_order = '{0, 1, 2};
+      for (int i = 2; i > 0; i--) begin
+        swap = $urandom_range(i);
+        p = corner_order[i];
+        corner_order[i] = corner_order[swap];
+        corner_order[swap] = p;
+      end
+      corner_u[corner_order[0]] = base_u;
+      corner_v[corner_order[0]] = base_v;
+      corner_u[corner_order[1]] = base_u + side;
+      corner_v[corner_order[1]] = base_v + uniform(-0.3, 0.3) * side;
+      corner_u[corner_order[2]] = base_u + side * uniform(0.3, 0.7);
+      corner_v[corner_order[2]] = base_v + side * uniform(0.7, 1.1);
+
+      // grid points, each displaced once so that neighbours share it exactly
+      foreach (position[n]) position[n] = '{0, 0, 0};
+      for (int i = 0; i <= 4; i++) begin
+        for (int j = 0; i + j <= 4; j++) begin
+          u = ((4 - i - j) * corner_u[0] + i * corner_u[1] + j * corner_u[2]) / 4.0 + uniform(-jitter, jitter);
+          v = ((4 - i - j) * corner_v[0] + i * corner_v[1] + j * corner_v[2]) / 4.0 + uniform(-jitter, jitter);
+          point[axis_u] = u;
+          point[axis_v] = v;
+          point[height_axis] = base_h + slope_u * (u - base_u) + slope_v * (v - base_v) + uniform(-bump, bump);
+          foreach (point[a]) position[5 * i + j][a] = clamp_grid(point[a]);
+        end
+      end
+      base_position = position;
+      for (int i = 0; i <= 4; i++) begin
+        for (int j = 0; i + j <= 4; j++) begin
+          p = 5 * i + j;
+          if (style == 1 && i + j < 4 && $urandom_range(3) == 0) begin
+            // onto a neighbour, or onto the middle of two, which flattens micro-triangles
+            q = ($urandom_range(1) == 0) ? p + 5 : p + 1;
+            flatten = $urandom_range(1);
+            foreach (point[a]) position[p][a] = flatten ? (base_position[p + 5][a] + base_position[p + 1][a]) / 2 :
+                                                          base_position[q][a];
+          end
+          if (style == 3 && $urandom_range(5) == 0) begin
+            foreach (point[a]) position[p][a] = ($urandom_range(1) == 0) ? 0 : 2047;
+          end
+        end
+      end
+
+      case (order)
+        ORDER_ROWS: order_points(ROW_ORDER, points);
+        ORDER_RECURSIVE: order_points(RECURSIVE_ORDER, points);
+        ORDER_PATH: if (!random_path(points)) order_points(ROW_ORDER, points);
+        default: order_points(ROW_ORDER, points);
+      endcase
+      if ($urandom_range(1) == 0) begin
+        foreach (points[n]) reversed[n] = points[15 - n];
+        points = reversed;
+      end
+
+      st = label_mesh(tag, position, points);
+      for (int i = 0; i < 3; i++) st.grid[i] = (style == 4) ? int'($urandom) : int'($urandom_range(60000)) - 30000;
+      st.scale = (style == 4) ? int'($urandom_range(40)) - 20 : int'($urandom_range(12)) - 6;
+      return st;
+    endfunction
+
+    static function int random_order();
+      int weights[] = '{15, 25, 30, 30};
+      if (forced_order >= 0) return forced_order;
+      return pick(weights);
+    endfunction
+
+    static function subtriangle make_subtriangle(logic [15:0] tag, int style);
+      int order;
+      order = random_order();
+      if (order == ORDER_STRIP) return make_strip(tag, style);
+      return make_mesh(tag, style, order);
+    endfunction
+
+    // The planar subtriangle with corners (200, 300, 1000), (1800, 300, 1040) and (600, 1800, 960) in a grid at the
+    // origin with scale 0, 4 by 4, in the recursive order
+    static function subtriangle whole_subtriangle(logic [15:0] tag);
+      int position[25][3];
+      int points[16][3];
+      foreach (position[n]) position[n] = '{0, 0, 0};
+      for (int i = 0; i <= 4; i++) begin
+        for (int j = 0; i + j <= 4; j++) begin
+          position[5 * i + j] = '{200 + 400 * i + 100 * j, 300 + 375 * j, 1000 + 10 * (i - j)};
+        end
+      end
+      order_points(RECURSIVE_ORDER, points);
+      return label_mesh(tag, position, points);
+    endfunction
+
+    // Through the centroid of micro-triangle k, along z from 100 grid units below it
+    static function logic [255:0] centroid_ray(subtriangle st, int k, logic [15:0] id);
+      logic [31:0] origin[3];
+      logic [31:0] direction[3];
+      real centre;
+      for (int i = 0; i < 3; i++) begin
+        centre = real'(st.tri_a[k][i] + st.tri_b[k][i] + st.tri_c[k][i]) / 3.0;
+        origin[i] = fp32_from_real((i == 2) ? centre - 100.0 : centre);
+        direction[i] = (i == 2) ? 32'h3f80_0000 : 32'h0000_0000;
+      end
+      return pack_ray(origin, direction, 32'h7f80_0000, id, st.tag);
     endfunction
 
     static function int gcd(longint a, longint b);
@@ -1237,6 +1603,9 @@ module rti_tb;
     subtriangle grid_square;
     subtriangle clockwise;
     subtriangle line;
+    subtriangle whole;
+    logic [127:0] result;
+    int entries;
     ray_t ray;
     int grid_zero[3];
     int failures;
@@ -1349,6 +1718,17 @@ module rti_tb;
                                                                grid_zero, 0).cause, 3);
     failures += check_value("zero before range", convert_ray(real_ray(5000, 0, 0, 0, 0, 0, tmax_100, 0, 0), grid_zero,
                                                              0).cause, 4);
+
+    // the planar 4 by 4 subtriangle in the recursive order, five steps across a vertex: each centroid hits its own
+    whole = stimulus::whole_subtriangle(16'h0005);
+    entries = 0;
+    for (int k = 0; k < 16; k++) entries += whole.vertex_entry[k];
+    failures += check_value("whole subtriangle vertex entries", entries, 5);
+    for (int k = 0; k < 16; k++) begin
+      result = trace(stimulus::centroid_ray(whole, k, 16'(k)), whole);
+      failures += check_value($sformatf("whole subtriangle hit %0d", k), result[16], 1);
+      failures += check_value($sformatf("whole subtriangle triangle %0d", k), result[24:21], k);
+    end
     return failures;
   endfunction
 
@@ -1410,6 +1790,12 @@ module rti_tb;
     $display("error causes %p", causes);
     $display("errors by style %p of %p", style_errors, style_rays);
   endfunction
+
+  // SUBTRIANGLE_COUNT reader of run r7
+  bit reader_stop = 0;
+  bit reader_running = 0;
+  int reader_reads = 0;
+  int reader_close = 0;
 
   // SCENARIOS
   // Timed steps are methods of a class, so that each is compiled once and not copied into every caller.
@@ -2260,6 +2646,177 @@ module rti_tb;
       check_counters("r5 framing");
     endtask
 
+    // R6: WHOLE SUBTRIANGLES IN MESH ORDER
+    static task run_r6();
+      subtriangle st;
+      ray_item through[16];
+      logic [15:0] tag;
+      string entry;
+      int entries;
+      longint hits_before;
+      power_on(20, 10);
+
+      // the planar subtriangle: the ray through each centroid hits that micro-triangle
+      st = stimulus::whole_subtriangle(16'h6a00);
+      entries = 0;
+      for (int k = 0; k < 16; k++) entries += st.vertex_entry[k];
+      $display("r6: %0d micro-triangles of the planar subtriangle are entered at a vertex", entries);
+      send_subtriangle(st);
+      wait_resident(16'h6a00);
+      for (int k = 0; k < 16; k++) through[k] = send_ray(stimulus::centroid_ray(st, k, next_id++));
+      drain(5000, "r6 planar subtriangle");
+      for (int k = 0; k < 16; k++) begin
+        if (!through[k].done) continue;
+        if (st.vertex_entry[k]) entry = "at a vertex";
+        else entry = "across an edge";
+        if (through[k].seen[16] !== 1'b1 || through[k].seen[24:21] !== 4'(k))
+          fail($sformatf("r6: the ray through the centroid of micro-triangle %0d, entered %s, should hit it: %s", k,
+                         entry, record_text(through[k].seen)));
+      end
+      check_counters("r6 planar subtriangle");
+
+      // the three mesh orders in turn, a ray at every micro-triangle
+      tag = 16'h6b00;
+      hits_before = vertex_entry_hits;
+      for (int n = 0; n < 48; n++) begin
+        st = stimulus::make_mesh(tag, random_style(), ORDER_ROWS + n % 3);
+        send_subtriangle(st);
+        for (int k = 0; k < 16; k++) void'(send_ray(aim_ray(st, k, (k % 2 == 0) ? AIM_INSIDE : random_aim())));
+        tag++;
+      end
+      drain(20000, "r6 orders");
+      $display("r6: %0d expected hits on micro-triangles entered at a vertex", vertex_entry_hits - hits_before);
+      if (vertex_entry_hits - hits_before < 80)
+        fail($sformatf("r6: only %0d hits on micro-triangles entered at a vertex, so the check is weak",
+                       vertex_entry_hits - hits_before));
+      check_counters("r6");
+    endtask
+
+    // R7: RESIDENCY FROM THE HANDSHAKE OF BEAT 15
+    // A read includes every subtriangle whose beat 15 was taken at least three cycles before the core performed it,
+    // which is after the address phase, and none taken after the read returned.
+    static task read_subtriangle_count(string what);
+      ahb_request request;
+      longint low;
+      longint high;
+      longint newest;
+      bit close;
+      reader_running = 1;
+      while (!reader_stop) begin
+        ahb_access(ADDR_SUBTRIANGLE_COUNT, 0, 0, 3'd2, request);
+        if (request.error || request.aborted) begin
+          fail($sformatf("%s: a read of SUBTRIANGLE_COUNT got ERROR", what));
+          continue;
+        end
+        low = 0;
+        high = 0;
+        newest = -1;
+        close = 0;
+        foreach (resident_cycles[i]) begin
+          if (resident_cycles[i] + 3 <= request.accept_core_cycle) begin
+            low++;
+            newest = resident_cycles[i];
+            close = close || resident_cycles[i] + 20 > request.accept_core_cycle;
+          end
+          if (resident_cycles[i] <= request.done_core_cycle) high++;
+        end
+        reader_reads++;
+        reader_close += close;
+        if (longint'(request.rdata) < low || longint'(request.rdata) > high)
+          fail($sformatf("%s: SUBTRIANGLE_COUNT read %0d in core cycles %0d to %0d, expected %0d to %0d (beat 15 number %0d at cycle %0d)",
+                         what, request.rdata, request.accept_core_cycle, request.done_core_cycle, low, high, low,
+                         newest));
+      end
+      reader_running = 0;
+    endtask
+
+    static task run_r7();
+      subtriangle st[30];
+      subtriangle extra;
+      ray_item later[30];
+      logic [15:0] base;
+      longint start;
+      longint waited_for;
+      int waiting;
+      int timeouts;
+      int limit;
+      power_on(20, 10);
+      write_ok(ADDR_WAIT_LIMIT, 13, "r7 wait limit");
+      reader_stop = 0;
+      reader_reads = 0;
+      reader_close = 0;
+      fork
+        read_subtriangle_count("r7");
+      join_none
+
+      // 30 subtriangles back to back fill the vertex banks. The first ten get one ray each 400 cycles on, so the loader
+      // loads back to back and frees slots that the decoder refills, and each later subtriangle gets its ray 10 cycles
+      // after its beat 0, which then waits a few cycles for beat 15.
+      base = 16'hb710;
+      for (int n = 0; n < 30; n++) begin
+        st[n] = stimulus::make_strip(base + 16'(n), 0);
+        send_subtriangle(st[n]);
+      end
+      start = cycle;
+      for (int n = 0; n < 10; n++) void'(send_ray(aim_ray(st[n], $urandom_range(15), AIM_INSIDE), start + 400));
+      for (int n = 10; n < 30; n++) begin
+        later[n] = null;
+        limit = 0;
+        while (!tracks.exists(base + 16'(n)) || tracks[base + 16'(n)].epoch != epoch) begin
+          @(core_tick);
+          limit++;
+          if (limit > 5000) break;
+        end
+        if (limit > 5000) begin
+          fail($sformatf("r7: beat 0 of subtriangle %04h was not taken", base + 16'(n)));
+          break;
+        end
+        later[n] = send_ray(aim_ray(st[n], $urandom_range(15), AIM_INSIDE), tracks[base + 16'(n)].received_cycle + 10);
+      end
+      drain(20000, "r7 wait limit 13");
+
+      // a ray that waited fewer cycles than the limit for beat 15 is bound
+      waiting = 0;
+      timeouts = 0;
+      for (int n = 10; n < 30; n++) begin
+        if (later[n] == null) continue;
+        if (!later[n].done) continue;
+        waited_for = tracks[base + 16'(n)].resident_cycle - later[n].taken_cycle;
+        waiting += waited_for > 0;
+        if (later[n].seen[17] && later[n].seen[20:18] == 3'd2) begin
+          timeouts++;
+          if (waited_for <= 10)
+            fail($sformatf("r7: ray %04h, taken at cycle %0d, waited for subtriangle %04h, whose beat 15 was taken at cycle %0d, %0d cycles later with WAIT_LIMIT 13, and left with cause 2",
+                           later[n].record[239:224], later[n].taken_cycle, base + 16'(n),
+                           tracks[base + 16'(n)].resident_cycle, waited_for));
+        end
+      end
+      $display("r7: %0d of 20 rays waited for beat 15 of their subtriangle, %0d left with cause 2", waiting, timeouts);
+      if (waiting < 10) fail($sformatf("r7: only %0d rays waited for beat 15 of their subtriangle, so the check is weak",
+                                       waiting));
+
+      // each subtriangle whose ray left with cause 2 is dropped once the next ray is bound
+      drop_low += timeouts;
+      drop_high += timeouts;
+      write_ok(ADDR_WAIT_LIMIT, WAIT_LIMIT_RESET, "r7 wait limit");
+
+      // the decoder 300 cycles ahead and one to three rays a subtriangle
+      base = 16'hb740;
+      for (int n = 0; n < 30; n++) begin
+        extra = stimulus::make_strip(base + 16'(n), 0);
+        send_subtriangle(extra);
+        send_rays_for(extra, 1 + n % 3, 0, cycle + 300);
+      end
+      drain(20000, "r7 decoder ahead");
+      reader_stop = 1;
+      while (reader_running) @(core_tick);
+      $display("r7: %0d reads of SUBTRIANGLE_COUNT, %0d of them within 20 cycles of a beat 15 that they must count",
+               reader_reads, reader_close);
+      if (reader_close < 10) fail($sformatf("r7: only %0d reads came soon after a beat 15, so the check is weak",
+                                            reader_close));
+      check_counters("r7");
+    endtask
+
     // R8: HIT_READY DROPPED IN EVERY PHASE
     static task run_r8();
       subtriangle st;
@@ -2627,6 +3184,7 @@ module rti_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
+    void'($value$plusargs("order=%d", forced_order));
     if (model_cases() != 0) fail("the reference model failed a hand-worked case");
     lsu_history[0] = '0;
     lsu_history[1] = '0;
@@ -2637,6 +3195,8 @@ module rti_tb;
       "r3": scenario::run_r3();
       "r4": scenario::run_r4();
       "r5": scenario::run_r5();
+      "r6": scenario::run_r6();
+      "r7": scenario::run_r7();
       "r8": scenario::run_r8();
       "resets": scenario::run_resets();
       "bus": scenario::run_bus();
@@ -2646,6 +3206,7 @@ module rti_tb;
     endcase
     $display("records %0d (tested %0d, hits %0d, with ties %0d, errors %0d), lost %0d, ambiguous %0d, cycles %0d",
              total_records, tested_records, hit_records, tie_records, error_records, lost_rays, ambiguous, cycle);
+    $display("expected hits on micro-triangles entered at a vertex %0d", vertex_entry_hits);
     $display("ray port stalled %0d cycles, hit records held back %0d cycles, longest latency %0d", ray_stall_total,
              hit_stall_total, max_latency);
     if (failures == 0 && total_records == 0 && test_name != "model") fail("the run checked no record");

@@ -218,10 +218,15 @@ module rti_tile_tb;
     return c;
   endfunction
 
+  // Triangle registers as the tile should hold them
   int triangle_c[2][3];
   bit triangle_exit[2];
+  bit triangle_entry[2];
+  bit triangle_second[2];
+  int triangle_b[2][3];
 
-  function automatic void schedule_load(int at, int bank, int index, int vertex[3], bit exit_edge);
+  // A beat entered at a vertex carries its B; the loader never sends one to tile 0
+  function automatic void schedule_load(int at, int bank, int index, int vertex[3], bit exit_edge, int vertex_b[3]);
     lead_t word;
     lead_t out;
     word = lead_word.exists(at) ? lead_word[at] : '0;
@@ -229,6 +234,11 @@ module rti_tile_tb;
     word.load.bank = 1'(bank);
     word.load.index = 4'(index);
     word.load.exit_edge = exit_edge;
+    word.load.vertex_entry = (index != 0) && $urandom_range(2) != 0;
+    word.load.shared_second = $urandom_range(1);
+    word.load.vertex_b.x = 11'(vertex_b[0]);
+    word.load.vertex_b.y = 11'(vertex_b[1]);
+    word.load.vertex_b.z = 11'(vertex_b[2]);
     word.load.vertex.x = 11'(vertex[0]);
     word.load.vertex.y = 11'(vertex[1]);
     word.load.vertex.z = 11'(vertex[2]);
@@ -239,11 +249,21 @@ module rti_tile_tb;
     if (index == tile_index) begin
       triangle_c[bank] = vertex;
       triangle_exit[bank] = exit_edge;
+      triangle_entry[bank] = word.load.vertex_entry;
+      triangle_second[bank] = word.load.shared_second;
+      triangle_b[bank] = vertex_b;
     end
   endfunction
 
-  // A ray at word at, against the triangle (A, B, C) that the tile should hold in its bank by then
-  function automatic void schedule_ray(int at, int bank, bit tested, int a[3], int b[3], int c[3], bit exit_edge);
+  // A ray at word at, with (P, Q) the edge that the tile before passes, against the triangle that the tile should hold
+  // in its bank by then: (P, Q, C) across that edge, (P or Q, B, C) at a vertex
+  function automatic void schedule_ray(int at, int bank, bit tested, int passed_p[3], int passed_q[3]);
+    int a[3];
+    int b[3];
+    int c[3];
+    bit exit_edge;
+    point_t pp;
+    point_t pq;
     ray_t ray;
     point_t pa;
     point_t pb;
@@ -259,6 +279,12 @@ module rti_tile_tb;
     real target[3];
     real weight[3];
     longint az;
+    for (int i = 0; i < 3; i++) begin
+      a[i] = (triangle_entry[bank] && triangle_second[bank]) ? passed_q[i] : passed_p[i];
+      b[i] = triangle_entry[bank] ? triangle_b[bank][i] : passed_q[i];
+      c[i] = triangle_c[bank][i];
+    end
+    exit_edge = triangle_exit[bank];
 
     // ray constants aimed near a point of the triangle, sometimes exactly at a vertex
     ray = '{default: 0};
@@ -293,6 +319,8 @@ module rti_tile_tb;
     pa = project(a, ray);
     pb = project(b, ray);
     pc = project(c, ray);
+    pp = project(passed_p, ray);
+    pq = project(passed_q, ray);
     e = edges(pa, pb, pc);
 
     word = lead_word.exists(at) ? lead_word[at] : '0;
@@ -309,8 +337,8 @@ module rti_tile_tb;
     word.ray.id = ray.id;
     word.ray.zmax = ZMAX_BITS'(ray.zmax);
     word.ray.cause = tested ? 3'd0 : 3'd3;
-    word.edge_a = to_projected(pa);
-    word.edge_b = to_projected(pb);
+    word.edge_a = to_projected(pp);
+    word.edge_b = to_projected(pq);
     lead_word[at] = word;
 
     // leading group four words later: the ray unchanged, the exit edge as the next entry edge
@@ -327,7 +355,7 @@ module rti_tile_tb;
     best = best_of(random_candidate());
     if ($urandom_range(3) == 0) best.valid = 0;
     trail = '0;
-    trail.edge_function = EDGE_BITS'(e.edge_ab);
+    trail.edge_function = EDGE_BITS'(edge_function(pp, pq));
     trail.candidate = to_chain_candidate(incoming);
     trail.best = to_chain_best(best);
     trail_word[at + 4] = trail;
@@ -499,6 +527,7 @@ module rti_tile_tb;
   int b[3];
   int c[3];
   int fresh[3];
+  int second[3];
 
   function automatic void random_vertex(ref int v[3], input int near[3], input int size);
     for (int i = 0; i < 3; i++) begin
@@ -522,41 +551,44 @@ module rti_tile_tb;
       random_vertex(entry_a[k], centre, size);
       random_vertex(entry_b[k], centre, size);
       random_vertex(fresh, centre, size);
-      schedule_load(base + k, k, tile_index, fresh, $urandom_range(1));
+      random_vertex(second, centre, size);
+      schedule_load(base + k, k, tile_index, fresh, $urandom_range(1), second);
     end
     // loads for the other 15 tiles pass by without being taken
     at = base + 1;
     for (int k = 1; k < 16; k++) begin
       at++;
       random_vertex(fresh, centre, size);
-      schedule_load(at, $urandom_range(1), (tile_index + k) % 16, fresh, $urandom_range(1));
+      random_vertex(second, centre, size);
+      schedule_load(at, $urandom_range(1), (tile_index + k) % 16, fresh, $urandom_range(1), second);
     end
     for (int i = 0; i < words; i++) begin
       at++;
       if ($urandom_range(9) == 0) begin
         // reload one bank; a ray in the same word or the word before reads the old triangle, the word after the new
         bank = $urandom_range(1);
-        schedule_ray(at, bank, 1, entry_a[bank], entry_b[bank], triangle_c[bank], triangle_exit[bank]);
+        schedule_ray(at, bank, 1, entry_a[bank], entry_b[bank]);
         at++;
         if ($urandom_range(2) == 0) begin
-          schedule_ray(at, bank, 1, entry_a[bank], entry_b[bank], triangle_c[bank], triangle_exit[bank]);
+          schedule_ray(at, bank, 1, entry_a[bank], entry_b[bank]);
         end else if ($urandom_range(1) == 0) begin
-          schedule_ray(at, 1 - bank, 1, entry_a[1 - bank], entry_b[1 - bank], triangle_c[1 - bank],
-                       triangle_exit[1 - bank]);
+          schedule_ray(at, 1 - bank, 1, entry_a[1 - bank], entry_b[1 - bank]);
         end
         random_vertex(fresh, centre, size);
-        schedule_load(at, bank, tile_index, fresh, $urandom_range(1));
+        random_vertex(second, centre, size);
+        schedule_load(at, bank, tile_index, fresh, $urandom_range(1), second);
         at++;
-        schedule_ray(at, bank, 1, entry_a[bank], entry_b[bank], triangle_c[bank], triangle_exit[bank]);
+        schedule_ray(at, bank, 1, entry_a[bank], entry_b[bank]);
         continue;
       end
       if ($urandom_range(7) == 0) begin
         // a beat for another tile, then a ray that would see it if it were taken
         bank = $urandom_range(1);
         random_vertex(fresh, centre, size);
-        schedule_load(at, bank, (tile_index + 1 + $urandom_range(14)) % 16, fresh, $urandom_range(1));
+        random_vertex(second, centre, size);
+        schedule_load(at, bank, (tile_index + 1 + $urandom_range(14)) % 16, fresh, $urandom_range(1), second);
         at++;
-        schedule_ray(at, bank, 1, entry_a[bank], entry_b[bank], triangle_c[bank], triangle_exit[bank]);
+        schedule_ray(at, bank, 1, entry_a[bank], entry_b[bank]);
         continue;
       end
       if ($urandom_range(7) == 0) continue;
@@ -565,8 +597,7 @@ module rti_tile_tb;
         random_vertex(entry_a[bank], centre, size);
         random_vertex(entry_b[bank], centre, size);
       end
-      schedule_ray(at, bank, $urandom_range(9) != 0, entry_a[bank], entry_b[bank], triangle_c[bank],
-                   triangle_exit[bank]);
+      schedule_ray(at, bank, $urandom_range(9) != 0, entry_a[bank], entry_b[bank]);
     end
     if (wait_out) while (active < at + 12) @(tick);
   endtask

@@ -209,7 +209,8 @@ module rti_xcheck_tb;
     return {tag, id, F_1000, F_1_0, direction_y, direction_x, F_0_5, F_100_25, origin_x};
   endfunction
 
-  // A strip of 16 micro-triangles in the plane z = 50 of a grid at the origin with scale 1
+  // A strip of 16 micro-triangles in the plane z = 50 of a grid at the origin with scale 1. Beat 8 enters at the
+  // second vertex of the passed edge and brings its own B.
   function automatic logic [255:0] vertex_beat(logic [15:0] tag, int index);
     logic [255:0] beat;
     beat = '0;
@@ -218,6 +219,13 @@ module rti_xcheck_tb;
     beat[15:5] = 11'(100 + 4 * index);
     beat[26:16] = 11'(index % 2 == 0 ? 110 : 90);
     beat[37:27] = 11'd50;
+    if (index == 8) begin
+      beat[38] = 1'b1;
+      beat[39] = 1'b1;
+      beat[81:71] = 11'd134;
+      beat[92:82] = 11'd90;
+      beat[103:93] = 11'd50;
+    end
     if (index == 0) begin
       beat[48:38] = 11'd90;
       beat[59:49] = 11'd90;

@@ -198,11 +198,11 @@ one port, and a read has priority over a write.
 - Ray banks. One fills from the conversion while the other drains into the launcher. The roles swap when the draining
   bank is empty and the filling one is not, in the same cycle, so a lone ray waits a cycle and a steady stream has no
   bubble. The intake admits a ray only while the filling bank's words plus the rays in the conversion are fewer than 64.
-- Triangle banks. Each tile has two triangle registers. The loader takes table entries in order, loading each resident
-  one into the bank after the last used, and dropping a closed one with no rays. It may start a load in the cycle after
-  the bank's previous subtriangle is closed and its last ray has entered tile 0. It reads the 16 words one a cycle, and
-  beat 0 also fills the launcher's entry-edge register of that bank. A ray may enter tile 0 in the cycle after beat 15
-  of its subtriangle did.
+- Triangle banks. Each tile has two triangle registers. The loader takes table entries in order. It loads each one into
+  the triangle bank after the last used once the entry's beat 15 is written, and drops a closed one with no rays. It may
+  start a load in the cycle after the bank's previous subtriangle is closed and its last ray has entered tile 0. It
+  reads the 16 words one a cycle, and beat 0 also fills the launcher's entry-edge register of that bank. A ray may enter
+  tile 0 in the cycle after beat 15 of its subtriangle did.
 
 Consecutive subtriangles lie in different banks, so the decoder can write the next subtriangle while the loader
 reads the one before it. When rays follow right behind their subtriangle's beats (the testbench's ``workload`` run
@@ -234,6 +234,15 @@ cycle when the rays in the stage and the queue, plus one if ``ray_ready`` is hig
 in a cycle in which the head leaves. A ray taken in the next cycle then finds room even if the head stays. At one ray a
 cycle the stage and one queue entry are full and the head leaves every cycle, so ``ray_ready`` stays high.
 A head that stops can have two rays behind it, one in the queue and one in the stage, and then ``ray_ready`` is low.
+
+Vertex port. A beat goes from the port into one entry of the vertex intake's two-entry queue, and its index into a
+register of its own. It is framed in the next cycle, whatever waits ahead of it, so a subtriangle is received, resident
+or lost one cycle after the handshake of the beat that decides it. Only the vertex bank write waits in the queue, with
+the beat's framing result (keep or discard, slot, index), while the loader reads the same bank. A subtriangle can
+therefore be resident before its last words are in the bank, and the loader waits for the write of its beat 15.
+``vtx_ready`` is set for the next cycle when at most one queue entry stays full and, unless the table has room for a new
+subtriangle, no beat still to be framed can take one. These are the beat taken in this cycle and the next beat, and one
+of them can take a new entry when the intake will hold no subtriangle, or when the first can be beat 15.
 
 Clocks, resets and crossings
 ----------------------------

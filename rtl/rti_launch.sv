@@ -26,7 +26,7 @@ module rti_launch (
 
   // subtriangle table
   input  logic [15:0]  entry_alloc,
-  input  logic [15:0]  entry_resident,
+  input  logic [15:0]  entry_stored,
   input  logic [15:0]  entry_closed,
   input  logic [15:0]  entry_used,
   input  logic [15:0]  entry_loader_done,
@@ -123,7 +123,7 @@ module rti_launch (
     .reset(reset),
     .freeze(freeze),
     .entry_alloc(entry_alloc),
-    .entry_resident(entry_resident),
+    .entry_stored(entry_stored),
     .entry_closed(entry_closed),
     .entry_used(entry_used),
     .entry_loader_done(entry_loader_done),

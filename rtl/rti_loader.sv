@@ -6,7 +6,7 @@ module rti_loader (
 
   // subtriangle table
   input  logic [15:0]  entry_alloc,
-  input  logic [15:0]  entry_resident,
+  input  logic [15:0]  entry_stored,
   input  logic [15:0]  entry_closed,
   input  logic [15:0]  entry_used,
   input  logic [15:0]  entry_loader_done,
@@ -79,9 +79,11 @@ module rti_loader (
 
   // NEXT ENTRY
   // A new load may be scheduled in the cycle of the current load's last read, so loads of
-  // resident subtriangles follow each other without a gap.
+  // resident subtriangles follow each other without a gap. A subtriangle is resident from beat 15's
+  // handshake, but its last words can still wait in the vertex intake behind a read of the same bank,
+  // so an entry becomes a candidate only once beat 15 is written.
   assign free_to_schedule = !freeze && (!active_q || beat_q == 4'd15);
-  assign candidate = entry_alloc[pointer_q] && entry_resident[pointer_q] && !entry_loader_done[pointer_q];
+  assign candidate = entry_alloc[pointer_q] && entry_stored[pointer_q] && !entry_loader_done[pointer_q];
   assign ray_less = entry_closed[pointer_q] && !entry_used[pointer_q];
   assign pointer_slot = entry_slot[pointer_q * 3 +: 3];
 

@@ -20,6 +20,8 @@ module rti_subtri_table (
   input  logic [3:0]  lost_entry,
   input  logic        resident_valid,
   input  logic [3:0]  resident_entry,
+  input  logic        stored_valid,
+  input  logic [3:0]  stored_entry,
 
   // ray intake
   input  logic [15:0] query_tag,
@@ -65,7 +67,7 @@ module rti_subtri_table (
   input  logic [3:0]  load_drop_entry,
   input  logic [2:0]  load_drop_slot,
   output logic [15:0] entry_alloc,
-  output logic [15:0] entry_resident,
+  output logic [15:0] entry_stored,          // all 16 words are in the vertex bank
   output logic [15:0] entry_closed,
   output logic [15:0] entry_used,
   output logic [15:0] entry_loader_done,
@@ -81,6 +83,7 @@ module rti_subtri_table (
   logic [15:0] alloc_q;
   logic [15:0] closed_q;
   logic [15:0] resident_q;
+  logic [15:0] stored_q;
   logic [15:0] receiving_q;
   logic [15:0] used_q;
   logic [15:0] loaded_q;
@@ -119,6 +122,7 @@ module rti_subtri_table (
   logic [15:0] header_hit;
   logic [15:0] lost_hit;
   logic [15:0] resident_hit;
+  logic [15:0] stored_hit;
   logic [15:0] launch_hit;
   logic [15:0] start_hit;
   logic [15:0] ready_hit;
@@ -147,6 +151,7 @@ module rti_subtri_table (
       header_hit[i] = header_valid && header_entry == 4'(i);
       lost_hit[i] = lost_valid && lost_entry == 4'(i);
       resident_hit[i] = resident_valid && resident_entry == 4'(i);
+      stored_hit[i] = stored_valid && stored_entry == 4'(i);
       launch_hit[i] = launch_valid && launch_entry == 4'(i);
       start_hit[i] = load_start && load_start_entry == 4'(i);
       ready_hit[i] = load_ready && load_ready_entry == 4'(i);
@@ -270,6 +275,7 @@ module rti_subtri_table (
       alloc_q <= '0;
       closed_q <= '0;
       resident_q <= '0;
+      stored_q <= '0;
       receiving_q <= '0;
       used_q <= '0;
       loaded_q <= '0;
@@ -280,6 +286,7 @@ module rti_subtri_table (
           alloc_q[i] <= 1'b1;
           closed_q[i] <= arrival_close;
           resident_q[i] <= 1'b0;
+          stored_q[i] <= 1'b0;
           receiving_q[i] <= 1'b1;
           used_q[i] <= 1'b0;
           loaded_q[i] <= 1'b0;
@@ -293,6 +300,9 @@ module rti_subtri_table (
           end
           if (resident_hit[i]) begin
             resident_q[i] <= 1'b1;
+          end
+          if (stored_hit[i]) begin
+            stored_q[i] <= 1'b1;
           end
           if (resident_hit[i] || lost_hit[i]) begin
             receiving_q[i] <= 1'b0;
@@ -426,7 +436,7 @@ module rti_subtri_table (
   assign entry_loaded = loaded_q;
   assign entry_bank = bank_q;
   assign entry_alloc = alloc_q;
-  assign entry_resident = resident_q;
+  assign entry_stored = stored_q;
   assign entry_closed = closed_q;
   assign entry_used = used_q;
   assign entry_loader_done = loader_done_q;

@@ -140,6 +140,8 @@ module rti_top #(
   logic [3:0]  lost_entry;
   logic        resident_valid;
   logic [3:0]  resident_entry;
+  logic        stored_valid;
+  logic [3:0]  stored_entry;
   logic [15:0] query_tag;
   logic        query_advance;
   logic [15:0] query_candidate_tag;
@@ -179,7 +181,7 @@ module rti_top #(
   logic [3:0]  load_drop_entry;
   logic [2:0]  load_drop_slot;
   logic [15:0] entry_alloc;
-  logic [15:0] entry_resident;
+  logic [15:0] entry_stored;
   logic [15:0] entry_closed;
   logic [15:0] entry_used;
   logic [15:0] entry_loader_done;
@@ -205,6 +207,8 @@ module rti_top #(
     .lost_entry(lost_entry),
     .resident_valid(resident_valid),
     .resident_entry(resident_entry),
+    .stored_valid(stored_valid),
+    .stored_entry(stored_entry),
     .query_tag(query_tag),
     .query_advance(query_advance),
     .query_candidate_tag(query_candidate_tag),
@@ -244,7 +248,7 @@ module rti_top #(
     .load_drop_entry(load_drop_entry),
     .load_drop_slot(load_drop_slot),
     .entry_alloc(entry_alloc),
-    .entry_resident(entry_resident),
+    .entry_stored(entry_stored),
     .entry_closed(entry_closed),
     .entry_used(entry_used),
     .entry_loader_done(entry_loader_done),
@@ -286,6 +290,8 @@ module rti_top #(
     .lost_entry(lost_entry),
     .resident_valid(resident_valid),
     .resident_entry(resident_entry),
+    .stored_valid(stored_valid),
+    .stored_entry(stored_entry),
     .vertex_read(vertex_read),
     .vertex_write(vertex_write),
     .vertex_write_address(vertex_write_address),
@@ -384,7 +390,7 @@ module rti_top #(
     .vertex_read_data_0(vertex_read_data_0),
     .vertex_read_data_1(vertex_read_data_1),
     .entry_alloc(entry_alloc),
-    .entry_resident(entry_resident),
+    .entry_stored(entry_stored),
     .entry_closed(entry_closed),
     .entry_used(entry_used),
     .entry_loader_done(entry_loader_done),

@@ -26,6 +26,8 @@ module rti_vtx_intake (
   output logic [3:0]   lost_entry,
   output logic         resident_valid,
   output logic [3:0]   resident_entry,
+  output logic         stored_valid,         // beat 15 is written to its vertex bank
+  output logic [3:0]   stored_entry,
 
   // vertex banks
   input  logic [1:0]   vertex_read,          // the loader reads that bank this cycle
@@ -39,6 +41,10 @@ module rti_vtx_intake (
 
   // BEAT QUEUE
   logic [255:0] beat_q [2];
+  logic         beat_keep_q [2];             // framing result of each queued beat
+  logic [2:0]   beat_slot_q [2];
+  logic [3:0]   beat_index_q [2];
+  logic [3:0]   beat_entry_q [2];
   logic         write_pointer_q;
   logic         read_pointer_q;
   logic [1:0]   count_q;
@@ -46,10 +52,13 @@ module rti_vtx_intake (
   logic         ready_q;
   logic         push;
   logic         pop;
-  logic [255:0] head;
   logic         head_valid;
   logic         next_read_pointer;
-  logic [3:0]   head_index_q;              // copy of the head's beat index, for the framing logic
+
+  // ARRIVAL
+  logic         arrival_q;                   // the beat taken in the previous cycle is framed now
+  logic [3:0]   arrival_index_q;             // copy of its beat index, for the framing logic
+  logic         arrival_pointer;
 
   // FRAMING STATE
   logic         holding_q;                   // an entry and a slot are held for the current subtriangle
@@ -70,14 +79,22 @@ module rti_vtx_intake (
   logic [3:0]   pair_entry;
   logic [2:0]   pair_slot;
   logic [2:0]   slot;
-  logic         blocked;
+  logic [3:0]   entry;
   logic         need_room;
+
+  // HEAD
+  logic         head_arriving;               // the head is the beat being framed
+  logic         head_keep;
+  logic [2:0]   head_slot;
+  logic [3:0]   head_index;
+  logic [3:0]   head_entry;
+  logic         blocked;
+  logic         head_write;
 
   // QUEUE
   // Beats go straight from the port into the entry at the write pointer, which is free whenever
   // vtx_ready is high, so the capture needs no handshake term.
   assign push = vtx_valid && ready_q;
-  assign head = beat_q[read_pointer_q];
   assign head_valid = count_q != 2'd0;
 
   always_ff @(posedge clk) begin
@@ -90,15 +107,28 @@ module rti_vtx_intake (
 
   assign next_read_pointer = read_pointer_q ^ pop;
 
-  // The beat that becomes the head is the other entry when both are full, else the one on the port.
+  // ARRIVAL
+  // Every beat is framed in the cycle after its handshake, in the entry behind the write pointer,
+  // whatever waits ahead of it. Received, lost and resident therefore follow the port, and only the
+  // bank write waits in the queue.
   always_ff @(posedge clk) begin
-    if (pop || !head_valid) begin
-      head_index_q <= count_q == 2'd2 ? beat_q[!read_pointer_q][3:0] : vtx_data[3:0];
+    if (reset) begin
+      arrival_q <= 1'b0;
+    end else begin
+      arrival_q <= push;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (ready_q) begin
+      arrival_index_q <= vtx_data[3:0];
+    end
+  end
+
+  assign arrival_pointer = !write_pointer_q;
+
   // FRAMING
-  assign index = head_index_q;
+  assign index = arrival_index_q;
   assign expected = receiving_q ? expect_q : 4'd0;
   assign start = index == 4'd0;
   assign good = index == expected;
@@ -106,24 +136,21 @@ module rti_vtx_intake (
   assign pair_entry = holding_q ? entry_q : next_entry;
   assign pair_slot = holding_q ? slot_q : next_slot;
   assign slot = start ? pair_slot : slot_q;
-
-  // A read of the same bank by the loader wins, and the beat waits.
-  assign blocked = vertex_read[slot[0]];
-  assign pop = head_valid && !(keep && blocked);
+  assign entry = start ? pair_entry : entry_q;
 
   always_comb begin
     holding_next = holding_q;
     receiving_next = receiving_q;
     expect_next = expect_q;
-    if (pop && start) begin
+    if (arrival_q && start) begin
       holding_next = 1'b1;
       receiving_next = 1'b1;
       expect_next = 4'd1;
-    end else if (pop && good) begin
+    end else if (arrival_q && good) begin
       holding_next = index != 4'd15;
       receiving_next = index != 4'd15;
       expect_next = index + 4'd1;
-    end else if (pop) begin
+    end else if (arrival_q) begin
       receiving_next = 1'b0;
     end
   end
@@ -138,23 +165,48 @@ module rti_vtx_intake (
       holding_q <= holding_next;
       receiving_q <= receiving_next;
       expect_q <= expect_next;
-      framing_error_q <= pop && !good;
+      framing_error_q <= arrival_q && !good;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop && start) begin
+    if (arrival_q && start) begin
       entry_q <= pair_entry;
       slot_q <= pair_slot;
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (arrival_q && arrival_pointer == 1'(i)) begin
+        beat_keep_q[i] <= keep;
+        beat_slot_q[i] <= slot;
+        beat_index_q[i] <= index;
+        beat_entry_q[i] <= entry;
+      end
+    end
+  end
+
+  // HEAD
+  // A lone beat is the head in its framing cycle and takes its framing result directly.
+  assign head_arriving = arrival_q && !count_q[1];
+  assign head_keep = head_arriving ? keep : beat_keep_q[read_pointer_q];
+  assign head_slot = head_arriving ? slot : beat_slot_q[read_pointer_q];
+  assign head_index = head_arriving ? index : beat_index_q[read_pointer_q];
+  assign head_entry = head_arriving ? entry : beat_entry_q[read_pointer_q];
+
+  // A read of the same bank by the loader wins, and the beat waits.
+  assign blocked = vertex_read[head_slot[0]];
+  assign pop = head_valid && !(head_keep && blocked);
+  assign head_write = head_valid && head_keep && !blocked;
+
   // READY
-  // Only a beat 0 after a completed subtriangle takes a new entry and slot. Of the beat already
-  // queued and the one the port may deliver next, at most one can be that beat, and only when the
-  // intake holds nothing or waits for beat 15, so room is checked in those states alone.
+  // Only a beat 0 framed while the intake holds nothing takes a new entry and slot. The beats still
+  // to be framed are the one taken in this cycle and the one the port may deliver next. At most one
+  // of them can be that beat: either one when the intake will hold nothing, or the second when the
+  // first can be beat 15. Room is checked in those states alone.
   assign count_next = count_q + 2'(push) - 2'(pop);
-  assign need_room = !holding_next || (receiving_next && expect_next == 4'd15);
+  assign need_room = !holding_next || (push && receiving_next && expect_next == 4'd15);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -179,32 +231,36 @@ module rti_vtx_intake (
     if (reset) begin
       reset_seen <= 1'b1;
     end
-    if (reset_seen && !reset && pop && start && !holding_q) begin
+    if (reset_seen && !reset && header_valid && header_new) begin
       assert (room);
     end
   end
 `endif
 
   // TABLE UPDATES
-  assign header_valid = pop && start;
+  assign header_valid = arrival_q && start;
   assign header_new = !holding_q;
   assign header_entry = pair_entry;
   assign header_slot = pair_slot;
-  assign header_tag = head[119:104];
-  assign header_grid_x = head[151:120];
-  assign header_grid_y = head[183:152];
-  assign header_grid_z = head[215:184];
-  assign header_scale = head[223:216];
-  assign lost_valid = pop && !keep && receiving_q;
+  assign header_tag = beat_q[arrival_pointer][119:104];
+  assign header_grid_x = beat_q[arrival_pointer][151:120];
+  assign header_grid_y = beat_q[arrival_pointer][183:152];
+  assign header_grid_z = beat_q[arrival_pointer][215:184];
+  assign header_scale = beat_q[arrival_pointer][223:216];
+  assign lost_valid = arrival_q && !keep && receiving_q;
   assign lost_entry = entry_q;
-  assign resident_valid = pop && !start && good && index == 4'd15;
+  assign resident_valid = arrival_q && !start && good && index == 4'd15;
   assign resident_entry = entry_q;
 
+  // Only a good beat 15 is kept with that index.
+  assign stored_valid = head_write && head_index == 4'd15;
+  assign stored_entry = head_entry;
+
   // VERTEX BANK WRITE
-  assign vertex_write[0] = head_valid && keep && !blocked && !slot[0];
-  assign vertex_write[1] = head_valid && keep && !blocked && slot[0];
-  assign vertex_write_address = {slot[2:1], index};
-  assign vertex_write_data = head;
+  assign vertex_write[0] = head_write && !head_slot[0];
+  assign vertex_write[1] = head_write && head_slot[0];
+  assign vertex_write_address = {head_slot[2:1], head_index};
+  assign vertex_write_data = beat_q[read_pointer_q];
 
   assign vtx_ready = ready_q;
   assign framing_error = framing_error_q;

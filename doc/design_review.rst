@@ -144,7 +144,7 @@ lets a micro-triangle share only a vertex with the one before it. A run named he
      - serious
      - beats 1 to 15 carry an entry bit, the shared vertex and a second new vertex; every tile has a second
        projection and a third edge function for a triangle entered at a vertex
-     - run ``VERTEX_RUN``; ``make tile-bench``
+     - run ``r6``; ``make tile-bench``
    * - V2
      - the reference model and the testbench still read the old beat, so with random filler bits run ``workload``
        failed 942 of 1,544 records once the RTL read bit 38
@@ -163,7 +163,7 @@ lets a micro-triangle share only a vertex with the one before it. A run named he
        entered at a vertex with B and C swapped)
      - minor
      - ownership is shown to be unchanged when a triangle's vertices are named in the opposite order
-     - interface, Arithmetic; run ``VERTEX_RUN``
+     - interface, Arithmetic; run ``r6``
    * - V5
      - the trailing group's ``E_AB`` became redundant once every tile can form it
      - minor

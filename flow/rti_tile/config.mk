@@ -8,7 +8,10 @@ export DESIGN_NICKNAME = rti_tile
 
 # SOURCES AND CONSTRAINTS
 RTI_RTL ?= $(RTI_ROOT)/rtl
-export VERILOG_FILES = $(RTI_RTL)/rti_pkg.sv $(filter-out %/rti_pkg.sv,$(sort $(wildcard $(RTI_RTL)/*.sv)))
+# The tile's own files only, so that a change to the top's RTL leaves the tile's saved stages current.
+RTI_TILE_MODULES = pkg barycentric_scale best_compare booth_partial_products booth_sum compressor_tree edge_function \
+  edge_owner inside_test leading_zeros normalize project tile
+export VERILOG_FILES = $(foreach module,$(RTI_TILE_MODULES),$(RTI_RTL)/rti_$(module).sv)
 export SDC_FILE = $(RTI_ROOT)/constraints/rti_tile.func.sdc
 export RTI_SDC_FILE = $(SDC_FILE)
 export RTI_VIEW_SDC = $(SDC_FILE)

@@ -96,6 +96,8 @@ export RTI_TIE_FANOUT = 8
 export RTI_TIE_SQUARE = 12
 export PRE_CTS_TCL = $(RTI_FLOW)/top_cts_setup.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The clock gates take the SLVT cell of the same footprint, as in the tile (cts_setup.tcl).
+export RTI_CTS_CLOCK_GATE = ICGx2_ASAP7_75t_SL
 export RTI_CLOCK_WIRE_LAYER = M7
 export SKIP_CTS_REPAIR_TIMING = 1
 # The stock metrics report takes minutes a stage at this size and adds nothing to the project's own reports.

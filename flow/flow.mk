@@ -218,13 +218,19 @@ RTI_ECO_HOLD_MARGIN ?= 5
 RTI_ECO_HOLD_STEP ?= 10
 RTI_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 RTI_ECO_REROUTE_ALL ?= 1
+# Port registers brought within this many ps of the mean clock arrival at SS by the least move of their leaf
+# (port_window.tcl); sign-off's limit is 44.4 ps. The delay cell's own delay at SS, derated, driving one leaf.
+RTI_ECO_PORT_WINDOW_PS ?= 41
+RTI_ECO_PORT_WINDOW_DELAY ?= BUFx2_ASAP7_75t_SL
+RTI_ECO_PORT_WINDOW_DELAY_PS ?= 15
 RTI_ECO_HOLD_LIST = $(call rti_results,rti_tile)/eco_hold.txt
 # Sign-off's FF parasitics of the routed tile, from the folder of the run that the ECO answers
 RTI_ECO_SPEF ?= $(RTI_FLOW_ROOT)/build/signoff/rti_tile/parasitics/FF.spef
 rti_eco_vars = RTI_ECO_SETUP_MARGIN=$(RTI_ECO_SETUP_MARGIN) RTI_ECO_SPLIT_NETS=$(RTI_ECO_SPLIT_NETS) \
   RTI_ECO_HOLD_MARGIN=$(RTI_ECO_HOLD_MARGIN) RTI_ECO_HOLD_STEP=$(RTI_ECO_HOLD_STEP) \
   RTI_ECO_HOLD_BUFFER=$(RTI_ECO_HOLD_BUFFER) RTI_ECO_HOLD_LIST=$(RTI_ECO_HOLD_LIST) RTI_ECO_SPEF=$(RTI_ECO_SPEF) \
-  RTI_ECO_REROUTE_ALL=$(RTI_ECO_REROUTE_ALL)
+  RTI_ECO_REROUTE_ALL=$(RTI_ECO_REROUTE_ALL) RTI_ECO_PORT_WINDOW_PS=$(RTI_ECO_PORT_WINDOW_PS) \
+  RTI_ECO_PORT_WINDOW_DELAY=$(RTI_ECO_PORT_WINDOW_DELAY) RTI_ECO_PORT_WINDOW_DELAY_PS=$(RTI_ECO_PORT_WINDOW_DELAY_PS)
 .PHONY: rti_tile-eco
 rti_tile-eco:
 	$(rti_eco_vars) $(call rti_orfs,rti_tile) run \
@@ -258,7 +264,7 @@ RTI_TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 RTI_TOP_ECO_HOLD_GUARD ?= 20
 RTI_TOP_ECO_HOLD_STAGES ?= 16
 # Late port registers' clock nodes moved to earlier nets until within this many ps of the mean at SS
-# (top_port_window.tcl); 0 leaves the tree as routed
+# (port_window.tcl); 0 leaves the tree as routed
 RTI_TOP_ECO_PORT_WINDOW_PS ?= 35
 # Leaf clock nets with a register clock pin over this slew at SS get a buffer at their sinks (top_clock_slew.tcl);
 # sign-off's limit is 60 ps at TT

@@ -111,7 +111,7 @@ export RTI_CLOCK_STEP = 130
 export RTI_CLOCK_DELAY = BUFx4_ASAP7_75t_R
 export RTI_CLOCK_MATCH_PS = 20
 # The port registers of core_clk within this many ps of the mean clock arrival at SS (derated, placement
-# estimates), against sign-off's 44.4 ps (top_port_window.tcl); 0 leaves them where the tree put them.
+# estimates), against sign-off's 44.4 ps (port_window.tcl); 0 leaves them where the tree put them.
 export RTI_CTS_PORT_WINDOW_PS = 35
 export RTI_CLOCK_DELAY_PS = 30
 export RTI_CLOCK_WEST_BRANCH = 1

@@ -34,6 +34,46 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+
+# PORT WINDOW
+# Sign-off holds the registers on port paths within 44.4 ps of the mean clock arrival of all registers. The
+# clock-tree stage of run rti_tile_v8 left 15 of 1,433 beyond it at SS by placement estimate, and routing moved the
+# window of run rti_tile_v6 3.7 ps wider than its estimate. Each port register beyond RTI_ECO_PORT_WINDOW_PS at SS
+# is brought inside by the least move of its leaf (port_window.tcl with pw_minimal), so that the input port
+# registers stay ahead of the output port registers. A buffer that drove only a moved leaf goes.
+if {$::env(RTI_ECO_PORT_WINDOW_PS) > 0} {
+  set pw_target $::env(RTI_ECO_PORT_WINDOW_PS)
+  set pw_rounds 1
+  set pw_estimate 0
+  set pw_minimal 1
+  set pw_early_master $::env(RTI_ECO_PORT_WINDOW_DELAY)
+  set pw_early_ps $::env(RTI_ECO_PORT_WINDOW_DELAY_PS)
+  source $::env(RTI_FLOW)/port_window.tcl
+  set idle 0
+  set found 1
+  while {$found} {
+    set found 0
+    dict for {name net} $::port_window_touched {
+      if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
+        continue
+      }
+      set driver [lindex [$net getITerms] 0]
+      set inst [$driver getInst]
+      if {![$driver isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set ::port_window_touched [dict remove $::port_window_touched $name]
+      dict set ::port_window_touched [$input getName] $input
+      incr idle
+      set found 1
+      break
+    }
+  }
+  utl::info FLW 931 "eco: $idle buffers left idle by the port window taken out"
+}
 repair_timing -setup -setup_margin $::env(RTI_ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
 
 # SLEW
@@ -125,6 +165,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+if {[info exists ::port_window_touched]} {
+  set touched [dict merge $touched $::port_window_touched]
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {

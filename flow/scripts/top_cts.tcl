@@ -434,7 +434,7 @@ utl::info FLW 999 "top: $added delay buffers match the west end and the hold reg
 
 # PORT WINDOW
 # Late port registers' clock gates or leaf buffers hung on earlier nets of their own clock paths
-# (top_port_window.tcl), with placement estimates again after each round.
+# (port_window.tcl), with placement estimates again after each round.
 if {$::env(RTI_CTS_PORT_WINDOW_PS) > 0} {
   set pw_target $::env(RTI_CTS_PORT_WINDOW_PS)
   set pw_rounds 3
@@ -442,7 +442,7 @@ if {$::env(RTI_CTS_PORT_WINDOW_PS) > 0} {
   # Early port registers' leaves get delay cells too.
   set pw_early_master $::env(RTI_CLOCK_DELAY)
   set pw_early_ps $::env(RTI_CLOCK_DELAY_PS)
-  source $::env(RTI_FLOW)/top_port_window.tcl
+  source $::env(RTI_FLOW)/port_window.tcl
 }
 detailed_placement
 global_connect

@@ -12,7 +12,7 @@
 #   from an M7 strap to the M2 rail: that one stack is taken out, and the strap stays joined to the rail on every
 #   other row. Every other violation names signal nets, whose wires are destroyed and routed again.
 # - PORT WINDOW (between the clock rematch and timing repair): late port registers' clock nodes hung on earlier
-#   nets of their clock paths (top_port_window.tcl).
+#   nets of their clock paths (port_window.tcl).
 # - CLOCK-PIN SLEW (before timing repair): a buffer at the middle of the sinks of each leaf clock net over the
 #   limit (top_clock_slew.tcl).
 # Then the global route: incremental, or whole with RTI_TOP_ECO_REROUTE_ALL. It reads the flow's routed
@@ -153,13 +153,13 @@ eco_slack "after the clock rematch"
 
 # PORT WINDOW
 # Late port registers' clock gates or leaf buffers hung on earlier nets of their own clock paths
-# (top_port_window.tcl). With sign-off's parasitics read, a moved net is timed without its new wire, so one round
+# (port_window.tcl). With sign-off's parasitics read, a moved net is timed without its new wire, so one round
 # of moves is made and one report follows.
 if {$::env(RTI_TOP_ECO_PORT_WINDOW_PS) > 0} {
   set pw_target $::env(RTI_TOP_ECO_PORT_WINDOW_PS)
   set pw_rounds 1
   set pw_estimate 0
-  source $::env(RTI_FLOW)/top_port_window.tcl
+  source $::env(RTI_FLOW)/port_window.tcl
   dict for {name net} $::port_window_touched {
     dict set clock_touched $name $net
   }

@@ -1,4 +1,4 @@
-# PORT WINDOW AT THE TOP
+# PORT WINDOW
 # Sign-off holds every register on a port path of core_clk within 5% of the period (44.4 ps) of the mean clock
 # arrival of all registers, at every corner. Run rti_top_v2_signoff found the vertex intake's beat registers up to
 # 97.2 ps after that mean at SS. On the clock tree of run rti_top_v5 (placement estimates) the ray intake's query
@@ -20,10 +20,17 @@
 # ray port's tag through 16 comparators, were clocked up to 128 ps before the ray intake's tag registers (trial
 # v6h, placement estimates at SS) and missed setup by 90 to 99 ps after repair.
 #
+# In the tile the input port registers must stay at least 30 ps ahead of the output port registers at FF, so
+# nothing there is centred on the mean. With pw_minimal set to 1, every node is the register's leaf buffer, a late
+# leaf is hung on the latest net of its clock path that brings its latest port register inside pw_target, and an
+# early leaf gets as many delay cells as bring its earliest one inside, if its latest stays inside too. The routed
+# tile of run rti_tile_v8 had 3 input port registers up to 47.6 ps before the mean and 12 output port registers up
+# to 47.5 ps after it at SS (placement estimates after its clock tree), out of 1,433.
+#
 # Needs: a loaded, timed design with propagated clocks, and from the caller pw_target (ps), pw_rounds (rounds of
 # moves at most; one more reports) and pw_estimate (1: placement estimates again between rounds; 0 keeps the
-# parasitics that were read, and a moved net is then timed without its new wire). Sets ::port_window_touched (net
-# name -> net) to the nets whose pins changed.
+# parasitics that were read, and a moved net is then timed without its new wire); pw_minimal is optional. Sets
+# ::port_window_touched (net name -> net) to the nets whose pins changed.
 
 proc pw_mean {values} {
   set sum 0.0
@@ -96,6 +103,9 @@ proc pw_clock_path {db_pin} {
 }
 
 proc pw_node {path} {
+  if {$::pw_minimal} {
+    return [lindex $path 0]
+  }
   foreach entry $path {
     if {[string match ICG* [[[lindex $entry 0] getMaster] getName]]} {
       return $entry
@@ -123,13 +133,14 @@ proc pw_window {core ports} {
 }
 
 # Hangs a clock node's input on the net of its own clock path whose driver's arrival is nearest the input's
-# arrival less shift; with stop, no net above stop's output is taken. Returns the shift at the driver, 0 if none.
+# arrival less shift; with stop, no net above stop's output is taken. With pw_minimal, only nets at least shift
+# earlier are taken, the latest of them. Returns the shift at the driver, 0 if none.
 proc pw_move {node shift stop what} {
   set input [pw_clock_input $node]
   set input_arrival [pw_arrival $input]
   set want [expr {$input_arrival - $shift}]
   set best ""
-  set best_error [expr {abs($shift)}]
+  set best_error [expr {$::pw_minimal ? 1e9 : abs($shift)}]
   set best_arrival $input_arrival
   foreach entry [pw_clock_path $input] {
     set inst [lindex $entry 0]
@@ -141,7 +152,7 @@ proc pw_move {node shift stop what} {
     }
     if {$out_iterm ne "" && [$out_iterm getNet] ne [$input getNet]} {
       set arrival [pw_arrival $out_iterm]
-      if {abs($arrival - $want) < $best_error} {
+      if {abs($arrival - $want) < $best_error && (!$::pw_minimal || $arrival <= $want)} {
         set best_error [expr {abs($arrival - $want)}]
         set best [$out_iterm getNet]
         set best_arrival $arrival
@@ -166,6 +177,10 @@ proc pw_move {node shift stop what} {
 }
 
 set ::port_window_touched {}
+if {![info exists pw_minimal]} {
+  set pw_minimal 0
+}
+set ::pw_minimal $pw_minimal
 if {![info exists ::port_window_delays]} {
   set ::port_window_delays 0
 }
@@ -214,7 +229,9 @@ for {set pw_round 0} {$pw_round <= $pw_rounds} {incr pw_round} {
     }
     set node [$pw_block findInst $node_name]
     set gate [string match ICG* [[$node getMaster] getName]]
-    if {$gate} {
+    if {$pw_minimal} {
+      set shift [expr {$high - $pw_target}]
+    } elseif {$gate} {
       # A clock gate's group is centred on its median, and its leaves that stay out are moved next.
       set sorted [lsort -real $values]
       set shift [expr {max(0.0, [lindex $sorted [expr {[llength $sorted] / 2}]])}]
@@ -256,8 +273,16 @@ for {set pw_round 0} {$pw_round <= $pw_rounds} {incr pw_round} {
       if {$low >= -$pw_target} {
         continue
       }
-      set delay [expr {min(-($high + $low) / 2.0, $pw_target - $high)}]
-      set count [expr {int(round($delay / $pw_early_ps))}]
+      if {$pw_minimal} {
+        set count [expr {int(ceil((-$pw_target - $low) / $pw_early_ps))}]
+        set delay [expr {$pw_target - $high}]
+        if {$count * $pw_early_ps > $delay} {
+          set count 0
+        }
+      } else {
+        set delay [expr {min(-($high + $low) / 2.0, $pw_target - $high)}]
+        set count [expr {int(round($delay / $pw_early_ps))}]
+      }
       if {$count < 1} {
         utl::info FLW 966 [format "port window: %s (%d port registers, %.1f to %.1f ps) left early, %.1f ps of room" \
           $leaf_name [llength $values] $low $high $delay]

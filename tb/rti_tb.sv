@@ -1583,6 +1583,48 @@ module rti_tb;
     return pack_ray(origin, direction, 32'h7f80_0000, id, st.tag);
   endfunction
 
+  // Flat micro-triangles at one height that all have their right angle at one corner: triangle k is (corner,
+  // corner + (width, 0, 0), corner + (0, depth, 0)), and a width of 0 collapses it onto the corner. Every triangle
+  // after the first is entered at the corner, which the triangle before passes as the first vertex of its edge C to A.
+  localparam int CORNER_X = 600;
+  localparam int CORNER_Y = 700;
+  localparam int CORNER_Z = 1000;
+
+  function automatic subtriangle corner_subtriangle(logic [15:0] tag, int width[16], int depth[16]);
+    subtriangle st;
+    st = new(tag);
+    foreach (st.grid[i]) st.grid[i] = int'($urandom_range(2000)) - 1000;
+    st.scale = 0;
+    set_vertex(st.vertex_a, CORNER_X, CORNER_Y, CORNER_Z);
+    set_vertex(st.vertex_b, CORNER_X + width[0], CORNER_Y, CORNER_Z);
+    set_vertex(st.vertex_c[0], CORNER_X, CORNER_Y + depth[0], CORNER_Z);
+    for (int k = 1; k < 16; k++) begin
+      st.vertex_entry[k] = 1'b1;
+      set_vertex(st.second_vertex[k], CORNER_X + width[k], CORNER_Y, CORNER_Z);
+      set_vertex(st.vertex_c[k], CORNER_X, CORNER_Y + depth[k], CORNER_Z);
+    end
+    for (int k = 0; k < 16; k++) st.exit_edge[k] = 1'b1;
+    st.derive();
+    return st;
+  endfunction
+
+  // A ray along z at (across, along) from the corner, in 2^-8 grid units, that meets the triangles' plane after
+  // distance units of 2^-8 grid
+  function automatic logic [255:0] corner_ray(subtriangle st, int across, int along, int distance, bit from_above,
+                                              logic [15:0] id);
+    logic [31:0] origin[3];
+    logic [31:0] direction[3];
+    longint local_origin[3];
+    local_origin[0] = 256 * CORNER_X + across;
+    local_origin[1] = 256 * CORNER_Y + along;
+    local_origin[2] = 256 * CORNER_Z + (from_above ? distance : -distance);
+    foreach (origin[i]) origin[i] = fp32_exact(local_origin[i] + 256 * longint'(st.grid[i]), -8);
+    direction[0] = 32'h0000_0000;
+    direction[1] = 32'h0000_0000;
+    direction[2] = from_above ? 32'hbf80_0000 : 32'h3f80_0000;
+    return pack_ray(origin, direction, 32'h7f80_0000, id, st.tag);
+  endfunction
+
   function automatic int check_case(string name, logic [127:0] seen, logic [127:0] expected);
     /* verilator no_inline_task */
     if (seen === expected) return 0;
@@ -2896,7 +2938,99 @@ module rti_tb;
       hit_ready_mode = 1;
       drain(40000, "r8 two layers");
       hit_ready_mode = 0;
+
+      // the same holds while rays meet near ties and hits close to their origin in flat triangles at one corner
+      hit_low_start.delete();
+      hit_low_end.delete();
+      corner_ties(tag);
+      tag += 30;
+      corner_near(tag);
+      tag += 32;
+      start = cycle + 150;
+      for (int i = 0; i < 60; i++) begin
+        hit_low_start.push_back(start);
+        hit_low_end.push_back(start + 20);
+        start += 26 + (i * 3) % 8;
+      end
+      hit_ready_mode = 1;
+      drain(40000, "r8 corner triangles");
+      hit_ready_mode = 0;
       check_counters("r8");
+    endtask
+
+    // A model record that is not the hit the case was built for makes the case weak, so the bench fails on it.
+    static function void expect_winner(ray_item item, subtriangle st, int triangle, string what);
+      logic [127:0] expected;
+      expected = trace(item.record, st);
+      if (expected[16] !== 1'b1 || int'(expected[24:21]) != triangle)
+        fail($sformatf("%s: the model gives %s, not a hit on micro-triangle %0d, so the case is weak", what,
+                       record_text(expected), triangle));
+    endfunction
+
+    // Two flat triangles over the same point at the same depth, one with |det| = 2^32 and one with
+    // |det| = 65535 * 2^16. Their R16 values lie one exponent step apart, and truncation leaves the second shape
+    // closer by less than the first shape's R16(D). It wins from the later place and loses from the earlier one.
+    static task corner_ties(logic [15:0] first_tag);
+      subtriangle st;
+      ray_item item;
+      int width[16];
+      int depth[16];
+      int earlier;
+      int later;
+      int square;
+      int narrow;
+      int distance;
+      for (int n = 0; n < 30; n++) begin
+        later = 1 + n % 15;
+        earlier = $urandom_range(later - 1);
+        square = (n < 15) ? earlier : later;
+        narrow = (n < 15) ? later : earlier;
+        width = '{default: 0};
+        depth = '{default: 0};
+        width[square] = 256;
+        depth[square] = 256;
+        width[narrow] = ($urandom_range(1) == 0) ? 255 : 257;
+        depth[narrow] = 512 - width[narrow];
+        st = corner_subtriangle(first_tag + 16'(n), width, depth);
+        send_subtriangle(st);
+        for (int i = 0; i < 6; i++) begin
+          // a distance that is a power of two gives an exact tie instead
+          distance = $urandom_range(6000, 300);
+          if ((distance & (distance - 1)) == 0) distance++;
+          item = send_ray(corner_ray(st, $urandom_range(20000, 1), $urandom_range(20000, 1), distance,
+                                     1'($urandom_range(1)), next_id++));
+          expect_winner(item, st, narrow, "r8 near tie");
+        end
+      end
+    endtask
+
+    // Hits 1 to 15 units of 2^-8 grid away on triangles of side 1, so that T'' < 2^20, and 16 to 240 units away
+    // in multiples of 16 on triangles of side 4, so that T'' is a multiple of 2^24 below 2^28. Each place takes
+    // both sizes.
+    static task corner_near(logic [15:0] first_tag);
+      subtriangle st;
+      ray_item item;
+      int width[16];
+      int depth[16];
+      int place;
+      int side;
+      int distance;
+      for (int n = 0; n < 32; n++) begin
+        place = n % 16;
+        side = (n < 16) ? 1 : 4;
+        width = '{default: 0};
+        depth = '{default: 0};
+        width[place] = side;
+        depth[place] = side;
+        st = corner_subtriangle(first_tag + 16'(n), width, depth);
+        send_subtriangle(st);
+        for (int i = 0; i < 4; i++) begin
+          distance = (side == 1) ? $urandom_range(15, 1) : 16 * $urandom_range(15, 1);
+          item = send_ray(corner_ray(st, $urandom_range(80 * side, 1), $urandom_range(80 * side, 1), distance,
+                                     1'($urandom_range(1)), next_id++));
+          expect_winner(item, st, place, "r8 short distance");
+        end
+      end
     endtask
 
     // RESETS

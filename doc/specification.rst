@@ -283,6 +283,10 @@ Clock trees
   flops are on average 30 ps later than the input port flops. Every hop then has hold margin without cells in the
   channel. The bus flops are input and output port flops at once and stay on the tree, as do the reset and index
   flops.
+- The tile's ECO holds every port flop within 41 ps of the mean clock arrival of all its registers at SS, inside
+  sign-off's 44.4 ps. A late leaf is hung on the nearest net up its own clock path that brings it inside, and an
+  early leaf gets as few delay buffers ahead of it as bring it inside. Neither is moved further, so the input port
+  flops stay ahead of the output port flops.
 
 Scan
 ----

@@ -364,3 +364,23 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      - 0
      - 0 router violations
      -
+   * - ``rti_tile_v8``
+     - tile
+     - sign-off after its ECO: the present RTL from synthesis (63,296 cells, 122.424 x 152.448 um); SIGNOFF FAIL,
+       24 pass; hold misses behind the port window's delay cells, port registers up to 58.6 ps from the mean
+     - +6.2
+     -
+     - -23.4 (FF)
+     - 0
+     - 0 router violations; drc passes
+     - 9,200.1 cells
+   * - ``rti_top_v8_trials``
+     - top
+     - global route of the present RTL on tile v8's views: 88,065 cells synthesized, 1,186.176 x 324.864 um;
+       tiles' registers at 752.5 ps at SS after the clock tree; overflow crowding the turn region
+     - -204.6 (estimate)
+     - -22,045 (estimate)
+     - -86.6 (estimate)
+     - 39,626
+     -
+     - 165,223.7 synthesized

@@ -157,7 +157,8 @@ lets a micro-triangle share only a vertex with the one before it. A run named he
        entered at a vertex use them, with the top's IR drop already at its limit
      - serious
      - their registers load only for a ray whose triangle is entered at a vertex
-     - signoff ``power`` and ``ir`` of the next routed layout (not yet run)
+     - signoff ``power`` and ``ir`` of the routed tile (run ``rti_tile_v8``: 25.54 mW at TT, 0.60%, both pass); the
+       top's ``ir`` on a routed top of this RTL (not yet run)
    * - V4
      - the argument for edge ownership assumed consistent winding, which the new naming rule can break (a triangle
        entered at a vertex with B and C swapped)

@@ -67,7 +67,7 @@ Sign-off
          fail slew/func/TT: 65.467 ps (at most 60), at_vertex_2$_DFFE_PP_/CLK; 8 of 4637 pins over
          fail port_skew/func/TT/core_clk: 0.046918 ns (at most 0.044445), lead_out[314]$_DFFE_PP_/CLK at 0.2457, mean 0.1988; 8 of 1433 port registers over
          pass port_skew/func/FF/core_clk 0.040173 ns (at most 0.044445)
-   FAIL  record       9 of 16 items passed       (figures of run rti_tile_v6 in runs/signoff.csv)
+   FAIL  record       9 of 16 items passed       (against run rti_tile_v6's figures in runs/signoff.csv)
    PASS  size (53770 cells, at most 72000, buffers and ties aside), placement, design, structure, equiv, grid, lvs,
          rtl, crossings, parasitics, electrical, corners, routing, power (25.54 mW at TT), bench, ir (0.60 % on VDD),
          coverage (100 % of 198 lines and 94 branches), gatesim, exceptions, constrained, sdc,
@@ -90,5 +90,18 @@ registers is not answered by a hold buffer on their input paths. The window itse
 side (``lead_out[314]``, 58.6 ps after the mean at SS) is beyond the ECO's own last reading of 44.4 ps. Both are
 open; the next ECO must judge hold and the window after the moves, on parasitics that include the new clock nets.
 
-Not yet read from this run: the project's skew and scan checks (``check-skew-tile``, ``check-scan-tile``) were
-running at the time of this record.
+The project's own checks that ``make signoff-tile`` runs after sign-off:
+
+.. code-block:: text
+
+   check_skew rti_tile 6_final slow: FAIL   4637 registers 175.0 to 277.0 ps, mean 218.5 ps; skew 102.0 ps (limit 100.0)
+   check_skew rti_tile 6_final fast: PASS   121.4 to 190.0 ps, mean 149.9 ps; skew 68.6 ps
+   check_scan: PASS, rti_tile                4 chains of 1159, 1159, 1159 and 1160 flops, 0 bits wrong
+
+So ``make signoff-tile`` ended with its status 1 after every step had run. The earliest register at both corners
+is the input port register ``lead_q[60]`` and the latest the output port register ``lead_out[314]``, which is also
+the latest port register in ``clocks``.
+
+``signoff run signoff/rti_tile.toml --record -j 4`` on the same database (folder ``build/signoff/rti_tile_record``)
+gave the same verdict, SIGNOFF FAIL with 24 passing and ``slack`` and ``clocks`` failing, and wrote its 14 figures to
+``runs/signoff.csv``, which is committed with this record.

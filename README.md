@@ -19,12 +19,15 @@ has no routed layout.
 
 - Tile: run `rti_tile_v8` built the tile of commit `66935a6` with `make signoff-tile` from a fresh clone: 63,296
   cells synthesized, outline 122.424 x 152.448 um, 0 detailed-route violations after the ECO. `signoff run` (folder `build/signoff/rti_tile`) reads SIGNOFF FAIL with 24 checks
-  passing; `slack`, `clocks` and `record` fail. Setup is +6.2 ps at SS. Hold misses by 23.4 ps at FF (128
+  passing; `slack`, `clocks` and `record` fail, and a second run with `--record` reads the same but for `record`,
+  whose figures `runs/signoff.csv` now holds. Setup is +6.2 ps at SS. Hold misses by 23.4 ps at FF (128
   endpoints), 13.8 ps at TT and 1.1 ps at SS, on input port registers behind the delay buffers that the ECO's port
   window put ahead of early leaves after its hold list was taken. The port registers lie up to 58.6 ps from the mean
   at SS (20 of 1,433) and 46.9 ps at TT (8), against 44.4 ps, and 40.2 ps at FF; 8 clock pins have up to 65.5 ps of
   slew at TT, against 60 ps. `record` fails because the figures moved with the new RTL. `drc`, `lvs`, `ir` (0.60%),
-  `power` (25.54 mW at TT), `coverage` (100% and 100%) and `mutants` (30 of 30, 20 of 20) pass.
+  `power` (25.54 mW at TT), `coverage` (100% and 100%) and `mutants` (30 of 30, 20 of 20) pass. Of the project's
+  own checks, the scan shift simulation passes through all four chains and the skew check reads 102.0 ps at SS
+  (against 100 ps) and 68.6 ps at FF.
 - Top: record `rti_top_v8_trials` took the top of the present RTL from synthesis to global route on tile v8's
   views: 88,065 cells synthesized, outline 1,186.176 x 324.864 um (3.65:1), placed with worst setup -13.48 ps. After
   its clock tree the tiles' registers come at 752.5 ps at SS (512.3 ps at the tiles' pins and 240.2 ps inside)
@@ -66,7 +69,7 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 | tile cells | estimate 24,000, limit 48,000 | 63,296 synthesized; 53,770 in the routed tile after its ECO, buffers and ties aside (71,515 placed); signoff `size` passes (at most 72,000) | `rti_tile_v8` |
 | top cells of its own | estimate 16,000, limit 32,000 | 88,065 synthesized from the present RTL (not routed); 97,129 in the routed top, buffers and ties aside (v7, older RTL; signoff `size`, open) | `rti_top_v8_trials`, `rti_top_v7` |
 | clock insertion delay | at most 595 ps | tile mean 259.8 ps at SS and 167.7 ps at FF (sign-off, routed v8); top of the present RTL 752.5 ps at SS to the tiles' registers after its clock tree (512.3 ps at the tiles' pins), by estimate; top (v7, older RTL; estimate: SRAM typical view) 955.3 ps at SS to the last register | `rti_tile_v8`, `rti_top_v8_trials`, `rti_top_v7` |
-| clock skew | at most 100 ps | tile 102.1 ps over its registers (sign-off `clocks` figure, routed v8); top (v7, older RTL; estimate: SRAM typical view) 135.0 ps at SS and 99.6 ps at FF over 76,756 registers | `rti_tile_v8`, `rti_top_v7` |
+| clock skew | at most 100 ps | tile 102.0 ps at SS and 68.6 ps at FF over its 4,637 registers (`make check-skew-tile`, routed v8); top (v7, older RTL; estimate: SRAM typical view) 135.0 ps at SS and 99.6 ps at FF over 76,756 registers | `rti_tile_v8`, `rti_top_v7` |
 | port flop offset in the tile | inputs 30 ps before outputs at FF | 31.7 ps at FF after the clock tree (estimate); port registers within 58.6 ps of the mean at SS, 46.9 ps at TT and 40.2 ps at FF, against sign-off's 44.44 ps (open) | `rti_tile_v8` |
 | SLVT share | at most 28% | not read for tile v8; tile 12.1% and top 0.4% on earlier layouts | `rti_tile_v6`, `rti_top_v7` |
 | utilization | tile 58%, top 52% | tile 51.3% (routed v8); top 44.8% of the west end, turn and strips (v7, older RTL) | `rti_tile_v8`, `rti_top_v7` |

@@ -114,7 +114,7 @@ signoff-tile:
 	$(MAKE) --no-print-directory rti_tile-finish || status=1; \
 	signoff run signoff/rti_tile.toml --only parasitics -j $(SIGNOFF_CORES) --out build/signoff/rti_tile_routed || status=1; \
 	rm -f $(call rti_results,rti_tile)/6_final.odb $(call rti_results,rti_tile)/6_final.gds; \
-	$(MAKE) --no-print-directory rti_tile-eco RTI_ECO_SPEF=$(ROOT)/build/signoff/rti_tile_routed/parasitics/FF.spef || status=1; \
+	$(MAKE) --no-print-directory rti_tile-eco RTI_ECO_SPEF_DIR=$(ROOT)/build/signoff/rti_tile_routed/parasitics || status=1; \
 	$(MAKE) --no-print-directory rti_tile-abstract RTI_ABSTRACT_SOURCE=6_final || status=1; \
 	signoff run signoff/rti_tile.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory check-skew-tile || status=1; \

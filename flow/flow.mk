@@ -209,30 +209,37 @@ rti_tile-clean rti_top-clean: rti_%-clean:
 	rm -rf $(RTI_FLOW_ROOT)/build/rti_$*
 
 # ECO
-# On the routed tile: the hold endpoints under the margin at FF alone (tile_eco_hold.tcl), then setup and slew
-# repair and delay buffers at those endpoints, with extracted parasitics (tile_eco.tcl); then finish and GDS
-# again from it.
+# On the routed tile: the clock edits chosen at SS alone (tile_eco_window.tcl), the hold endpoints under the
+# margin at FF alone with those edits in place (tile_eco_hold.tcl), then the edits, setup and slew repair and
+# delay buffers at those endpoints (tile_eco.tcl); then finish and GDS again from it. Every session reads
+# sign-off's parasitics of the routed database from RTI_ECO_SPEF_DIR.
 RTI_ECO_SETUP_MARGIN ?= 3
 RTI_ECO_SPLIT_NETS ?= scan_en_root_net
 RTI_ECO_HOLD_MARGIN ?= 5
 RTI_ECO_HOLD_STEP ?= 10
 RTI_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 RTI_ECO_REROUTE_ALL ?= 1
-# Port registers brought within this many ps of the mean clock arrival at SS by the least move of their leaf
-# (port_window.tcl); sign-off's limit is 44.4 ps. The delay cell's own delay at SS, derated, driving one leaf.
+# Early port-register leaves are slowed by threshold-voltage flavour until their port registers lie within this
+# many ps of the mean clock arrival at SS; sign-off's limit is 44.4 ps, and the ECO's reading of sign-off's SS
+# parasitics gave 7% more than sign-off's own on the routed tile of run rti_tile_v8 (63.0 against 58.6 ps).
 RTI_ECO_PORT_WINDOW_PS ?= 41
-RTI_ECO_PORT_WINDOW_DELAY ?= BUFx2_ASAP7_75t_SL
-RTI_ECO_PORT_WINDOW_DELAY_PS ?= 15
+# A register clock pin over this slew at SS has its driving buffer taken one size up. Sign-off's limit is 60 ps
+# at TT; on the routed tile of run rti_tile_v8 the pin at 65.1 ps at TT read 90.5 ps at SS.
+RTI_ECO_CLOCK_SLEW_PS ?= 75
 RTI_ECO_HOLD_LIST = $(call rti_results,rti_tile)/eco_hold.txt
-# Sign-off's FF parasitics of the routed tile, from the folder of the run that the ECO answers
-RTI_ECO_SPEF ?= $(RTI_FLOW_ROOT)/build/signoff/rti_tile/parasitics/FF.spef
+RTI_ECO_CLOCK_LIST = $(call rti_results,rti_tile)/eco_clock.txt
+# Sign-off's parasitics of the routed tile (SS.spef, FF.spef), from the folder of the run that the ECO answers
+RTI_ECO_SPEF_DIR ?= $(RTI_FLOW_ROOT)/build/signoff/rti_tile_routed/parasitics
 rti_eco_vars = RTI_ECO_SETUP_MARGIN=$(RTI_ECO_SETUP_MARGIN) RTI_ECO_SPLIT_NETS=$(RTI_ECO_SPLIT_NETS) \
   RTI_ECO_HOLD_MARGIN=$(RTI_ECO_HOLD_MARGIN) RTI_ECO_HOLD_STEP=$(RTI_ECO_HOLD_STEP) \
-  RTI_ECO_HOLD_BUFFER=$(RTI_ECO_HOLD_BUFFER) RTI_ECO_HOLD_LIST=$(RTI_ECO_HOLD_LIST) RTI_ECO_SPEF=$(RTI_ECO_SPEF) \
-  RTI_ECO_REROUTE_ALL=$(RTI_ECO_REROUTE_ALL) RTI_ECO_PORT_WINDOW_PS=$(RTI_ECO_PORT_WINDOW_PS) \
-  RTI_ECO_PORT_WINDOW_DELAY=$(RTI_ECO_PORT_WINDOW_DELAY) RTI_ECO_PORT_WINDOW_DELAY_PS=$(RTI_ECO_PORT_WINDOW_DELAY_PS)
+  RTI_ECO_HOLD_BUFFER=$(RTI_ECO_HOLD_BUFFER) RTI_ECO_HOLD_LIST=$(RTI_ECO_HOLD_LIST) \
+  RTI_ECO_SPEF_DIR=$(RTI_ECO_SPEF_DIR) RTI_ECO_REROUTE_ALL=$(RTI_ECO_REROUTE_ALL) \
+  RTI_ECO_PORT_WINDOW_PS=$(RTI_ECO_PORT_WINDOW_PS) RTI_ECO_CLOCK_SLEW_PS=$(RTI_ECO_CLOCK_SLEW_PS) \
+  RTI_ECO_CLOCK_LIST=$(RTI_ECO_CLOCK_LIST)
 .PHONY: rti_tile-eco
 rti_tile-eco:
+	$(rti_eco_vars) $(call rti_orfs,rti_tile) run \
+	  RUN_SCRIPT=$(RTI_FLOW_ROOT)/flow/scripts/tile_eco_window.tcl RUN_LOG_NAME_STEM=5_4_eco_window
 	$(rti_eco_vars) $(call rti_orfs,rti_tile) run \
 	  RUN_SCRIPT=$(RTI_FLOW_ROOT)/flow/scripts/tile_eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold
 	$(rti_eco_vars) $(call rti_orfs,rti_tile) run \

@@ -23,6 +23,38 @@ proc extracted_slack {label} {
 }
 extracted_slack "before repair"
 
+# CLOCK EDITS
+# The clock edits that tile_eco_window.tcl chose on sign-off's SS parasitics (see there). A flavour swap keeps
+# the cell's footprint and pins, so it is made before the incremental global route starts and no net of the
+# clock tree is routed again for it. A resized driver is made after, so that its two nets are routed again.
+set clock_list [open $::env(RTI_ECO_CLOCK_LIST)]
+set clock_edits {}
+foreach line [split [string trim [read $clock_list]] "\n"] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[llength $line] != 2 || [$block findInst [lindex $line 0]] eq "NULL"} {
+    utl::error FLW 942 "eco: unreadable line in the clock edits: $line"
+  }
+  lappend clock_edits $line
+}
+close $clock_list
+set resizes {}
+set swaps 0
+foreach edit $clock_edits {
+  lassign $edit name master
+  set old [[[$block findInst $name] getMaster] getName]
+  regsub {_ASAP7_75t_(SL|L|R)$} $old {} old_cell
+  regsub {_ASAP7_75t_(SL|L|R)$} $master {} new_cell
+  if {$old_cell eq $new_cell} {
+    replace_cell $name $master
+    incr swaps
+  } else {
+    lappend resizes $edit
+  }
+}
+utl::info FLW 943 "eco: $swaps clock cells given another threshold-voltage flavour, [llength $resizes] to resize"
+
 # The repair needs room, so the fillers go and come back at the end.
 # The incremental global route starts from the routed wires, as the kit's closing notes give an ECO round; a
 # fresh global route here (the stage's first form) left 642 nets broken after the detailed route, which then
@@ -34,45 +66,8 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
-
-# PORT WINDOW
-# Sign-off holds the registers on port paths within 44.4 ps of the mean clock arrival of all registers. The
-# clock-tree stage of run rti_tile_v8 left 15 of 1,433 beyond it at SS by placement estimate, and routing moved the
-# window of run rti_tile_v6 3.7 ps wider than its estimate. Each port register beyond RTI_ECO_PORT_WINDOW_PS at SS
-# is brought inside by the least move of its leaf (port_window.tcl with pw_minimal), so that the input port
-# registers stay ahead of the output port registers. A buffer that drove only a moved leaf goes.
-if {$::env(RTI_ECO_PORT_WINDOW_PS) > 0} {
-  set pw_target $::env(RTI_ECO_PORT_WINDOW_PS)
-  set pw_rounds 1
-  set pw_estimate 0
-  set pw_minimal 1
-  set pw_early_master $::env(RTI_ECO_PORT_WINDOW_DELAY)
-  set pw_early_ps $::env(RTI_ECO_PORT_WINDOW_DELAY_PS)
-  source $::env(RTI_FLOW)/port_window.tcl
-  set idle 0
-  set found 1
-  while {$found} {
-    set found 0
-    dict for {name net} $::port_window_touched {
-      if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
-        continue
-      }
-      set driver [lindex [$net getITerms] 0]
-      set inst [$driver getInst]
-      if {![$driver isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set input [[$inst findITerm A] getNet]
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      set ::port_window_touched [dict remove $::port_window_touched $name]
-      dict set ::port_window_touched [$input getName] $input
-      incr idle
-      set found 1
-      break
-    }
-  }
-  utl::info FLW 931 "eco: $idle buffers left idle by the port window taken out"
+foreach edit $resizes {
+  replace_cell {*}$edit
 }
 repair_timing -setup -setup_margin $::env(RTI_ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
 
@@ -149,7 +144,22 @@ foreach line $hold_lines {
   }
 }
 utl::info FLW 926 "eco: $hold_buffers hold buffers at [llength $hold_lines] endpoints"
+# Cells that the ECO did not change are locked while the new and resized ones are legalised, so that no net of
+# the clock tree gains a moved pin and a new route.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 944 "eco: [llength $locked] unchanged cells held in place while the new ones were legalised"
 
 # Every net on a cell that is new, resized or moved loses its wire before the incremental global route ends, and
 # is routed again.
@@ -165,9 +175,6 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
-}
-if {[info exists ::port_window_touched]} {
-  set touched [dict merge $touched $::port_window_touched]
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {

@@ -13,13 +13,29 @@ foreach lib $::env(FAST_LIB_FILES) {
 # route stage writes and the ECO's route never does. A copy kept from an earlier route (5_route_pre_eco.odb, made
 # on the first ECO) made the ECO of a new route work on the old one (run rti_tile_v6).
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
-# Sign-off's own FF parasitics of the same database, as its ECO rounds are read (RTI_ECO_SPEF).
-if {![file exists $::env(RTI_ECO_SPEF)]} {
-  utl::error FLW 927 "eco: no parasitics at $::env(RTI_ECO_SPEF)"
+# The clock edits that tile_eco_window.tcl chose, in place before the hold slack is read, since they move
+# the clock of the registers behind them. A flavour swap keeps every wire; a resized driver keeps its old wires
+# here, as a placement estimate would not be closer.
+set clock_list [open $::env(RTI_ECO_CLOCK_LIST)]
+foreach line [split [string trim [read $clock_list]] "\n"] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[llength $line] != 2} {
+    utl::error FLW 942 "eco: unreadable line in the clock edits: $line"
+  }
+  replace_cell {*}$line
 }
-read_spef $::env(RTI_ECO_SPEF)
-# The SDC counts the port budgets from the register nearest the mean clock arrival, which it picks when it is
-# read, so it is read after the parasitics, as sign-off reads it.
+close $clock_list
+# Sign-off's own FF parasitics of the same database, as its ECO rounds are read (RTI_ECO_SPEF_DIR).
+set spef $::env(RTI_ECO_SPEF_DIR)/FF.spef
+if {![file exists $spef]} {
+  utl::error FLW 927 "eco: no parasitics at $spef"
+}
+# The SPEF names its hierarchy divider; net names that hold a '/' are only found with it set.
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+read_spef $spef
+sta::set_path_divider /
 set ::clock_tree_built 1
 read_sdc $::env(RTI_SDC_FILE)
 set_propagated_clock [all_clocks]

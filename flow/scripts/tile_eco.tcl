@@ -26,34 +26,20 @@ extracted_slack "before repair"
 # CLOCK EDITS
 # The clock edits that tile_eco_window.tcl chose on sign-off's SS parasitics (see there). A flavour swap keeps
 # the cell's footprint and pins, so it is made before the incremental global route starts and no net of the
-# clock tree is routed again for it. A resized driver is made after, so that its two nets are routed again.
-set clock_list [open $::env(RTI_ECO_CLOCK_LIST)]
-set clock_edits {}
-foreach line [split [string trim [read $clock_list]] "\n"] {
-  if {[string trim $line] eq ""} {
-    continue
-  }
-  if {[llength $line] != 2 || [$block findInst [lindex $line 0]] eq "NULL"} {
-    utl::error FLW 942 "eco: unreadable line in the clock edits: $line"
-  }
-  lappend clock_edits $line
-}
-close $clock_list
+# clock tree is routed again for it. A resized driver and a delay-chain link taken out are made after, so that
+# the nets whose pins they change are routed again.
+source $::env(RTI_FLOW)/tile_clock_edits.tcl
 set resizes {}
 set swaps 0
-foreach edit $clock_edits {
-  lassign $edit name master
-  set old [[[$block findInst $name] getMaster] getName]
-  regsub {_ASAP7_75t_(SL|L|R)$} $old {} old_cell
-  regsub {_ASAP7_75t_(SL|L|R)$} $master {} new_cell
-  if {$old_cell eq $new_cell} {
-    replace_cell $name $master
+foreach edit [eco_read_clock_edits $block $::env(RTI_ECO_CLOCK_LIST)] {
+  if {[eco_is_flavour $block $edit]} {
+    eco_make_clock_edit $block $edit
     incr swaps
   } else {
     lappend resizes $edit
   }
 }
-utl::info FLW 943 "eco: $swaps clock cells given another threshold-voltage flavour, [llength $resizes] to resize"
+utl::info FLW 943 "eco: $swaps clock cells given another threshold-voltage flavour, [llength $resizes] resized or taken out"
 
 # The repair needs room, so the fillers go and come back at the end.
 # The incremental global route starts from the routed wires, as the kit's closing notes give an ECO round; a
@@ -66,8 +52,11 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+set clock_nets {}
 foreach edit $resizes {
-  replace_cell {*}$edit
+  foreach net [eco_make_clock_edit $block $edit] {
+    dict set clock_nets [$net getName] $net
+  }
 }
 repair_timing -setup -setup_margin $::env(RTI_ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
 
@@ -176,6 +165,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set touched [dict merge $touched $clock_nets]
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -15,18 +15,12 @@ foreach lib $::env(FAST_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 # The clock edits that tile_eco_window.tcl chose, in place before the hold slack is read, since they move
 # the clock of the registers behind them. A flavour swap keeps every wire; a resized driver keeps its old wires
-# here, as a placement estimate would not be closer.
-set clock_list [open $::env(RTI_ECO_CLOCK_LIST)]
-foreach line [split [string trim [read $clock_list]] "\n"] {
-  if {[string trim $line] eq ""} {
-    continue
-  }
-  if {[llength $line] != 2} {
-    utl::error FLW 942 "eco: unreadable line in the clock edits: $line"
-  }
-  replace_cell {*}$line
+# here, and a net that a delay-chain link left keeps its own, without the new load.
+source $::env(RTI_FLOW)/tile_clock_edits.tcl
+set block [ord::get_db_block]
+foreach edit [eco_read_clock_edits $block $::env(RTI_ECO_CLOCK_LIST)] {
+  eco_make_clock_edit $block $edit
 }
-close $clock_list
 # Sign-off's own FF parasitics of the same database, as its ECO rounds are read (RTI_ECO_SPEF_DIR).
 set spef $::env(RTI_ECO_SPEF_DIR)/FF.spef
 if {![file exists $spef]} {

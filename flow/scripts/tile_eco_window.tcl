@@ -17,11 +17,17 @@
 #   at SS, gets the slower threshold voltage of the same cell (SL, then L, then R): the footprint and pins stay,
 #   so no wire changes. The first flavour that brings its earliest port register inside is taken, if its latest
 #   stays inside too; otherwise the slowest flavour that keeps its latest inside.
-# - Late port registers are reported only: every move that makes them earlier changes a branch net's pins.
+# - A late port register, more than RTI_ECO_PORT_WINDOW_PS after the mean at SS, is taken earlier by one link
+#   of the port-register delay chain above it (tile_cts.tcl builds those chains of BUFx2 cells between a leaf and
+#   its output port registers): the link nearest the register whose input and output nets are both a single
+#   hop is taken out, which changes only those two short nets, if every port register under it stays inside.
+#   On the routed tile of run rti_tile_v8, 73 port registers lay beyond 41 ps, up to 47.5 ps, all of them
+#   output port registers behind four or more such links.
 # The edits are written to RTI_ECO_CLOCK_LIST, one 'instance master' a line; tile_eco_hold.tcl takes its hold list
 # with them in place, and tile_eco.tcl makes them.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
+source $::env(RTI_FLOW)/tile_clock_edits.tcl
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
@@ -140,7 +146,56 @@ dict for {leaf_name names} $leaves {
   utl::info FLW 939 [format "eco: early leaf %s (%d port registers) from %s to %s: %.1f to %.1f ps, now %.1f to %.1f ps" \
     $leaf_name [llength $names] $master $chosen $low $high {*}$result]
 }
-lassign [pw_window $pw_core $pw_ports] mean lateness
+
+# PORT WINDOW, LATE REGISTERS
+set bypassed 0
+for {set round 0} {$round < 3} {incr round} {
+  lassign [pw_window $::eco_core $::eco_ports] mean lateness
+  set paths {}
+  dict for {name pin} $::eco_ports {
+    dict set paths $name [lmap entry [pw_clock_path [[$block findInst $name] findITerm CLK]] {[lindex $entry 0] getName}]
+  }
+  set links {}
+  dict for {name value} $lateness {
+    if {$value <= $pw_target} {
+      continue
+    }
+    foreach inst_name [dict get $paths $name] {
+      if {[eco_chain_link [$block findInst $inst_name]] ne ""} {
+        dict set links $inst_name 1
+        break
+      }
+    }
+  }
+  set taken 0
+  foreach link [dict keys $links] {
+    set under {}
+    dict for {name path} $paths {
+      if {$link in $path} {
+        lappend under [dict get $lateness $name]
+      }
+    }
+    set delay [expr {[get_property [get_pins $link/Y] arrival_max_rise] - [get_property [get_pins $link/A] arrival_max_rise]}]
+    set low [tcl::mathfunc::min {*}$under]
+    set high [tcl::mathfunc::max {*}$under]
+    if {$low - $delay < -$pw_target} {
+      utl::info FLW 947 [format "eco: %s (%d port registers, %.1f to %.1f ps) kept, %.1f ps out would take the earliest\
+        beyond" $link [llength $under] $low $high $delay]
+      continue
+    }
+    eco_bypass $block $link
+    dict set edits $link bypass
+    incr bypassed
+    incr taken
+    utl::info FLW 948 [format "eco: delay-chain link %s (%.1f ps) taken out above %d port registers at %.1f to %.1f ps" \
+      $link $delay [llength $under] $low $high]
+  }
+  if {$taken == 0} {
+    break
+  }
+}
+
+lassign [pw_window $::eco_core $::eco_ports] mean lateness
 set values [dict values $lateness]
 set over 0
 foreach value $values {
@@ -148,9 +203,18 @@ foreach value $values {
     incr over
   }
 }
-utl::info FLW 940 [format "eco: port window after %d leaf flavours, %.1f to %.1f ps of the mean %.1f ps at SS; %d of %d\
-  beyond %.1f ps (late registers are not moved)" $swapped [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
-  $mean $over [llength $values] $pw_target]
+utl::info FLW 940 [format "eco: port window after %d leaf flavours and %d delay-chain links out, %.1f to %.1f ps of the\
+  mean %.1f ps at SS; %d of %d beyond %.1f ps" $swapped $bypassed [tcl::mathfunc::min {*}$values] \
+  [tcl::mathfunc::max {*}$values] $mean $over [llength $values] $pw_target]
+set skew_low 1e9
+set skew_high -1e9
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  set skew_low [expr {min($skew_low, $arrival)}]
+  set skew_high [expr {max($skew_high, $arrival)}]
+}
+utl::info FLW 949 [format "eco: register clock arrivals %.1f to %.1f ps at SS (%.1f ps apart)" $skew_low $skew_high \
+  [expr {$skew_high - $skew_low}]]
 
 set file [open $::env(RTI_ECO_CLOCK_LIST) w]
 dict for {name master} $edits {

@@ -284,9 +284,11 @@ Clock trees
   channel. The bus flops are input and output port flops at once and stay on the tree, as do the reset and index
   flops.
 - The tile's ECO holds every port flop within 41 ps of the mean clock arrival of all its registers at SS, inside
-  sign-off's 44.4 ps. A late leaf is hung on the nearest net up its own clock path that brings it inside, and an
-  early leaf gets as few delay buffers ahead of it as bring it inside. Neither is moved further, so the input port
-  flops stay ahead of the output port flops.
+  sign-off's 44.4 ps, on sign-off's own SS parasitics of the routed tile, and changes no pin of a clock net that
+  stays routed. An early leaf takes a slower threshold-voltage flavour of the same cell, which keeps its footprint
+  and wires. A late output port flop loses one link of the delay chain above it, which changes only two short
+  nets. A clock driver whose register clock pins are over 75 ps of slew at SS is taken one size up. The hold
+  endpoints are read at FF with these edits in place, and get delay buffers.
 
 Scan
 ----

@@ -125,7 +125,7 @@ OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the ASAP7 platf
 | `make check-xprop` | the four-state reset simulation in Icarus |
 | `make rti_tile-place`, `make rti_top-place` | the flow of one level up to a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `finish`) |
 | `make rti_top-from-cts` | that stage and every later one from the saved databases, for inputs that changed in content only |
-| `make rti_tile-eco` | the ECO stage on the routed tile: hold endpoints from sign-off's FF parasitics (`RTI_ECO_SPEF`), delay buffers at them, port registers beyond 41 ps of the mean clock arrival at SS brought inside by the least move of their leaf (a late leaf hung higher on its own clock path, an early one behind delay buffers), the scan-enable root net split, every signal net routed again from its guides in a session of its own, then finish and GDS again |
+| `make rti_tile-eco` | the ECO stage on the routed tile, reading sign-off's SS and FF parasitics of it (`RTI_ECO_SPEF_DIR`): clock edits chosen at SS (an early port-register leaf slowed by threshold-voltage flavour, a late output port register taken earlier by one link of its delay chain, a clock driver over 75 ps of slew at SS one size up), the hold endpoints read at FF with those edits in place and given delay buffers, the scan-enable root net split, every signal net routed again from its guides in a session of its own, then finish and GDS again |
 | `make rti_top-eco` | the ECO stage on the routed top: the west end's clock matched again to the tiles (the delay chain ahead of the west line), late port registers' clock gates and leaves moved up their clock paths, leaf clock nets over the slew limit buffered at their sinks, repair with sign-off's SS and FF parasitics (`RTI_TOP_ECO_SPEF_DIR`), hold mended by delay buffers at the endpoint pins (`RTI_TOP_ECO_HOLD_REPAIR = 1` adds the stock hold repair ahead of them), rail feeds under the SRAM halos where a database lacks them, every signal wire destroyed and the whole design routed globally again, then the detailed route in a session of its own (`rti_top-eco-route`), finish and GDS |
 | `make rti_tile-gds`, `make rti_top-gds` | the GDS streamed again from the final DEF (short wire ends fixed; the tile's via cells take its name) |
 | `make rti_tile-abstract` | the tile's LEF and one Liberty view for each corner, each from a session of its own |

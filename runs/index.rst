@@ -374,6 +374,17 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      - 0
      - 0 router violations; drc passes
      - 9,200.1 cells
+   * - ``rti_tile_v8_eco2``
+     - tile
+     - sign-off after a second ECO of v8's route: clock edits on sign-off's parasitics (4 leaf flavours, 15
+       delay-chain links out, one clock driver up a size), 8 hold buffers; every timing item passes, port skew
+       41.0 ps at SS; the pending rows of v8 and ``record`` fail
+     - +13.0
+     -
+     - +1.8 (FF)
+     - 0
+     - 0 router violations; drc passes
+     - 9,198.4 cells
    * - ``rti_top_v8_trials``
      - top
      - global route of the present RTL on tile v8's views: 88,065 cells synthesized, 1,186.176 x 324.864 um;

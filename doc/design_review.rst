@@ -157,7 +157,7 @@ lets a micro-triangle share only a vertex with the one before it. A run named he
        entered at a vertex use them, with the top's IR drop already at its limit
      - serious
      - their registers load only for a ray whose triangle is entered at a vertex
-     - signoff ``power`` and ``ir`` of the routed tile (run ``rti_tile_v8``: 25.54 mW at TT, 0.60%, both pass); the
+     - signoff ``power`` and ``ir`` of the routed tile (run ``rti_tile_v8_eco2``: 25.56 mW at TT, 0.63%, both pass); the
        top's ``ir`` on a routed top of this RTL (not yet run)
    * - V4
      - the argument for edge ownership assumed consistent winding, which the new naming rule can break (a triangle

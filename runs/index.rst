@@ -378,7 +378,8 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      - tile
      - sign-off after a second ECO of v8's route: clock edits on sign-off's parasitics (4 leaf flavours, 15
        delay-chain links out, one clock driver up a size), 8 hold buffers; every timing item passes, port skew
-       41.0 ps at SS; the pending rows of v8 and ``record`` fail
+       41.0 ps at SS; the first run fails only on v8's pending rows and ``record``; with them removed, the
+       ``--record`` run reads SIGNOFF PASS (26 checks)
      - +13.0
      -
      - +1.8 (FF)

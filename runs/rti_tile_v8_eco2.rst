@@ -85,4 +85,11 @@ The project's own checks on the same database:
    check_skew rti_tile 6_final fast: 121.5 to 175.8 ps, skew 54.3 ps (limit 100.0): PASS
    check_scan: chains of 1159, 1159, 1159 and 1160 flops, 0 wrong bits: PASS
 
-The layout picture ``runs/rti_tile_routed.png`` is of this final database.
+With the two pending rows removed (commit ``3b96d2e``), ``signoff run signoff/rti_tile.toml -j 8 --record --out
+build/signoff/rti_tile_record``, in a second clone of that commit sharing the same build folder, read:
+
+.. code-block:: text
+
+   SIGNOFF PASS rti_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+It wrote ``runs/signoff.csv``. The layout picture ``runs/rti_tile_routed.png`` is of this final database.

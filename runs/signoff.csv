@@ -1,18 +1,18 @@
 name,figure,value
 rti_tile,bench_latency_cycles,106
 rti_tile,bench_test_rate_pct,100
-rti_tile,cell_area_um2,9200.1
+rti_tile,cell_area_um2,9198.36
 rti_tile,core_area_um2,18053.1
 rti_tile,die_area_um2,18663.3
 rti_tile,excepted_endpoints,0
 rti_tile,exceptions,1
-rti_tile,hold_slack_ns,-0.023438
+rti_tile,hold_slack_ns,0.001807
 rti_tile,period_ns,0.8889
-rti_tile,power_mw,25.5401
-rti_tile,setup_slack_ns,0.006243
+rti_tile,power_mw,25.5625
+rti_tile,setup_slack_ns,0.013007
 rti_tile,synth_cells,63296
 rti_tile,timed_endpoints,24703
-rti_tile,wire_length_um,371967
+rti_tile,wire_length_um,371718
 rti_top,bench_latency_cycles,106
 rti_top,bench_test_rate_pct,100
 rti_top,cell_area_um2,15921.9

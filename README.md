@@ -11,23 +11,25 @@ slave. The load-store unit's 512-bit return bus passes through the tiles from th
 
 The routed top of run `rti_top_v7` (after its ECO), on RTL older than the present: the west end with its two SRAM
 columns, two rows of eight tiles with the row channel between them, and the turn region at the east end; the M7 to
-M9 supply straps cover the picture. The routed tile of run `rti_tile_v8`, after its ECO, is in
+M9 supply straps cover the picture. The routed tile of run `rti_tile_v8_eco2`, after its ECO, is in
 `runs/rti_tile_routed.png`, the top after its clock tree in `runs/rti_top_clock_tree.png`.
 
-**Status: not signed off.** The tile of the present RTL is routed and through sign-off; the top of the present RTL
-has no routed layout.
+**Status: not signed off.** The tile of the present RTL reads SIGNOFF PASS (run `rti_tile_v8_eco2`); the top of
+the present RTL has no routed layout, so the block is not signed off.
 
 - Tile: run `rti_tile_v8` built the tile of commit `66935a6` with `make signoff-tile` from a fresh clone: 63,296
-  cells synthesized, outline 122.424 x 152.448 um, 0 detailed-route violations after the ECO. `signoff run` (folder `build/signoff/rti_tile`) reads SIGNOFF FAIL with 24 checks
-  passing; `slack`, `clocks` and `record` fail, and a second run with `--record` reads the same but for `record`,
-  whose figures `runs/signoff.csv` now holds. Setup is +6.2 ps at SS. Hold misses by 23.4 ps at FF (128
-  endpoints), 13.8 ps at TT and 1.1 ps at SS, on input port registers behind the delay buffers that the ECO's port
-  window put ahead of early leaves after its hold list was taken. The port registers lie up to 58.6 ps from the mean
-  at SS (20 of 1,433) and 46.9 ps at TT (8), against 44.4 ps, and 40.2 ps at FF; 8 clock pins have up to 65.5 ps of
-  slew at TT, against 60 ps. `record` fails because the figures moved with the new RTL. `drc`, `lvs`, `ir` (0.60%),
-  `power` (25.54 mW at TT), `coverage` (100% and 100%) and `mutants` (30 of 30, 20 of 20) pass. Of the project's
-  own checks, the scan shift simulation passes through all four chains and the skew check reads 102.0 ps at SS
-  (against 100 ps) and 68.6 ps at FF.
+  cells synthesized, outline 122.424 x 152.448 um, routed with 0 violations. Run `rti_tile_v8_eco2` took that
+  route through the ECO of commit `2b2c61b`, whose clock edits are chosen on sign-off's own parasitics and change
+  no pin of a clock net that stays routed: 4 early leaves take a slower threshold-voltage flavour, 15 delay-chain
+  links above late output port registers are taken out, one clock driver goes a size up, and 8 endpoints get hold
+  buffers; 0 detailed-route violations. `signoff run` (folder `build/signoff/rti_tile`) then passed every timing
+  item: setup +13.0 ps at SS, hold +1.8 ps at FF, +7.2 ps at TT and +11.7 ps at SS, port registers within 41.0 ps
+  of the mean at SS (limit 44.4 ps), clock-pin slew 51.4 ps at TT (limit 60 ps). That run read SIGNOFF FAIL only
+  on the pending rows of run `rti_tile_v8`, which then had nothing to hold and are removed, and on `record`.
+  A second run with `--record` (folder `build/signoff/rti_tile_record`, with those rows gone) read **SIGNOFF PASS
+  rti_tile**, 26 checks passing, and wrote `runs/signoff.csv`. `drc`, `lvs`, `ir` (0.63%), `power` (25.56 mW at TT), `coverage` (100% and 100%) and
+  `mutants` (100% and 100%) pass. Of the project's own checks, the skew check reads 77.7 ps at SS and 54.3 ps at
+  FF (limit 100 ps), and the scan shift simulation passes through all four chains.
 - Top: record `rti_top_v8_trials` took the top of the present RTL from synthesis to global route on tile v8's
   views: 88,065 cells synthesized, outline 1,186.176 x 324.864 um (3.65:1), placed with worst setup -13.48 ps. After
   its clock tree the tiles' registers come at 752.5 ps at SS (512.3 ps at the tiles' pins and 240.2 ps inside)
@@ -40,7 +42,8 @@ has no routed layout.
   handshake and the SRT dividers, on tile v6. Sign-off of it after its ECO, without `drc`, read SIGNOFF FAIL with
   21 checks passing: setup -396.5 ps and hold -84.0 ps at SS, one short in `lvs`, IR 2.270% against 2.25%, port
   registers up to 58.5 ps from the mean against 44.4 ps. Its figures below are marked "v7, older RTL".
-- `make signoff`: its tile half ran in run `rti_tile_v8`, every step in turn; its top half has not run. So the
+- `make signoff`: its tile half ran in run `rti_tile_v8`, every step in turn; the ECO that now stands in it ran on
+  that route as the same steps called one by one (run `rti_tile_v8_eco2`), not as a whole `make signoff-tile`. Its top half has not run. So the
   block's hand-off LEF and Liberty views (`make rti_top-abstract`) are not built, and neither are its GDS, netlist
   and SPEF of the present RTL. This is a miss, listed in `signoff/pending`.
 - The SRAM (`fakeram7_64x256`) has a typical Liberty view only. Its SS and FF arcs are that view with the cell
@@ -60,21 +63,21 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile +6.2 ps at sign-off (routed v8 after its ECO); top of the present RTL -204.6 ps at global route by estimate (not routed); top (v7, older RTL; estimate: SRAM typical view) -396.5 ps at sign-off, 341 endpoints | `rti_tile_v8`, `rti_top_v8_trials`, `rti_top_v7` |
-| hold | 0 at every corner | tile -23.4 ps at FF, -13.8 ps at TT, -1.1 ps at SS (128, 45 and 1 endpoints; input port registers behind the ECO's port-window delay buffers; open); top of the present RTL -86.6 ps at global route by estimate; top (v7, older RTL; estimate: SRAM typical view) -84.0 ps at SS and -64.1 ps at FF | `rti_tile_v8`, `rti_top_v8_trials`, `rti_top_v7` |
+| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile +13.0 ps at sign-off (routed v8 after its second ECO); top of the present RTL -204.6 ps at global route by estimate (not routed); top (v7, older RTL; estimate: SRAM typical view) -396.5 ps at sign-off, 341 endpoints | `rti_tile_v8_eco2`, `rti_top_v8_trials`, `rti_top_v7` |
+| hold | 0 at every corner | tile +1.8 ps at FF, +7.2 ps at TT, +11.7 ps at SS at sign-off (routed v8 after its second ECO); top of the present RTL -86.6 ps at global route by estimate; top (v7, older RTL; estimate: SRAM typical view) -84.0 ps at SS and -64.1 ps at FF | `rti_tile_v8_eco2`, `rti_top_v8_trials`, `rti_top_v7` |
 | ray-triangle tests per tile-cycle | 100% | 100% with the decoder ahead; 97.0% without (open) | bench `workload`, `rti_top_slot_order` |
 | ray entry to hit record | at most 110 cycles | 106 | bench `workload` |
-| mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 20 of 20 (the survivor is the design itself: a flag that padding holds at 0); tile 30 of 30 and 20 of 20, 1 more proved equivalent | CI rehearsal on `66935a6`, `rti_top_mutants_below_match`, `rti_tile_v8` |
+| mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 20 of 20 (the survivor is the design itself: a flag that padding holds at 0); tile 30 of 30 and 20 of 20, 1 more proved equivalent | CI rehearsal on `66935a6`, `rti_top_mutants_below_match`, `rti_tile_v8`, `rti_tile_v8_eco2` |
 | coverage | 90% of lines and branches | tile 100% of 198 lines and 94 branches; top 100% and 100% (1,063 lines and 405 branches, on RTL before the vertex-entry beat) | `rti_tile_v8`, `rti_top_intake_stage` |
-| tile cells | estimate 24,000, limit 48,000 | 63,296 synthesized; 53,770 in the routed tile after its ECO, buffers and ties aside (71,515 placed); signoff `size` passes (at most 72,000) | `rti_tile_v8` |
+| tile cells | estimate 24,000, limit 48,000 | 63,296 synthesized; 53,770 in the routed tile after its second ECO, buffers and ties aside (71,491 placed); signoff `size` passes (at most 72,000) | `rti_tile_v8`, `rti_tile_v8_eco2` |
 | top cells of its own | estimate 16,000, limit 32,000 | 88,065 synthesized from the present RTL (not routed); 97,129 in the routed top, buffers and ties aside (v7, older RTL; signoff `size`, open) | `rti_top_v8_trials`, `rti_top_v7` |
-| clock insertion delay | at most 595 ps | tile mean 259.8 ps at SS and 167.7 ps at FF (sign-off, routed v8); top of the present RTL 752.5 ps at SS to the tiles' registers after its clock tree (512.3 ps at the tiles' pins), by estimate; top (v7, older RTL; estimate: SRAM typical view) 955.3 ps at SS to the last register | `rti_tile_v8`, `rti_top_v8_trials`, `rti_top_v7` |
-| clock skew | at most 100 ps | tile 102.0 ps at SS and 68.6 ps at FF over its 4,637 registers (`make check-skew-tile`, routed v8); top (v7, older RTL; estimate: SRAM typical view) 135.0 ps at SS and 99.6 ps at FF over 76,756 registers | `rti_tile_v8`, `rti_top_v7` |
-| port flop offset in the tile | inputs 30 ps before outputs at FF | 31.7 ps at FF after the clock tree (estimate); port registers within 58.6 ps of the mean at SS, 46.9 ps at TT and 40.2 ps at FF, against sign-off's 44.44 ps (open) | `rti_tile_v8` |
+| clock insertion delay | at most 595 ps | tile mean 258.1 ps at SS and 166.8 ps at FF (sign-off, routed v8 after its second ECO); top of the present RTL 752.5 ps at SS to the tiles' registers after its clock tree (512.3 ps at the tiles' pins), by estimate; top (v7, older RTL; estimate: SRAM typical view) 955.3 ps at SS to the last register | `rti_tile_v8_eco2`, `rti_top_v8_trials`, `rti_top_v7` |
+| clock skew | at most 100 ps | tile 77.7 ps at SS and 54.3 ps at FF over its 4,637 registers (`make check-skew-tile`, routed v8 after its second ECO); top (v7, older RTL; estimate: SRAM typical view) 135.0 ps at SS and 99.6 ps at FF over 76,756 registers | `rti_tile_v8_eco2`, `rti_top_v7` |
+| port flop offset in the tile | inputs 30 ps before outputs at FF | 31.7 ps at FF after the clock tree (estimate); port registers within 41.0 ps of the mean at SS, 32.2 ps at TT and 27.4 ps at FF, against sign-off's 44.44 ps (routed v8 after its second ECO) | `rti_tile_v8`, `rti_tile_v8_eco2` |
 | SLVT share | at most 28% | not read for tile v8; tile 12.1% and top 0.4% on earlier layouts | `rti_tile_v6`, `rti_top_v7` |
-| utilization | tile 58%, top 52% | tile 51.3% (routed v8); top 44.8% of the west end, turn and strips (v7, older RTL) | `rti_tile_v8`, `rti_top_v7` |
-| power at the workload | | tile 25.54 mW at TT (16.1 internal, 9.3 switching, 0.16 leakage; 6.65 in the clock network); top (v7, older RTL; estimate: SRAM typical view) 500.2 mW at TT | `rti_tile_v8`, `rti_top_v7` |
-| IR drop | tile 0.75%, top 2.25% | tile 0.60% (4.21 mV); top 2.270% on VDD (v7, older RTL) | `rti_tile_v8`, `rti_top_v7` |
+| utilization | tile 58%, top 52% | tile 51.3% (routed v8 after its second ECO); top 44.8% of the west end, turn and strips (v7, older RTL) | `rti_tile_v8_eco2`, `rti_top_v7` |
+| power at the workload | | tile 25.56 mW at TT (16.1 internal, 9.3 switching, 0.16 leakage; 6.68 in the clock network; routed v8 after its second ECO); top (v7, older RTL; estimate: SRAM typical view) 500.2 mW at TT | `rti_tile_v8_eco2`, `rti_top_v7` |
+| IR drop | tile 0.75%, top 2.25% | tile 0.63% (4.39 mV; routed v8 after its second ECO); top 2.270% on VDD (v7, older RTL) | `rti_tile_v8_eco2`, `rti_top_v7` |
 | pin offsets | 0 | 0.000 um over 11,346 connections (v7, older RTL) | `rti_top_v7` |
 | flat timing, hops | met | routed v7 after its ECO (older RTL, tile v6): every hop and the turn meet setup (at least 221.9 ps at SS, the turn) and hold (at least 1.5 ps at FF, hop 11 to 12) in func mode; the entry into tile 0 misses hold by 1.5 ps at SS and 20.8 ps at FF; lsu_in hold at least -0.9 ps at FF; the design (estimate: SRAM typical view): setup -428.4 ps at SS and -17.1 ps at FF, hold -56.1 ps at SS and -42.7 ps at FF (vtx_data into the beat registers) | `rti_top_v7` |
 
@@ -90,8 +93,8 @@ eight tile columns, which two rows of six or seven tiles cannot carry. That conf
 RTL freeze is not declared. The top's `rtl`, `equiv`, `bench`, `coverage` and `mutants` checks passed on the routed
 netlist of run `rti_top_v7`, whose RTL is older than the present: since then the vertex beat carries entries at a
 vertex, received and resident act from the beat handshakes, and the three dividers are SRT dividers. The present
-RTL passes `bench` and `mutants` at the top (CI rehearsal on `66935a6`) and the whole tile-level sign-off but
-`slack`, `clocks` and `record` (run `rti_tile_v8`); the top of it has been taken to global route only (record
+RTL passes `bench` and `mutants` at the top (CI rehearsal on `66935a6`) and the whole tile-level sign-off (SIGNOFF
+PASS, run `rti_tile_v8_eco2`); the top of it has been taken to global route only (record
 `rti_top_v8_trials`). The runs still call for RTL change: the top's own cells stay far above the `size` limit
 (88,065 synthesized, against 48,000 after routing), and the rate without head start is 97.0%. Coverage stays out
 of CI until freeze.

@@ -269,12 +269,12 @@ for them. The top's timing, clock insertion and skew, power, DRC and LVS figures
 The bumps stand on a square grid of 38.4 um, VDD and VSS alternating like a checkerboard, each over a pair of
 M9 straps (the top's M9 straps run at 19.2 um, half the bump pitch). For the IR check each bump is the set of points
 of its own net's strap under a 16 um pad. ``make bump-sources`` writes them from the top's grid; the present
-outline holds 29 by 8 bumps, 116 on each rail.
+outline holds 32 by 9 bumps, 144 on each rail.
 
 The following figures come from the layout and are to be measured:
 
 - the outline, which is fixed at RTL freeze (the first estimate of about 770 by 192 um is an estimate only; the
-  present trial outline is 1114.176 by 293.568 um)
+  present outline is 1215.168 by 324.864 um)
 - the pin coordinates of every port
 - the power at the sustained workload, against which the bump pitch is to be confirmed
 - the static IR drop on each rail

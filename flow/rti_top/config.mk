@@ -59,7 +59,9 @@ export RTI_SCAN_EN = scan_en
 export PRE_FLOORPLAN_TCL = $(RTI_FLOW)/top_outline.tcl
 export RTI_DIE_AREA =
 export RTI_TILE_GAP = 10.0
-export RTI_TURN_WIDTH = 30.0
+# Every chain net from tile 7 to tile 8 runs north through the turn region from the tiles' M6 edge pins. At 30 um
+# the global route put them on M7 beside tile 7's edge, up to 23 a gcell, and overflowed (record rti_top_v8_trials).
+export RTI_TURN_WIDTH = 60.0
 export RTI_SRAM_CHANNEL = 24.0
 export MACRO_PLACEMENT_TCL = $(RTI_FLOW)/top_macros.tcl
 export MACRO_PLACE_HALO = 2 2

@@ -24,6 +24,12 @@ lassign [dict get $bands north] - channel_y1
 set soft [odb::dbBlockage_create $block $x0 $channel_y0 $x1 $channel_y1]
 $soft setSoft
 
+# The turn region holds no logic of its own, so it gets a soft blockage too. Without one the placer's routability
+# passes diverged once the turn was 60 um wide.
+set core [$block getCoreArea]
+set turn [odb::dbBlockage_create $block $x1 [$core yMin] [$core xMax] [$core yMax]]
+$turn setSoft
+
 set halo [expr {round($::env(MACRO_ROWS_HALO_X) * [$block getDbUnitsPerMicron])}]
 foreach row [$block getRows] {
   set box [$row getBBox]

@@ -44,7 +44,10 @@ foreach {corner file} {slow SS.spef fast FF.spef} {
   if {![file exists $spef_dir/$file]} {
     utl::error FLW 945 "top eco: no parasitics at $spef_dir/$file"
   }
+  # The SPEF names its hierarchy divider; net names that hold a '/' are only found with it set.
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef_dir/$file] 1]
   read_spef -corner $corner $spef_dir/$file
+  sta::set_path_divider /
 }
 # The SDC counts the port budgets from the register nearest the mean clock arrival, which it picks when it is read,
 # so it is read after the parasitics, as sign-off reads it.

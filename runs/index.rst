@@ -396,3 +396,14 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      - 39,626
      -
      - 165,223.7 synthesized
+   * - ``rti_top_v8``
+     - top
+     - global route of the present RTL on the views of tile v8 after its second ECO, turn region 60 um under a
+       soft blockage: 1,215.168 x 324.864 um; tiles' registers at 742.2 ps at SS after the clock tree; detailed
+       route started, not ended: 37,278 violations after its first pass, 4,474 after its second
+     - -107.2 (estimate)
+     - -2,117 (estimate)
+     - -65.2 (FF, estimate)
+     - 0
+     - 4,474 after 2 of 7 router passes
+     - 165,223.7 synthesized

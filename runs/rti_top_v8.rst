@@ -1,0 +1,107 @@
+Top v8: the present RTL routed, with a 60 um turn region
+=========================================================
+
+Run ``rti_top_v8`` builds the top of the present RTL on the views of tile v8 after its second ECO (run
+``rti_tile_v8_eco2``) with the turn region widened from 30 to 60 um. It ran in a work folder of its own from
+synthesis to global route, with the turn width and the tile views given on the command line, and the folder then
+became ``build/rti_top`` for ``make rti_top-from-route``. Eight threads throughout. Commit ``a6c44e0`` carries
+the turn width and the turn region's soft blockage.
+
+Where trial v8's overflow lay
+-----------------------------
+
+Record ``rti_top_v8_trials`` left the cause of its 39,626 global-route overflows (37,415 on M7) unshown. Its
+``route.guide`` was read gcell by gcell (0.57 um gcells, counting the guides that cover each). The M7 demand
+peaks in the turn region, in the ten gcell columns next to tile 7's east edge (x = 1,153.08 um): 23 a gcell from
+y = 140 to 210 um, and over 12 from y = 80 to 260 um. In one band:
+
+.. code-block:: text
+
+   gcell column x (um)   1153.1  1153.7  1154.3 .. 1155.4  1156.0 .. 1158.2  1158.8  1161.1 .. 1164.0  1177.6 .. 1180.5
+   M7 guides a gcell         23      18      10 .. 11          22 .. 23          9       6 .. 10          4 .. 5
+   M5 guides a gcell          0       0       0               0                13       9 .. 11          5 .. 9
+   (y = 150.5 to 152.2 um; the nets are tile 8's tile_trail_in and tile_lead_in, from tile 7's edge pins)
+
+The tile's east-edge pins are on M6, and every chain net from tile 7 to tile 8 (359 lead and 320 trail bits)
+rises to M7 at its pin and runs north beside the edge. M7 has about 6 tracks a gcell after the platform's 25%
+adjustment, so the columns next to the edge carry nearly four times their capacity. M3 carried almost none of
+these nets. The congestion report, which lists two-dimensional gcells, names none of them (its 24 entries are
+horizontal ones in the west end). The overflow was the turn region's width
+against the present chain, not the tiles' clock and hold pins.
+
+Turn region 60 um
+-----------------
+
+``RTI_TURN_WIDTH`` = 60. The west end stays as wide as its SRAM columns need, so the outline grows by 29 um:
+
+.. code-block:: text
+
+   [INFO FLW-0941] top: cells 11959.3 um2, SRAMs 6224.4 um2, west end 100.800 um (SRAM columns 100.724, 52% fill 71.701)
+   [INFO FLW-0942] top: tiles 122.424 x 152.448 um at pitch 132.288 x 162.432, outline 1215.168 x 324.864 um (3.74:1)
+   [INFO FLW-0952] top: array from x 103.680, SRAM columns at x 5.184 and 62.592 from y 115.200
+
+The first placement on this outline diverged. Its routability passes read 4,753.6 of routing overflow at the
+first pass and 467,110.1 at the second (85% of the bins), lifted the target density to 0.89, and still swung
+between 0.68 and 0.75 of density overflow at iteration 3,230, when it was stopped (trial v8's first pass: 1,579.2).
+The turn region had no cells in trial v8, and it now holds a soft blockage (``top_rows.tcl``) as the row channel
+does. With it the first routability pass read 887.7 and the last 549.5, and placement converged.
+
+Flow
+----
+
+.. code-block:: text
+
+   synthesis         88,065 cells, 165,223.7 um2 with the tiles and SRAMs (the same netlist as trial v8)
+   placement         after legalization wns -5.86 ps, tns -12.68 ps (estimate; trial v8 -13.48 ps)
+   [INFO FLW-0996] top: west end 730.5 ps, hold register 743.2 ps, array 742.2 ps (507.5 at the pins and 234.7 inside)
+   [INFO FLW-0962] port window: round 2, 885 port registers of 14968, from -27.1 to 33.7 ps of the mean 731.1 ps at SS; 0 beyond 35.0 ps
+   [INFO RSZ-0046] Found 5909 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2415 hold buffers.
+   clock-tree stage, 18 min: worst setup -114.64 ps, worst hold -18.08 ps (estimate)
+
+Global route (17 min):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M5             2107713        222187           10.54%             0 /  0 /  0
+   M6             1840541        139387            7.57%             0 /  0 /  0
+   M7             1570161        103001            6.56%             0 /  0 /  0
+   Total         13176668       1387176           10.53%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 976131 um
+
+M7's demand fell from 161,384 to 103,001 gcell uses, and the wire from 1,077,057 to 976,131 um.
+
+Paths at global route (an sta session, ``estimate_parasitics -global_routing``, both corners):
+
+.. code-block:: text
+
+   setup -107.2 ps  ray_data[252] -> u_ray_intake/stage_data_q[252]: an HB4xp67 of the hold pass drives the
+                    16.1 fF wire from the port, 287.5 ps with 384.8 ps slew
+   tns -2,117.3 ps (trial v8 -22,044.8 ps)
+   hold -65.2 ps at FF  vtx_data[202] -> u_vtx_intake/beat_q[202]: the capture clock at 632.9 ps against the
+                    port budget's reference at 526.6 ps
+
+Setup was not met at global route. The route went ahead because the flow repairs nothing after global routing
+(``SKIP_INCREMENTAL_REPAIR``) and these paths are left to the ECO on sign-off's parasitics.
+
+Detailed route
+--------------
+
+``make rti_top-from-route`` on eight threads ran the global route again (the same result) and the detailed
+route, which stops after its seventh pass (``DETAILED_ROUTE_END_ITERATION``):
+
+.. code-block:: text
+
+   pass 0   1 h 9 min    37,278 violations   (routed v7: 51,305)
+   pass 1   1 h 19 min    4,474 violations   (routed v7: 7,798)
+   peak 34.5 GB
+
+The route had not ended when this record was written, so there is no routed database of the present top yet.
+Not run: finish, sign-off's parasitics, the ECO, sign-off, ``make rti_top-abstract`` and the top's own checks.
+The work folders are on the machine only. The ECO routes every signal net again from its guides
+(``RTI_TOP_ECO_REROUTE_ALL``), so the flow's own detailed route serves mainly to give sign-off's parasitics to
+the ECO.
+
+The layout picture of the clock-tree database is ``runs/rti_top_v8_clock_tree.png`` (``make rti_top-image
+RTI_IMAGE_STAGE=4_cts``).

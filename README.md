@@ -12,7 +12,8 @@ slave. The load-store unit's 512-bit return bus passes through the tiles from th
 The routed top of run `rti_top_v7` (after its ECO), on RTL older than the present: the west end with its two SRAM
 columns, two rows of eight tiles with the row channel between them, and the turn region at the east end; the M7 to
 M9 supply straps cover the picture. The routed tile of run `rti_tile_v8_eco2`, after its ECO, is in
-`runs/rti_tile_routed.png`, the top after its clock tree in `runs/rti_top_clock_tree.png`.
+`runs/rti_tile_routed.png`, the top of the present RTL after its clock tree (run `rti_top_v8`) in
+`runs/rti_top_v8_clock_tree.png`.
 
 **Status: not signed off.** The tile of the present RTL reads SIGNOFF PASS (run `rti_tile_v8_eco2`); the top of
 the present RTL has no routed layout, so the block is not signed off.
@@ -30,14 +31,16 @@ the present RTL has no routed layout, so the block is not signed off.
   rti_tile**, 26 checks passing, and wrote `runs/signoff.csv`. `drc`, `lvs`, `ir` (0.63%), `power` (25.56 mW at TT), `coverage` (100% and 100%) and
   `mutants` (100% and 100%) pass. Of the project's own checks, the skew check reads 77.7 ps at SS and 54.3 ps at
   FF (limit 100 ps), and the scan shift simulation passes through all four chains.
-- Top: record `rti_top_v8_trials` took the top of the present RTL from synthesis to global route on tile v8's
-  views: 88,065 cells synthesized, outline 1,186.176 x 324.864 um (3.65:1), placed with worst setup -13.48 ps. After
-  its clock tree the tiles' registers come at 752.5 ps at SS (512.3 ps at the tiles' pins and 240.2 ps inside)
-  against 595 ps, and setup is -100.36 ps by estimate. Global route ends with 39,626 overflows (37,415 on M7,
-  2,095 on M5); the M7 and M5 guides crowd the turn region at the east end, and the overflow's own gcells are not
-  yet located; the corridor that the tile's routed LEF gives the top took away only a
-  small part of it. At global route setup is -204.6 ps by estimate (into an SRAM's write data over a 65 fF wire, and
-  input paths through the hold pass's HB4xp67 cells) and hold -86.6 ps. The top was not routed.
+- Top: run `rti_top_v8` builds the top of the present RTL on the views of tile v8 after its second ECO: 88,065
+  cells synthesized, outline 1,215.168 x 324.864 um (3.74:1), placed with worst setup -5.86 ps. The turn region is
+  now 60 um wide under a soft blockage. At 30 um (record `rti_top_v8_trials`) the chain nets from tile 7 to tile 8
+  ran on M7 beside tile 7's edge, up to 23 a gcell, and global route overflowed 39,626 times; now it reads 0 on
+  every layer. After its clock tree the tiles' registers come at 742.2 ps at SS (507.5 ps at the tiles' pins and
+  234.7 ps inside) against 595 ps. At global route setup is -107.2 ps by estimate (an input port through the hold
+  pass's HB4xp67 cell) and hold -65.2 ps at FF. Its detailed route (eight threads, seven passes) had not ended when these
+  results were landed: 37,278 violations after the first pass (1 h 9 min) and 4,474 after the second (1 h
+  19 min), at 34.5 GB. So the top of the present RTL has no routed database yet, and its sign-off, ECO and views
+  have not run.
 - The last routed top, run `rti_top_v7`, is of the RTL before the vertex-entry beat, the residency at the beat
   handshake and the SRT dividers, on tile v6. Sign-off of it after its ECO, without `drc`, read SIGNOFF FAIL with
   21 checks passing: setup -396.5 ps and hold -84.0 ps at SS, one short in `lvs`, IR 2.270% against 2.25%, port
@@ -63,15 +66,15 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile +13.0 ps at sign-off (routed v8 after its second ECO); top of the present RTL -204.6 ps at global route by estimate (not routed); top (v7, older RTL; estimate: SRAM typical view) -396.5 ps at sign-off, 341 endpoints | `rti_tile_v8_eco2`, `rti_top_v8_trials`, `rti_top_v7` |
-| hold | 0 at every corner | tile +1.8 ps at FF, +7.2 ps at TT, +11.7 ps at SS at sign-off (routed v8 after its second ECO); top of the present RTL -86.6 ps at global route by estimate; top (v7, older RTL; estimate: SRAM typical view) -84.0 ps at SS and -64.1 ps at FF | `rti_tile_v8_eco2`, `rti_top_v8_trials`, `rti_top_v7` |
+| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile +13.0 ps at sign-off (routed v8 after its second ECO); top of the present RTL -107.2 ps at global route by estimate (not routed in detail); top (v7, older RTL; estimate: SRAM typical view) -396.5 ps at sign-off, 341 endpoints | `rti_tile_v8_eco2`, `rti_top_v8`, `rti_top_v7` |
+| hold | 0 at every corner | tile +1.8 ps at FF, +7.2 ps at TT, +11.7 ps at SS at sign-off (routed v8 after its second ECO); top of the present RTL -65.2 ps at FF at global route by estimate; top (v7, older RTL; estimate: SRAM typical view) -84.0 ps at SS and -64.1 ps at FF | `rti_tile_v8_eco2`, `rti_top_v8`, `rti_top_v7` |
 | ray-triangle tests per tile-cycle | 100% | 100% with the decoder ahead; 97.0% without (open) | bench `workload`, `rti_top_slot_order` |
 | ray entry to hit record | at most 110 cycles | 106 | bench `workload` |
 | mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 20 of 20 (the survivor is the design itself: a flag that padding holds at 0); tile 30 of 30 and 20 of 20, 1 more proved equivalent | CI rehearsal on `66935a6`, `rti_top_mutants_below_match`, `rti_tile_v8`, `rti_tile_v8_eco2` |
 | coverage | 90% of lines and branches | tile 100% of 198 lines and 94 branches; top 100% and 100% (1,063 lines and 405 branches, on RTL before the vertex-entry beat) | `rti_tile_v8`, `rti_top_intake_stage` |
 | tile cells | estimate 24,000, limit 48,000 | 63,296 synthesized; 53,770 in the routed tile after its second ECO, buffers and ties aside (71,491 placed); signoff `size` passes (at most 72,000) | `rti_tile_v8`, `rti_tile_v8_eco2` |
-| top cells of its own | estimate 16,000, limit 32,000 | 88,065 synthesized from the present RTL (not routed); 97,129 in the routed top, buffers and ties aside (v7, older RTL; signoff `size`, open) | `rti_top_v8_trials`, `rti_top_v7` |
-| clock insertion delay | at most 595 ps | tile mean 258.1 ps at SS and 166.8 ps at FF (sign-off, routed v8 after its second ECO); top of the present RTL 752.5 ps at SS to the tiles' registers after its clock tree (512.3 ps at the tiles' pins), by estimate; top (v7, older RTL; estimate: SRAM typical view) 955.3 ps at SS to the last register | `rti_tile_v8_eco2`, `rti_top_v8_trials`, `rti_top_v7` |
+| top cells of its own | estimate 16,000, limit 32,000 | 88,065 synthesized from the present RTL (not routed in detail); 97,129 in the routed top, buffers and ties aside (v7, older RTL; signoff `size`, open) | `rti_top_v8`, `rti_top_v7` |
+| clock insertion delay | at most 595 ps | tile mean 258.1 ps at SS and 166.8 ps at FF (sign-off, routed v8 after its second ECO); top of the present RTL 742.2 ps at SS to the tiles' registers after its clock tree (507.5 ps at the tiles' pins), by estimate; top (v7, older RTL; estimate: SRAM typical view) 955.3 ps at SS to the last register | `rti_tile_v8_eco2`, `rti_top_v8`, `rti_top_v7` |
 | clock skew | at most 100 ps | tile 77.7 ps at SS and 54.3 ps at FF over its 4,637 registers (`make check-skew-tile`, routed v8 after its second ECO); top (v7, older RTL; estimate: SRAM typical view) 135.0 ps at SS and 99.6 ps at FF over 76,756 registers | `rti_tile_v8_eco2`, `rti_top_v7` |
 | port flop offset in the tile | inputs 30 ps before outputs at FF | 31.7 ps at FF after the clock tree (estimate); port registers within 41.0 ps of the mean at SS, 32.2 ps at TT and 27.4 ps at FF, against sign-off's 44.44 ps (routed v8 after its second ECO) | `rti_tile_v8`, `rti_tile_v8_eco2` |
 | SLVT share | at most 28% | not read for tile v8; tile 12.1% and top 0.4% on earlier layouts | `rti_tile_v6`, `rti_top_v7` |
@@ -94,8 +97,8 @@ RTL freeze is not declared. The top's `rtl`, `equiv`, `bench`, `coverage` and `m
 netlist of run `rti_top_v7`, whose RTL is older than the present: since then the vertex beat carries entries at a
 vertex, received and resident act from the beat handshakes, and the three dividers are SRT dividers. The present
 RTL passes `bench` and `mutants` at the top (CI rehearsal on `66935a6`) and the whole tile-level sign-off (SIGNOFF
-PASS, run `rti_tile_v8_eco2`); the top of it has been taken to global route only (record
-`rti_top_v8_trials`). The runs still call for RTL change: the top's own cells stay far above the `size` limit
+PASS, run `rti_tile_v8_eco2`); the top of it has been taken to global route, with no overflow (run
+`rti_top_v8`). The runs still call for RTL change: the top's own cells stay far above the `size` limit
 (88,065 synthesized, against 48,000 after routing), and the rate without head start is 97.0%. Coverage stays out
 of CI until freeze.
 
@@ -113,7 +116,7 @@ named):
   43,706 um2 outside the array. The turn region (30.234 um wide) and the strips above and below the array keep
   their widths and take 11,574 um2, which leaves the west end 117.28 um wide (the SRAM columns need 100.72 um), so
   the array starts at x = 120.192 um. This gives **1,060.032 x 280.896 um, 297,759 um2, 3.77:1** (the
-  present RTL's trial: 1,186.176 x 324.864 um, 3.65:1, record `rti_top_v8_trials`). The top's area will grow by its repair after routing, which has not run.
+  present RTL with a 60 um turn region: 1,215.168 x 324.864 um, 3.74:1, run `rti_top_v8`). The top's area will grow by its repair after routing, which has not run.
 
 ## Using the repository
 

@@ -38,6 +38,23 @@ read_db $results/5_3_fillcell.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+# The clock-tree builder names its nets and buffers after the nets that they drive and escapes the '/' in those
+# names (clknet_3_6_0_u_table\/_06004_), while synthesis leaves its own flat names plain (u_table/_06004_).
+# Sign-off writes its layout and SPEF with every '\/' made plain, so the same names are made plain here, or the
+# SPEF's clock nets are not found: in run rti_top_v8 1,036 of them were not (STA-1650) before this step.
+set plain_names 0
+foreach {kind objects} [list Inst [$block getInsts] Net [$block getNets]] {
+  foreach one $objects {
+    if {[regsub -all {\\/} [$one getName] / plain]} {
+      if {[$block find$kind $plain] ne "NULL"} {
+        utl::error FLW 981 "top eco: [$one getName] made plain would take the name of another object"
+      }
+      $one rename $plain
+      incr plain_names
+    }
+  }
+}
+utl::info FLW 982 "top eco: $plain_names names with an escaped '/' made plain, as sign-off names them"
 source $::env(PLATFORM_DIR)/setRC.tcl
 set spef_dir $::env(RTI_TOP_ECO_SPEF_DIR)
 foreach {corner file} {slow SS.spef fast FF.spef} {

@@ -89,19 +89,42 @@ Detailed route
 --------------
 
 ``make rti_top-from-route`` on eight threads ran the global route again (the same result) and the detailed
-route, which stops after its seventh pass (``DETAILED_ROUTE_END_ITERATION``):
+route, eight passes in 3 h 48 min at up to 35.9 GB:
 
 .. code-block:: text
 
-   pass 0   1 h 9 min    37,278 violations   (routed v7: 51,305)
-   pass 1   1 h 19 min    4,474 violations   (routed v7: 7,798)
-   peak 34.5 GB
+   pass      time       violations   (routed v7)
+   0         1 h 9 min      37,278      (51,305)
+   1         1 h 19 min      4,474       (7,798)
+   2         37 min          3,220
+   3         24 min            245
+   4         5 min              95
+   5 to 7    3 min          59, 56, 56
 
-The route had not ended when this record was written, so there is no routed database of the present top yet.
-Not run: finish, sign-off's parasitics, the ECO, sign-off, ``make rti_top-abstract`` and the top's own checks.
-The work folders are on the machine only. The ECO routes every signal net again from its guides
-(``RTI_TOP_ECO_REROUTE_ALL``), so the flow's own detailed route serves mainly to give sign-off's parasitics to
-the ECO.
+The 56 left are 51 M3 spacing and one end-of-line keep-out between a scan-enable leaf net and VSS, at the M3
+landing of a rail via stack (the kind that the ECO takes out), and 4 M6 shorts between chain nets of the turn at
+tile 7's and tile 8's east-edge pins.
+
+Sign-off before the ECO
+-----------------------
+
+Sign-off's parasitics of the finished database, with its slack, clocks and electrical groups (``signoff run
+signoff/rti_top.toml --only parasitics,slack,clocks,electrical``, into ``build/signoff/rti_top_routed``):
+
+.. code-block:: text
+
+   setup/func/SS  -0.1317 ns, ray_data[255] to u_ray_intake/stage_data_q[255]; 49 of 42689 endpoints miss
+   hold/func/SS   -0.055068 ns, vtx_data[118] to u_vtx_intake/beat_q[118]; 139 endpoints
+   hold/func/TT   -0.075417 ns, lsu_in[199] to u_tile[12]/bus_in[56]; 491 endpoints
+   hold/func/FF   -0.099589 ns, lsu_in[225] to u_tile[12]/bus_in[30]; 1476 of 42420 endpoints miss
+   setup/shift/SS -0.006407 ns, u_regs/request_index_q[3] to u_regs/u_core/read_data[31]
+   slew/func/TT (clock pins) 107.3 ps (at most 60), u_fabric_reset_sync/first_q/CLK; 165 of 15048 pins over
+   slew/func/SS   27 pins over; worst u_vtx_intake/_2590_/ENA 0.4698 ns (at most 0.32)
+
+At FF, 487 of the hold misses are ``lsu_in`` into the tiles' ``bus_in`` and 4 are ``scan_in`` into tile 0. The
+tile's fast view gives a hold time of 91.7 ps at ``bus_in[30]``, and the path from the port is 30.8 ps. The worst clock pin is on the fabric clock's leaf to the vertex bank 0 SRAM,
+which also clocks the fabric reset synchronizer beside the SRAM and ten AHB read-data registers 28 um to the west.
+The ECO had left such SRAM leaves alone.
 
 The layout picture of the clock-tree database is ``runs/rti_top_v8_clock_tree.png`` (``make rti_top-image
-RTI_IMAGE_STAGE=4_cts``).
+RTI_IMAGE_STAGE=4_cts``). The ECO on this route is recorded in ``rti_top_v8_eco``.

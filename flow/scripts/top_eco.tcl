@@ -252,12 +252,20 @@ proc pin_slack {pin kind} {
   return [get_property [lindex $paths 0] slack]
 }
 # Slack and -slack_max are in the libraries' time unit (ps) here, not in seconds as worst_slack_cmd gives it.
-# A tile's input pin lies inside the tile, so its delay buffers go at the net's driver, outside it.
-proc eco_driver_location {net} {
+# A tile's input pin lies inside the tile, so its delay buffers go at the net's driver, outside it. Where the
+# driver is another tile's output pin, inside that tile, they go half way between the two pins, in the channel
+# between the tiles: at the driving pin itself the resizer refused the buffer (RSZ-3017 at u_tile[12]/index_in[0],
+# driven by tile 11, run rti_top_v8).
+proc eco_driver_location {net load} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       lassign [$iterm getAvgXY] - x y
+      if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+        lassign [$load getAvgXY] - lx ly
+        set x [expr {($x + $lx) / 2.0}]
+        set y [expr {($y + $ly) / 2.0}]
+      }
       return [list -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]]
     }
   }
@@ -292,10 +300,14 @@ foreach pin $hold_endpoints {
     }
     set location {}
     if {$tile_pin} {
-      set location [eco_driver_location [$db_pin getNet]]
+      set location [eco_driver_location [$db_pin getNet] $db_pin]
     }
-    insert_buffer -buffer_cell $::env(RTI_TOP_ECO_HOLD_BUFFER) -load_pins $pin {*}$location \
-      -buffer_name eco_hold_$pin_buffers -net_name eco_hold_${pin_buffers}_net
+    # A refused buffer leaves the endpoint as it is, and it is reported with the endpoints left below.
+    if {[catch {insert_buffer -buffer_cell $::env(RTI_TOP_ECO_HOLD_BUFFER) -load_pins $pin {*}$location \
+        -buffer_name eco_hold_$pin_buffers -net_name eco_hold_${pin_buffers}_net} refusal]} {
+      utl::warn FLW 989 "top eco: no delay buffer at [get_full_name $pin] $location: $refusal"
+      break
+    }
     incr pin_buffers
   }
   set hold_slack [pin_slack $pin min]

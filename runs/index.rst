@@ -400,10 +400,11 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      - top
      - global route of the present RTL on the views of tile v8 after its second ECO, turn region 60 um under a
        soft blockage: 1,215.168 x 324.864 um; tiles' registers at 742.2 ps at SS after the clock tree; detailed
-       route started, not ended: 37,278 violations after its first pass, 4,474 after its second
-     - -107.2 (estimate)
-     - -2,117 (estimate)
-     - -65.2 (FF, estimate)
+       route of eight passes in 3 h 48 min; sign-off's slack before the ECO (figures here); the ECO's repair
+       ran, and its detailed route and every database were lost with the machine
+     - -131.7
+     -
+     - -99.6 (FF)
      - 0
-     - 4,474 after 2 of 7 router passes
+     - 56 after 8 router passes
      - 165,223.7 synthesized

@@ -127,4 +127,34 @@ which also clocks the fabric reset synchronizer beside the SRAM and ten AHB read
 The ECO had left such SRAM leaves alone.
 
 The layout picture of the clock-tree database is ``runs/rti_top_v8_clock_tree.png`` (``make rti_top-image
-RTI_IMAGE_STAGE=4_cts``). The ECO on this route is recorded in ``rti_top_v8_eco``.
+RTI_IMAGE_STAGE=4_cts``).
+
+ECO begun, databases lost
+-------------------------
+
+``make rti_top-eco RTI_CORES=12`` with ``RTI_TOP_ECO_SPEF_DIR`` at the parasitics above, at commit ``2ffb18b``
+with one comment changed. Its repair session (``5_4_eco``) ended; its log read, in ps at SS unless marked:
+
+.. code-block:: text
+
+   before repair         setup -130.2, hold -99.6 (FF)
+   clock rematch         0 of 1 delay buffer taken out; west end 745.6, array 815.7
+   port window           885 port registers from -46.6 to 32.3 of the mean 745.5; 12 beyond 35
+   clock-pin slew        34 leaf nets; clknet_2_3__leaf_fabric_clk_regs (126.8): 10 AHB registers to a new BUFx8,
+                         the SRAM branch of u_vbank0 behind a new BUFx16f; three core leaves' drivers to BUFx16f
+   repair_design         14 slew violations: 9 cells resized, 6 buffers
+   repair_timing         59 setup endpoints, worst +5.2 after 49 resizes (8 up, 41 threshold voltage) and 8 pin swaps
+   hold at the pins      6,054 delay buffers at 1,977 endpoints; 3 left: u_tile[0]/scan_in[0] -10.3 (FF) with
+                         setup at 14.5 after 5 stages, u_tile[0]/scan_in[3] +4.0 after 7, u_tile[12]/index_in[0]
+                         +2.4 (RSZ-3017: no buffer at the driver's pin nor half way)
+   after hold            setup -5.5, hold -10.3 (the session's estimates)
+   supply via stacks     51 taken out; 10,793 nets touched; every signal wire destroyed (102,988 nets)
+   global route          0 overflow, 992,183 um, 2 min 40 s
+
+At ``scan_in[0]`` the delay buffers that hold needs at FF cost more than the func mode's 400 ps input budget
+leaves for setup at SS, so the ECO stops with hold unmet there.
+
+The ECO's detailed route (``eco_route.tcl``, twelve threads) read 37,253 violations after its first pass, at
+34 GB. During its second pass the machine was replaced, and every database of the run was lost with it: the
+routed database above, the ECO's, and sign-off's parasitics. No routed database free of violations, netlist, GDS,
+SPEF, LVS, equivalence, netlist simulation, sign-off or view of this top exists.

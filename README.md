@@ -16,7 +16,7 @@ M9 supply straps cover the picture. The routed tile of run `rti_tile_v8_eco2`, a
 `runs/rti_top_v8_clock_tree.png`.
 
 **Status: not signed off.** The tile of the present RTL reads SIGNOFF PASS (run `rti_tile_v8_eco2`); the top of
-the present RTL has no routed layout, so the block is not signed off.
+the present RTL stopped at detailed route, before its ECO (run `rti_top_v8`), so the block is not signed off.
 
 - Tile: run `rti_tile_v8` built the tile of commit `66935a6` with `make signoff-tile` from a fresh clone: 63,296
   cells synthesized, outline 122.424 x 152.448 um, routed with 0 violations. Run `rti_tile_v8_eco2` took that
@@ -37,16 +37,25 @@ the present RTL has no routed layout, so the block is not signed off.
   ran on M7 beside tile 7's edge, up to 23 a gcell, and global route overflowed 39,626 times; now it reads 0 on
   every layer. After its clock tree the tiles' registers come at 742.2 ps at SS (507.5 ps at the tiles' pins and
   234.7 ps inside) against 595 ps. At global route setup is -107.2 ps by estimate (an input port through the hold
-  pass's HB4xp67 cell) and hold -65.2 ps at FF. Its detailed route (eight threads, seven passes) had not ended when these
-  results were landed: 37,278 violations after the first pass (1 h 9 min) and 4,474 after the second (1 h
-  19 min), at 34.5 GB. So the top of the present RTL has no routed database yet, and its sign-off, ECO and views
-  have not run.
-- The last routed top, run `rti_top_v7`, is of the RTL before the vertex-entry beat, the residency at the beat
+  pass's HB4xp67 cell) and hold -65.2 ps at FF. Its detailed route (`make rti_top-from-route`, eight threads)
+  ended after eight passes in 3 h 48 min at up to 35.9 GB with 56 violations: 51 M3 spacing and one end-of-line
+  keep-out between scan-enable leaf nets and VSS at rail via stacks, and 4 M6 shorts between chain nets at tile
+  7's and tile 8's east-edge pins. Sign-off's parasitics, slack, clocks and electrical groups on that database,
+  before any ECO, read setup -131.7 ps at SS (`ray_data[255]` into the ray intake's stage, 49 endpoints), hold
+  -99.6 ps at FF (1,476 endpoints, 487 of them `lsu_in` into the tiles' `bus_in`), setup -6.4 ps in shift mode
+  at SS, clock-pin slew 107.3 ps at TT against 60 ps, and 27 pins over the slew limit at SS. The ECO of commit
+  `2ffb18b` ran its repair on it (setup +5.2 ps before and -5.5 ps after 6,054 delay buffers, hold -10.3 ps at
+  FF at `scan_in[0]` into tile 0, by its own estimate); the machine was replaced during the ECO's detailed route,
+  and every database of the run was lost. **So the top of the present RTL stopped at detailed route, before its
+  ECO**: no routed database free of violations, netlist, GDS, SPEF, LVS, equivalence, netlist simulation,
+  sign-off or views of it exist.
+- The last finished top, run `rti_top_v7`, is of commit `4a920c6` (its RTL, testbench and sign-off), the RTL before the vertex-entry beat, the residency at the beat
   handshake and the SRT dividers, on tile v6. Sign-off of it after its ECO, without `drc`, read SIGNOFF FAIL with
   21 checks passing: setup -396.5 ps and hold -84.0 ps at SS, one short in `lvs`, IR 2.270% against 2.25%, port
   registers up to 58.5 ps from the mean against 44.4 ps. Its figures below are marked "v7, older RTL".
 - `make signoff`: its tile half ran in run `rti_tile_v8`, every step in turn; the ECO that now stands in it ran on
-  that route as the same steps called one by one (run `rti_tile_v8_eco2`), not as a whole `make signoff-tile`. Its top half has not run. So the
+  that route as the same steps called one by one (run `rti_tile_v8_eco2`), not as a whole `make signoff-tile`. Its top half ran step by step in run `rti_top_v8` as far as the ECO's detailed
+  route, and no further. So the
   block's hand-off LEF and Liberty views (`make rti_top-abstract`) are not built, and neither are its GDS, netlist
   and SPEF of the present RTL. This is a miss, listed in `signoff/pending`.
 - The SRAM (`fakeram7_64x256`) has a typical Liberty view only. Its SS and FF arcs are that view with the cell
@@ -66,14 +75,14 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile +13.0 ps at sign-off (routed v8 after its second ECO); top of the present RTL -107.2 ps at global route by estimate (not routed in detail); top (v7, older RTL; estimate: SRAM typical view) -396.5 ps at sign-off, 341 endpoints | `rti_tile_v8_eco2`, `rti_top_v8`, `rti_top_v7` |
-| hold | 0 at every corner | tile +1.8 ps at FF, +7.2 ps at TT, +11.7 ps at SS at sign-off (routed v8 after its second ECO); top of the present RTL -65.2 ps at FF at global route by estimate; top (v7, older RTL; estimate: SRAM typical view) -84.0 ps at SS and -64.1 ps at FF | `rti_tile_v8_eco2`, `rti_top_v8`, `rti_top_v7` |
+| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile +13.0 ps at sign-off (routed v8 after its second ECO); top of the present RTL -131.7 ps at sign-off before its ECO (routed v8 with 56 router violations; -107.2 ps at global route by estimate); top (v7, older RTL; estimate: SRAM typical view) -396.5 ps at sign-off, 341 endpoints | `rti_tile_v8_eco2`, `rti_top_v8`, `rti_top_v7` |
+| hold | 0 at every corner | tile +1.8 ps at FF, +7.2 ps at TT, +11.7 ps at SS at sign-off (routed v8 after its second ECO); top of the present RTL -99.6 ps at FF, 1,476 endpoints, at sign-off before its ECO (routed v8 with 56 router violations); top (v7, older RTL; estimate: SRAM typical view) -84.0 ps at SS and -64.1 ps at FF | `rti_tile_v8_eco2`, `rti_top_v8`, `rti_top_v7` |
 | ray-triangle tests per tile-cycle | 100% | 100% with the decoder ahead; 97.0% without (open) | bench `workload`, `rti_top_slot_order` |
 | ray entry to hit record | at most 110 cycles | 106 | bench `workload` |
 | mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 20 of 20 (the survivor is the design itself: a flag that padding holds at 0); tile 30 of 30 and 20 of 20, 1 more proved equivalent | CI rehearsal on `66935a6`, `rti_top_mutants_below_match`, `rti_tile_v8`, `rti_tile_v8_eco2` |
 | coverage | 90% of lines and branches | tile 100% of 198 lines and 94 branches; top 100% and 100% (1,063 lines and 405 branches, on RTL before the vertex-entry beat) | `rti_tile_v8`, `rti_top_intake_stage` |
 | tile cells | estimate 24,000, limit 48,000 | 63,296 synthesized; 53,770 in the routed tile after its second ECO, buffers and ties aside (71,491 placed); signoff `size` passes (at most 72,000) | `rti_tile_v8`, `rti_tile_v8_eco2` |
-| top cells of its own | estimate 16,000, limit 32,000 | 88,065 synthesized from the present RTL (not routed in detail); 97,129 in the routed top, buffers and ties aside (v7, older RTL; signoff `size`, open) | `rti_top_v8`, `rti_top_v7` |
+| top cells of its own | estimate 16,000, limit 32,000 | 88,065 synthesized from the present RTL (routed v8 has no ECO, so no sign-off `size` figure); 97,129 in the routed top, buffers and ties aside (v7, older RTL; signoff `size`, open) | `rti_top_v8`, `rti_top_v7` |
 | clock insertion delay | at most 595 ps | tile mean 258.1 ps at SS and 166.8 ps at FF (sign-off, routed v8 after its second ECO); top of the present RTL 742.2 ps at SS to the tiles' registers after its clock tree (507.5 ps at the tiles' pins), by estimate; top (v7, older RTL; estimate: SRAM typical view) 955.3 ps at SS to the last register | `rti_tile_v8_eco2`, `rti_top_v8`, `rti_top_v7` |
 | clock skew | at most 100 ps | tile 77.7 ps at SS and 54.3 ps at FF over its 4,637 registers (`make check-skew-tile`, routed v8 after its second ECO); top (v7, older RTL; estimate: SRAM typical view) 135.0 ps at SS and 99.6 ps at FF over 76,756 registers | `rti_tile_v8_eco2`, `rti_top_v7` |
 | port flop offset in the tile | inputs 30 ps before outputs at FF | 31.7 ps at FF after the clock tree (estimate); port registers within 41.0 ps of the mean at SS, 32.2 ps at TT and 27.4 ps at FF, against sign-off's 44.44 ps (routed v8 after its second ECO) | `rti_tile_v8`, `rti_tile_v8_eco2` |

@@ -254,8 +254,9 @@ proc pin_slack {pin kind} {
 # Slack and -slack_max are in the libraries' time unit (ps) here, not in seconds as worst_slack_cmd gives it.
 # A tile's input pin lies inside the tile, so its delay buffers go at the net's driver, outside it. Where the
 # driver is another tile's output pin, inside that tile, they go half way between the two pins, in the channel
-# between the tiles: at the driving pin itself the resizer refused the buffer (RSZ-3017 at u_tile[12]/index_in[0],
-# driven by tile 11, run rti_top_v8).
+# between the tiles. At u_tile[12]/index_in[0], driven by tile 11, the resizer refused the buffer both at the
+# driving pin and half way (RSZ-3017, run rti_top_v8); that endpoint stayed at +2.4 ps of hold at FF, under the
+# margin of 5 ps but met, and the refusal is reported (FLW-0989).
 proc eco_driver_location {net load} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   foreach iterm [$net getITerms] {

@@ -133,7 +133,12 @@ export MAX_ROUTING_LAYER = M7
 # Over the tiles only M7 is free, and it runs north-south, so the global router finds no room for the last step
 # onto the clock and hold pins at the tiles' centres where an M7 strap crosses the pin's grid cell (23 nets,
 # about 3,500 cells). The detailed router reaches the 1.92 um pins beside the strap.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Critical nets: none. With the router's default share of them (timing loaded) the chain nets from tile 7 to tile 8
+# ran on M7 within 6 um of tile 7's east edge, and the route overflowed 39,517 times, 37,228 on M7; the same
+# clock-tree database with -critical_nets_percentage 0 routed with 0 on every layer (run rti_top_v9). Run v8's
+# route, on a placement from other tile views, had read 0 with the default.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion \
+  -critical_nets_percentage 0
 # The incremental global route after repair did not end within 30 minutes against that overflow, so repair after
 # global routing is left to an ECO on the routed top.
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -408,3 +408,33 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      - 0
      - 56 after 8 router passes
      - 165,223.7 synthesized
+   * - ``rti_tile_v8_rebuild``
+     - tile
+     - the tile of run ``rti_tile_v8_eco2`` built again on a new machine, eight threads: every figure the same;
+       SIGNOFF PASS (26 checks, ``record`` 16 of 16 against runs/signoff.csv)
+     - +13.0
+     -
+     - +1.8 (FF)
+     - 0
+     - 0 router violations; drc passes
+     - 9,198.4 cells
+   * - ``rti_top_v9`` (first try)
+     - top
+     - the present RTL on the tile's clock-tree views: their LEF has no M6 corridor (FLW-0917); global route
+       overflowed; detailed route stopped
+     - -143.7 (estimate)
+     -
+     - -5.6 (estimate)
+     - 58,906
+     -
+     - 165,223.7 synthesized
+   * - ``rti_top_v9``
+     - top
+     - the present RTL on the routed tile's views: global route overflowed by the turn (39,517) with the
+       router's default critical nets, 0 with none; detailed route started on twelve threads
+     - -110.5 (estimate)
+     -
+     - -9.3 (estimate)
+     - 0
+     -
+     - 165,223.7 synthesized

@@ -1,0 +1,81 @@
+Top v9: the present RTL built again on the rebuilt tile
+=======================================================
+
+Run ``rti_top_v9`` builds the top of the present RTL again after the machine, and every database of run
+``rti_top_v8``, were lost. The tile is that of run ``rti_tile_v8_rebuild``. Commit ``2ffb18b``'s flow, with the
+top's stages up to global route on six threads beside the tile's runs and the detailed route on twelve.
+
+First try: the tile's clock-tree views
+--------------------------------------
+
+To reach the detailed route sooner, the top was started on the tile's views from its clock-tree database
+(``make rti_top-cts RTI_ABSTRACT_SOURCE=4_cts``) while the tile was still being routed. The tile's abstract
+warned:
+
+.. code-block:: text
+
+   [WARNING FLW-0917] tile abstract: 4_cts is not routed, so the M6 obstruction covers the corridor
+
+and global route showed what that costs:
+
+.. code-block:: text
+
+   derated resources  M6 1,734,217   M7 1,374,521   (run v8: 1,840,541 and 1,570,161)
+   overflow           58,906 in all, 45,958 on M7
+
+Without the corridor the top has no way down to the clock and hold pins at the tiles' centres. The detailed route
+that had started on it was stopped after 17 minutes, and the folder was set aside. Clock-tree stage of that try,
+by estimate: west end 746.6 ps and array 752.9 ps at SS, setup -143.7 ps and hold -5.6 ps after repair.
+
+Second try: the routed tile's views
+-----------------------------------
+
+``make rti_tile-abstract RTI_ABSTRACT_SOURCE=5_route`` wrote the views from the tile's routed database before its
+ECO; its LEF, with the corridor cut, is the same file as the final one after the ECO, and its clock insertion is
+240.2 ps at SS against 234.7 ps after the ECO. The top then ran from synthesis with those views
+(``make rti_top-cts RTI_TILE_VIEWS=<copy of those views>``, then ``do-grt``):
+
+.. code-block:: text
+
+   synthesis        165,223.7 um2 with the tiles and SRAMs (the netlist of run v8)
+   placement        wns -5.22 ps, tns -13.34 ps (estimate)
+   [INFO FLW-0996] top: west end 757.4 ps, hold register 778.3 ps, array 752.5 ps (512.3 at the pins and 240.2 inside)
+   [INFO FLW-0962] port window: round 2, 884 port registers of 14968, from -34.3 to 40.9 ps of the mean 758.0 ps at SS; 1 beyond 35.0 ps
+   [INFO RSZ-0046] Found 6837 endpoints with hold violations.
+   clock-tree stage, 9 min: worst setup -110.47 ps, worst hold -9.32 ps (estimate)
+
+Global route overflowed again, now with the corridor in place:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M5             2107713        241790           11.47%             0 /  5 / 2212
+   M6             1840541        138926            7.55%             1 /  0 / 77
+   M7             1570161        144851            9.23%             0 / 19 / 37228
+   Total         13176682       1502187           11.40%             1 / 24 / 39517
+
+The route guides, read in 0.57 um columns, put some 4,000 um of M7 in each column from x = 1152.0 to 1158.2 um,
+next to tile 7's east edge (x = 1152.12 um): about 25 nets a gcell where M7 has some 6 tracks. M5 carried almost
+nothing there, and the last 24 um of the turn region carried nothing at all. A typical net, ``tile_trail_in[2760]``:
+M6 from tile 7's pin 5 um east, M7 for 163 um, M6 back west to tile 8's pin.
+
+Three routes of the same clock-tree database in a plain OpenROAD session, without timing loaded (so with no
+critical nets, which the router reports as GRT-0300), each read 0 overflow on every layer: the stock settings
+(M7 demand 99,829), a 0.75 adjustment of M7 over the turn region, and 30 congestion iterations. The flow's route
+differs from those in its timing data, and so in the router's critical nets. The flow's global route again with
+``-critical_nets_percentage 0`` added to ``GLOBAL_ROUTE_ARGS``:
+
+.. code-block:: text
+
+   M5             2107713        258872           12.28%             0 /  0 /  0
+   M7             1570161         96479            6.14%             0 /  0 /  0
+   Total overflow 0 on every layer; 1,054,882 um; 10 min 15 s
+
+That setting is now in the top's configuration. Run v8 had routed with 0 overflow under the default, on a
+placement made on the tile's final views.
+
+Detailed route
+--------------
+
+Started on twelve threads from that global route (``do-5_2_route`` and the fill and copy steps, then
+``make rti_top-from-finish``), with the tile's final views and GDS for the finish.

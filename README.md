@@ -30,7 +30,9 @@ the present RTL stopped at detailed route, before its ECO (run `rti_top_v8`), so
   A second run with `--record` (folder `build/signoff/rti_tile_record`, with those rows gone) read **SIGNOFF PASS
   rti_tile**, 26 checks passing, and wrote `runs/signoff.csv`. `drc`, `lvs`, `ir` (0.63%), `power` (25.56 mW at TT), `coverage` (100% and 100%) and
   `mutants` (100% and 100%) pass. Of the project's own checks, the skew check reads 77.7 ps at SS and 54.3 ps at
-  FF (limit 100 ps), and the scan shift simulation passes through all four chains.
+  FF (limit 100 ps), and the scan shift simulation passes through all four chains. Built again from the committed
+  files on a new machine (run `rti_tile_v8_rebuild`), the tile repeats every one of these figures and reads
+  SIGNOFF PASS, with `record` passing against `runs/signoff.csv`.
 - Top: run `rti_top_v8` builds the top of the present RTL on the views of tile v8 after its second ECO: 88,065
   cells synthesized, outline 1,215.168 x 324.864 um (3.74:1), placed with worst setup -5.86 ps. The turn region is
   now 60 um wide under a soft blockage. At 30 um (record `rti_top_v8_trials`) the chain nets from tile 7 to tile 8
@@ -48,7 +50,10 @@ the present RTL stopped at detailed route, before its ECO (run `rti_top_v8`), so
   FF at `scan_in[0]` into tile 0, by its own estimate); the machine was replaced during the ECO's detailed route,
   and every database of the run was lost. **So the top of the present RTL stopped at detailed route, before its
   ECO**: no routed database free of violations, netlist, GDS, SPEF, LVS, equivalence, netlist simulation,
-  sign-off or views of it exist.
+  sign-off or views of it exist. Run `rti_top_v9` builds this top again on the rebuilt tile: on the tile's
+  routed views, with the global route's critical nets off (with the router's default it overflowed 39,517 times
+  beside tile 7's edge), global route reads 0 overflow on every layer; its detailed route, on twelve threads, had
+  not ended when this was landed.
 - The last finished top, run `rti_top_v7`, is of commit `4a920c6` (its RTL, testbench and sign-off), the RTL before the vertex-entry beat, the residency at the beat
   handshake and the SRT dividers, on tile v6. Sign-off of it after its ECO, without `drc`, read SIGNOFF FAIL with
   21 checks passing: setup -396.5 ps and hold -84.0 ps at SS, one short in `lvs`, IR 2.270% against 2.25%, port

@@ -134,6 +134,7 @@ signoff-top:
 	$(MAKE) --no-print-directory check-skew-top || status=1; \
 	$(MAKE) --no-print-directory flat-timing RTI_FLAT_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory check-scan-top RTI_SCAN_STAGE=6_final RTI_ABSTRACT_SOURCE=6_final || status=1; \
+	$(MAKE) --no-print-directory check-scan-inputs || status=1; \
 	exit $$status
 
 signoff:

@@ -63,6 +63,12 @@ set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_i
 set_input_delay {*}$core_outside -max 400 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 
+# With scan_en low the scan inputs reach only the scan inputs (SI) of mux-D scan flops, here and inside the tiles
+# (make check-scan-inputs), and such a flop then takes D, so no register takes a value from them in this mode.
+# Their setup is timed in the shift mode, against the shift clock; their hold stays timed here. In run rti_top_v8
+# the delay buffers that hold at FF needed from scan_in[0] into tile 0 did not fit this mode's 400 ps budget.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set_output_delay {*}$core_outside -max 400 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs

@@ -125,10 +125,15 @@ taken from the block's share of the cycle.
      - ``fabric_clk``
      - 800 ps
      - 0
-   * - ``scan_en``, ``scan_in[5:0]``
+   * - ``scan_en``
      - in
      - ``core_clk``
      - 400 ps
+     - 0
+   * - ``scan_in[5:0]``
+     - in
+     - ``core_clk``
+     - none in functional mode
      - 0
    * - ``scan_out[5:0]``
      - out
@@ -138,7 +143,7 @@ taken from the block's share of the cycle.
    * - ``scan_in[6]``
      - in
      - ``fabric_clk``
-     - 800 ps
+     - none in functional mode
      - 0
    * - ``scan_out[6]``
      - out
@@ -147,7 +152,9 @@ taken from the block's share of the cycle.
      - 0
 
 Every input is timed as driven by a ``BUFx2_ASAP7_75t_R``, and every output with a load of 4 fF. In scan shift every
-port gets 40% of the 10 ns period on each side. ``core_rst_n`` and ``fabric_rst_n`` are asynchronous and have no
+port gets 40% of the 10 ns period on each side. In functional mode, with ``scan_en`` low, the scan inputs reach only
+the scan inputs of scan flops, which then take their functional data, so their setup is not checked in that mode;
+their hold is, with the minimum delay of 0. ``core_rst_n`` and ``fabric_rst_n`` are asynchronous and have no
 timing relation to either clock at the port.
 
 Return bus

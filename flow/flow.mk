@@ -179,6 +179,20 @@ flat-timing: flat-netlist-tile flat-netlist-top
 	    RUN_LOG_NAME_STEM=$(if $(RTI_CASE),$(basename $(notdir $(RTI_CASE))),flat_timing)_$${mode}_$$corner || status=1; \
 	done; done; exit $$status
 
+# check-scan-inputs follows every scan input port of each level, the tile first, to its endpoints, and fails on
+# any endpoint but a scan flop's SI pin or, at the top, a tile's scan_in pin (the functional mode's setup exception
+# on those ports rests on it). RTI_CASE names a script that damages the top's database first; the tile's half
+# runs without it.
+RTI_SCAN_INPUTS_STAGE ?= 6_final
+.PHONY: check-scan-inputs
+check-scan-inputs:
+	RTI_CHECK_DB=$(call rti_check_results,rti_tile)/$(RTI_SCAN_INPUTS_STAGE).odb \
+	  $(call rti_check_orfs,rti_tile) RTI_CASE= run RUN_SCRIPT=$(RTI_FLOW_ROOT)/scripts/check_scan_inputs.tcl \
+	    RUN_LOG_NAME_STEM=check_scan_inputs
+	RTI_CHECK_DB=$(call rti_check_results,rti_top)/$(RTI_SCAN_INPUTS_STAGE).odb RTI_CASE=$(RTI_CASE) \
+	  $(call rti_check_orfs,rti_top) run RUN_SCRIPT=$(RTI_FLOW_ROOT)/scripts/check_scan_inputs.tcl \
+	    RUN_LOG_NAME_STEM=$(if $(RTI_CASE),$(basename $(notdir $(RTI_CASE))),check_scan_inputs)
+
 # BUMPS
 # The top's supply points for the IR check, from its power grid: signoff/rti_top.power.toml.
 RTI_BUMP_PITCH ?= 38.4

@@ -152,6 +152,7 @@ OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the ASAP7 platf
 | `make rti_top-abstract` | the block's hand-off views from its final database after the ECO: `rti_top.lef` and `rti_top_slow.lib`, `rti_top_typical.lib` and `rti_top_fast.lib` in the top's `results/asap7/rti_top/base/views`, each Liberty view from a session of its own. It has not yet run. |
 | `make bump-sources` | the top's supply points for the IR check (`signoff/rti_top.power.toml`) |
 | `make check-scan-tile`, `check-scan-top` | the scan shift simulation through every chain (`RTI_SCAN_STAGE`, `RTI_SCAN_CASE`) |
+| `make check-scan-inputs` | every scan input port of each level followed to its endpoints, failing on any but a scan flop's SI pin or a tile's scan_in pin: the proof behind the functional mode's setup exception on the scan inputs |
 | `make check-pin-offset` | every hop, the turn and every bus bit pin to pin, failing on any offset |
 | `make check-skew-tile`, `check-skew-top` | insertion delay and skew over every core register, one corner a session |
 | `make flat-timing` | the top with its tiles flat in sta, both modes, SS and FF |
@@ -166,7 +167,7 @@ at 0 in tile 10's scale, is the design itself, since padding holds that flag at 
 RTL freeze, which has not been declared.
 
 `signoff` is a required tool: it is the project's sign-off, and only its SIGNOFF PASS counts. The project's own
-checks above cover what it does not judge (scan shift, pin offsets, skew and insertion, flat timing, the
+checks above cover what it does not judge (scan shift, the scan inputs' endpoints, pin offsets, skew and insertion, flat timing, the
 four-state check); each fails when it cannot run and has a bad input under `tests/cases/` on which it fails.
 
 ## Layout of the repository

@@ -431,10 +431,11 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
    * - ``rti_top_v9``
      - top
      - the present RTL on the routed tile's views: global route overflowed by the turn (39,517) with the
-       router's default critical nets, 0 with none; detailed route started on twelve threads
+       router's default critical nets, 0 with none; detailed route of eight passes in 1 h 17 min on twelve
+       threads; finished database and GDS before the ECO
      - -110.5 (estimate)
      -
      - -9.3 (estimate)
      - 0
-     -
+     - 42 after 8 router passes, all M3 at rail via stacks
      - 165,223.7 synthesized

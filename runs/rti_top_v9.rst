@@ -77,5 +77,30 @@ placement made on the tile's final views.
 Detailed route
 --------------
 
-Started on twelve threads from that global route (``do-5_2_route`` and the fill and copy steps, then
-``make rti_top-from-finish``), with the tile's final views and GDS for the finish.
+On twelve threads from that global route (``do-5_2_route`` and the fill and copy steps), eight passes in 1 h 17 min
+at up to 39.1 GB; ``make rti_top-from-finish`` then wrote the final database and GDS with the tile's final views and
+GDS (7 min):
+
+.. code-block:: text
+
+   pass      time      violations   (run v8, eight threads)
+   0         20 min       40,211      (37,278)
+   1         25 min        5,085       (4,474)
+   2         15 min        3,658       (3,220)
+   3          8 min          230         (245)
+   4          2 min          102          (95)
+   5 to 7     4 min      61, 42, 42      (59, 56, 56)
+
+The 42 left are all on M3 in the west end, between a supply and a signal at the M3 landing of a rail via stack: 40
+metal spacing (most with scan-enable leaf nets, such as ``scan_en_leaf_571_net`` against VSS at 57.6, 25.3 um),
+one end-of-line keep-out (a clock net against VDD) and one recheck marker. These are the kind that the ECO takes
+out, with the stacks under the markers. The M6 shorts at tile 7's and tile 8's east-edge pins of run v8 did not
+come back. The picture of the routed database is ``runs/rti_top_v9_routed.png`` (``make rti_top-image
+RTI_IMAGE_STAGE=6_final RTI_IMAGE_TAG=v9_routed``).
+
+Where it stands
+---------------
+
+Sign-off's parasitics of this database (``signoff run --only parasitics,slack,clocks,electrical``, into
+``build/signoff/rti_top_routed``) and the ECO's repair on them were running when this record was written; the
+ECO's detailed route, finish, sign-off, views and the project's own checks of the top have not run.

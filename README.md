@@ -13,7 +13,8 @@ The routed top of run `rti_top_v7` (after its ECO), on RTL older than the presen
 columns, two rows of eight tiles with the row channel between them, and the turn region at the east end; the M7 to
 M9 supply straps cover the picture. The routed tile of run `rti_tile_v8_eco2`, after its ECO, is in
 `runs/rti_tile_routed.png`, the top of the present RTL after its clock tree (run `rti_top_v8`) in
-`runs/rti_top_v8_clock_tree.png`.
+`runs/rti_top_v8_clock_tree.png`, and routed in detail before its ECO (run `rti_top_v9`) in
+`runs/rti_top_v9_routed.png`.
 
 **Status: not signed off.** The tile of the present RTL reads SIGNOFF PASS (run `rti_tile_v8_eco2`); the top of
 the present RTL stopped at detailed route, before its ECO (run `rti_top_v8`), so the block is not signed off.
@@ -52,8 +53,12 @@ the present RTL stopped at detailed route, before its ECO (run `rti_top_v8`), so
   ECO**: no routed database free of violations, netlist, GDS, SPEF, LVS, equivalence, netlist simulation,
   sign-off or views of it exist. Run `rti_top_v9` builds this top again on the rebuilt tile: on the tile's
   routed views, with the global route's critical nets off (with the router's default it overflowed 39,517 times
-  beside tile 7's edge), global route reads 0 overflow on every layer; its detailed route, on twelve threads, had
-  not ended when this was landed.
+  beside tile 7's edge), global route reads 0 overflow on every layer, and the detailed route (eight passes in
+  1 h 17 min on twelve threads) left 42 violations, all on M3 between a supply and a signal at rail via stacks in
+  the west end, the kind that the ECO takes out. That database is finished (GDS with the tile's final GDS). Its
+  sign-off parasitics and the ECO's repair were running when this was landed; the ECO's detailed route, sign-off,
+  views and own checks of the top have not run, so **the top of the present RTL stands at detailed route, before
+  its ECO** (runs `rti_top_v8` and `rti_top_v9`).
 - The last finished top, run `rti_top_v7`, is of commit `4a920c6` (its RTL, testbench and sign-off), the RTL before the vertex-entry beat, the residency at the beat
   handshake and the SRT dividers, on tile v6. Sign-off of it after its ECO, without `drc`, read SIGNOFF FAIL with
   21 checks passing: setup -396.5 ps and hold -84.0 ps at SS, one short in `lvs`, IR 2.270% against 2.25%, port

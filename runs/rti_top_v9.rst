@@ -98,9 +98,34 @@ out, with the stacks under the markers. The M6 shorts at tile 7's and tile 8's e
 come back. The picture of the routed database is ``runs/rti_top_v9_routed.png`` (``make rti_top-image
 RTI_IMAGE_STAGE=6_final RTI_IMAGE_TAG=v9_routed``).
 
+Sign-off before the ECO
+-----------------------
+
+``signoff run signoff/rti_top.toml --only parasitics,slack,clocks,electrical -j 8`` (folder
+``build/signoff/rti_top_routed``; parasitics 6 min):
+
+.. code-block:: text
+
+   setup/func/SS    -0.83707 ns, u_ray_intake/grid_header[4] to u_ray_intake/u_convert/grid_0[73]; 798 of 42682 endpoints miss
+   setup/func/TT    -0.54059 ns (63 endpoints)      setup/func/FF  -0.37368 ns (21)
+   hold/func/SS     -0.38046 ns, u_ray_intake/u_convert/late_pipe[124] to u_table/slot_scale_q[27]/SI; 1965 of 42420
+   hold/func/FF     -0.37708 ns (3752 endpoints)
+   pulse_width/SS   -0.44321 ns at u_table/slot_grid_z_q[119]/CLK; 25 of 15048 clock pins
+   setup/shift/SS   -0.1444 ns, u_vbank0/u_macro/rd_out[161] to u_table/bank_grid_y_q[41]; 4 endpoints
+   slew/func/SS     322 pins over; worst u_ray_intake/u_convert/_09280_/A 1.74 ns (at most 0.32)
+   capacitance      2 pins over; worst u_ray_intake/u_convert/late_pipe[471]/QN 68.96 fF (at most 46.08)
+
+This is far worse than run v8 before its ECO (setup -131.7 ps, hold -99.6 ps, 27 pins over the slew limit at up to
+469.8 ps). The worst nets are short ones in the west end with long wires. ``u_ray_intake/u_convert/_00746_``,
+driven by ``late_pipe[471]`` to 3 loads within a box of 2.2 x 53.2 um, carries 67.8 fF in sign-off's SS
+parasitics, and its global-route guide holds 399 gcells (some 667 um) in a staircase on M2 to M4 over a box of
+61.0 x 160.2 um, from x = 44.5 to 105.5 um. The global route's congestion picture of the finished database shows
+the whole west end orange to red, most of all the channel between the two SRAM columns. Global route's total wire
+was 1,054,882 um against run v8's 976,131 um on the same outline and netlist; what made the west end's placement
+so much harder to route than run v8's was not found in this run.
+
 Where it stands
 ---------------
 
-Sign-off's parasitics of this database (``signoff run --only parasitics,slack,clocks,electrical``, into
-``build/signoff/rti_top_routed``) and the ECO's repair on them were running when this record was written; the
-ECO's detailed route, finish, sign-off, views and the project's own checks of the top have not run.
+The ECO's repair on these parasitics was running when this record was written, with its detailed route and the
+finish to follow; the top's sign-off after the ECO, its views and its own checks have not run.

@@ -121,11 +121,16 @@ driven by ``late_pipe[471]`` to 3 loads within a box of 2.2 x 53.2 um, carries 6
 parasitics, and its global-route guide holds 399 gcells (some 667 um) in a staircase on M2 to M4 over a box of
 61.0 x 160.2 um, from x = 44.5 to 105.5 um. The global route's congestion picture of the finished database shows
 the whole west end orange to red, most of all the channel between the two SRAM columns. Global route's total wire
-was 1,054,882 um against run v8's 976,131 um on the same outline and netlist; what made the west end's placement
-so much harder to route than run v8's was not found in this run.
+was 1,054,882 um against run v8's 976,131 um on the same outline and netlist.
+
+The setting that cleared the turn made this worse. In the first global route of this placement, with the router's
+default critical nets, ``_00746_`` had 184 gcells of guide (some 322 um, itself a detour); with
+``-critical_nets_percentage 0`` it had 399 (some 667 um). With no critical nets the router no longer keeps the
+timing-critical nets of the crowded west end short. The ECO's repair on these parasitics was stopped, and the
+setting is not a fix: global routes with the default critical nets and the turn handled otherwise were started
+on the same clock-tree database.
 
 Where it stands
 ---------------
 
-The ECO's repair on these parasitics was running when this record was written, with its detailed route and the
-finish to follow; the top's sign-off after the ECO, its views and its own checks have not run.
+No ECO of this route has run, and the top's sign-off after an ECO, its views and its own checks have not run.

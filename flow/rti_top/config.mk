@@ -136,7 +136,9 @@ export MAX_ROUTING_LAYER = M7
 # Critical nets: none. With the router's default share of them (timing loaded) the chain nets from tile 7 to tile 8
 # ran on M7 within 6 um of tile 7's east edge, and the route overflowed 39,517 times, 37,228 on M7; the same
 # clock-tree database with -critical_nets_percentage 0 routed with 0 on every layer (run rti_top_v9). Run v8's
-# route, on a placement from other tile views, had read 0 with the default.
+# route, on a placement from other tile views, had read 0 with the default. But with no critical nets the short
+# timing-critical nets of the west end took long detours (a 3-pin net of 2 x 53 um: 667 um of guide, against 322
+# with the default), and sign-off before the ECO read setup -837.1 ps at SS; this setting is to be replaced.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion \
   -critical_nets_percentage 0
 # The incremental global route after repair did not end within 30 minutes against that overflow, so repair after

@@ -432,10 +432,12 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      - top
      - the present RTL on the routed tile's views: global route overflowed by the turn (39,517) with the
        router's default critical nets, 0 with none; detailed route of eight passes in 1 h 17 min on twelve
-       threads; finished database and GDS before the ECO
-     - -110.5 (estimate)
+       threads; finished before the ECO, and sign-off then read setup -837.1 ps and hold -380.5 ps from the
+       west end's detours under no critical nets; global route with 30 congestion iterations and the default
+       critical nets: 0 overflow, its detailed route started
+     - -837.1
      -
-     - -9.3 (estimate)
+     - -380.5 (SS)
      - 0
      - 42 after 8 router passes, all M3 at rail via stacks
      - 165,223.7 synthesized

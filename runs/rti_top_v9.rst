@@ -126,9 +126,27 @@ was 1,054,882 um against run v8's 976,131 um on the same outline and netlist.
 The setting that cleared the turn made this worse. In the first global route of this placement, with the router's
 default critical nets, ``_00746_`` had 184 gcells of guide (some 322 um, itself a detour); with
 ``-critical_nets_percentage 0`` it had 399 (some 667 um). With no critical nets the router no longer keeps the
-timing-critical nets of the crowded west end short. The ECO's repair on these parasitics was stopped, and the
-setting is not a fix: global routes with the default critical nets and the turn handled otherwise were started
-on the same clock-tree database.
+timing-critical nets of the crowded west end short. The ECO's repair on these parasitics was stopped.
+
+Global route again
+------------------
+
+Three global routes of the same clock-tree database in the flow (``do-grt`` in work folders of their own, four
+threads each, timing loaded, the router's default critical nets):
+
+.. code-block:: text
+
+   variant                                       M5      M6      M7   overflow      wire (um)
+   M7 adjustment 0.75 over the turn region      1,357      81  68,475   in all 69,913  1,059,549
+   M7 adjustment 0.95 in the turn's first 10 um 1,836      77  45,902   in all 47,815  1,056,772
+   30 congestion iterations (not 10)                0       0       0   0              1,048,849
+
+With thirty iterations the route reads 0 on every layer, and ``_00746_`` keeps the 184 gcells (some 322 um) of the
+default route. The top's configuration now sets thirty iterations and the default critical nets
+(``GLOBAL_ROUTE_ARGS``). That global route (16 min 48 s) replaced the one above in the build folder, and its
+detailed route was started at the end of the session on twelve threads; it had not ended when this record was
+written. An OpenSTA session's global-route estimate of both routes gave the same figures for each (setup -401.2
+ps, hold -541.7 ps), so it told them apart in nothing, and it was not used.
 
 Where it stands
 ---------------

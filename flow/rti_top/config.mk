@@ -133,14 +133,13 @@ export MAX_ROUTING_LAYER = M7
 # Over the tiles only M7 is free, and it runs north-south, so the global router finds no room for the last step
 # onto the clock and hold pins at the tiles' centres where an M7 strap crosses the pin's grid cell (23 nets,
 # about 3,500 cells). The detailed router reaches the 1.92 um pins beside the strap.
-# Critical nets: none. With the router's default share of them (timing loaded) the chain nets from tile 7 to tile 8
-# ran on M7 within 6 um of tile 7's east edge, and the route overflowed 39,517 times, 37,228 on M7; the same
-# clock-tree database with -critical_nets_percentage 0 routed with 0 on every layer (run rti_top_v9). Run v8's
-# route, on a placement from other tile views, had read 0 with the default. But with no critical nets the short
-# timing-critical nets of the west end took long detours (a 3-pin net of 2 x 53 um: 667 um of guide, against 322
-# with the default), and sign-off before the ECO read setup -837.1 ps at SS; this setting is to be replaced.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion \
-  -critical_nets_percentage 0
+# Thirty rounds against congestion. On run rti_top_v9's clock-tree database ten rounds left the chain nets from
+# tile 7 to tile 8 on M7 within 6 um of tile 7's east edge: 39,517 overflows, 37,228 on M7; thirty read 0 on
+# every layer (16 min on four threads). Turning the router's critical nets off had also cleared the turn, but then
+# the short timing-critical nets of the crowded west end took long detours (a 3-pin net of 2 x 53 um: 667 um of
+# guide, against 322 with them) and sign-off before the ECO read setup -837.1 ps at SS. M7 capacity cut by 75%
+# over the turn region, or by 95% in its first 10 um, left 68,475 and 45,902 overflows on M7.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # The incremental global route after repair did not end within 30 minutes against that overflow, so repair after
 # global routing is left to an ECO on the routed top.
 export SKIP_INCREMENTAL_REPAIR = 1

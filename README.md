@@ -59,7 +59,9 @@ the present RTL stopped at detailed route, before its ECO (run `rti_top_v8`), so
   west end routed with long detours: sign-off before the ECO reads setup -837.1 ps at SS (798 endpoints), hold
   -380.5 ps (3,752 endpoints at FF) and 322 pins over the slew limit at SS, up to 1.74 ns. The ECO's repair on it
   was stopped, since those detours come from the global route's setting that cleared the turn (no critical
-  nets), which is to be replaced; the ECO's detailed route, sign-off,
+  nets). With thirty congestion iterations and the default critical nets the global route also reads 0 overflow;
+  that is now the configuration, and a detailed route of it was started at the end of the session and had not
+  ended when this was landed; the ECO's detailed route, sign-off,
   views and own checks of the top have not run, so **the top of the present RTL stands at detailed route, before
   its ECO** (runs `rti_top_v8` and `rti_top_v9`).
 - The last finished top, run `rti_top_v7`, is of commit `4a920c6` (its RTL, testbench and sign-off), the RTL before the vertex-entry beat, the residency at the beat

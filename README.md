@@ -17,7 +17,7 @@ M9 supply straps cover the picture. The routed tile of run `rti_tile_v8_eco2`, a
 `runs/rti_top_v9_routed.png`.
 
 **Status: not signed off.** The tile of the present RTL reads SIGNOFF PASS (run `rti_tile_v8_eco2`); the top of
-the present RTL stopped at detailed route, before its ECO (run `rti_top_v8`), so the block is not signed off.
+the present RTL stands at detailed route, before its ECO (runs `rti_top_v8` and `rti_top_v9`), so the block is not signed off.
 
 - Tile: run `rti_tile_v8` built the tile of commit `66935a6` with `make signoff-tile` from a fresh clone: 63,296
   cells synthesized, outline 122.424 x 152.448 um, routed with 0 violations. Run `rti_tile_v8_eco2` took that
@@ -34,36 +34,17 @@ the present RTL stopped at detailed route, before its ECO (run `rti_top_v8`), so
   FF (limit 100 ps), and the scan shift simulation passes through all four chains. Built again from the committed
   files on a new machine (run `rti_tile_v8_rebuild`), the tile repeats every one of these figures and reads
   SIGNOFF PASS, with `record` passing against `runs/signoff.csv`.
-- Top: run `rti_top_v8` builds the top of the present RTL on the views of tile v8 after its second ECO: 88,065
-  cells synthesized, outline 1,215.168 x 324.864 um (3.74:1), placed with worst setup -5.86 ps. The turn region is
-  now 60 um wide under a soft blockage. At 30 um (record `rti_top_v8_trials`) the chain nets from tile 7 to tile 8
-  ran on M7 beside tile 7's edge, up to 23 a gcell, and global route overflowed 39,626 times; now it reads 0 on
-  every layer. After its clock tree the tiles' registers come at 742.2 ps at SS (507.5 ps at the tiles' pins and
-  234.7 ps inside) against 595 ps. At global route setup is -107.2 ps by estimate (an input port through the hold
-  pass's HB4xp67 cell) and hold -65.2 ps at FF. Its detailed route (`make rti_top-from-route`, eight threads)
-  ended after eight passes in 3 h 48 min at up to 35.9 GB with 56 violations: 51 M3 spacing and one end-of-line
-  keep-out between scan-enable leaf nets and VSS at rail via stacks, and 4 M6 shorts between chain nets at tile
-  7's and tile 8's east-edge pins. Sign-off's parasitics, slack, clocks and electrical groups on that database,
-  before any ECO, read setup -131.7 ps at SS (`ray_data[255]` into the ray intake's stage, 49 endpoints), hold
-  -99.6 ps at FF (1,476 endpoints, 487 of them `lsu_in` into the tiles' `bus_in`), setup -6.4 ps in shift mode
-  at SS, clock-pin slew 107.3 ps at TT against 60 ps, and 27 pins over the slew limit at SS. The ECO of commit
-  `2ffb18b` ran its repair on it (setup +5.2 ps before and -5.5 ps after 6,054 delay buffers, hold -10.3 ps at
-  FF at `scan_in[0]` into tile 0, by its own estimate); the machine was replaced during the ECO's detailed route,
-  and every database of the run was lost. **So the top of the present RTL stopped at detailed route, before its
-  ECO**: no routed database free of violations, netlist, GDS, SPEF, LVS, equivalence, netlist simulation,
-  sign-off or views of it exist. Run `rti_top_v9` builds this top again on the rebuilt tile: on the tile's
-  routed views, with the global route's critical nets off (with the router's default it overflowed 39,517 times
-  beside tile 7's edge), global route reads 0 overflow on every layer, and the detailed route (eight passes in
-  1 h 17 min on twelve threads) left 42 violations, all on M3 between a supply and a signal at rail via stacks in
-  the west end, the kind that the ECO takes out. That database is finished (GDS with the tile's final GDS), but its
-  west end routed with long detours: sign-off before the ECO reads setup -837.1 ps at SS (798 endpoints), hold
-  -380.5 ps (3,752 endpoints at FF) and 322 pins over the slew limit at SS, up to 1.74 ns. The ECO's repair on it
-  was stopped, since those detours come from the global route's setting that cleared the turn (no critical
-  nets). With thirty congestion iterations and the default critical nets the global route also reads 0 overflow;
-  that is now the configuration, and a detailed route of it was started at the end of the session and had not
-  ended when this was landed; the ECO's detailed route, sign-off,
-  views and own checks of the top have not run, so **the top of the present RTL stands at detailed route, before
-  its ECO** (runs `rti_top_v8` and `rti_top_v9`).
+- Top: the top of the present RTL (88,065 cells synthesized; outline 1,215.168 x 324.864 um, 3.74:1, with a 60 um
+  turn region under a soft blockage) stands at detailed route, before its ECO. Run `rti_top_v9`, on the rebuilt
+  tile, is the current build: after its clock tree the tiles' registers come at 752.5 ps at SS by estimate (512.3
+  ps at their pins) against 595 ps; its global route, with thirty congestion iterations, reads 0 overflow on every
+  layer, and its detailed route had not ended when this was landed. Its earlier route with the router's critical
+  nets off left 42 violations (all M3 at rail via stacks) but long detours in the west end, and sign-off before an
+  ECO read setup -837.1 ps at SS, hold -380.5 ps and 322 pins over the slew limit; it was not taken further. Run
+  `rti_top_v8`, of the same RTL, routed with 56 violations and read setup -131.7 ps at SS and hold -99.6 ps at FF
+  (1,476 endpoints) before its ECO; its databases were lost with its machine during the ECO's detailed route. No
+  routed database free of violations, netlist, GDS, SPEF, LVS, equivalence, netlist simulation, sign-off or views
+  of the present top exist.
 - The last finished top, run `rti_top_v7`, is of commit `4a920c6` (its RTL, testbench and sign-off), the RTL before the vertex-entry beat, the residency at the beat
   handshake and the SRT dividers, on tile v6. Sign-off of it after its ECO, without `drc`, read SIGNOFF FAIL with
   21 checks passing: setup -396.5 ps and hold -84.0 ps at SS, one short in `lvs`, IR 2.270% against 2.25%, port

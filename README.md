@@ -13,7 +13,7 @@ The routed top of run `rti_top_v7` (after its ECO), on RTL older than the presen
 columns, two rows of eight tiles with the row channel between them, and the turn region at the east end; the M7 to
 M9 supply straps cover the picture. The routed tile of run `rti_tile_v8_eco2`, after its ECO, is in
 `runs/rti_tile_routed.png`, the top of the present RTL after its clock tree (run `rti_top_v8`) in
-`runs/rti_top_v8_clock_tree.png`, and routed in detail before its ECO (run `rti_top_v9`) in
+`runs/rti_top_v8_clock_tree.png`, and its route with critical nets off (run `rti_top_v9`) in
 `runs/rti_top_v9_routed.png`.
 
 **Status: not signed off.** The tile of the present RTL reads SIGNOFF PASS (run `rti_tile_v8_eco2`); the top of

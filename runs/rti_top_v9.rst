@@ -144,8 +144,9 @@ threads each, timing loaded, the router's default critical nets):
 With thirty iterations the route reads 0 on every layer, and ``_00746_`` keeps the 184 gcells (some 322 um) of the
 default route. The top's configuration now sets thirty iterations and the default critical nets
 (``GLOBAL_ROUTE_ARGS``). That global route (16 min 48 s) replaced the one above in the build folder, and its
-detailed route was started at the end of the session on twelve threads; it had not ended when this record was
-written. An OpenSTA session's global-route estimate of both routes gave the same figures for each (setup -401.2
+detailed route was started at the end of the session on twelve threads: 39,663 violations after its first pass
+and 4,823 after its second (against 40,211 and 5,085 for the route with no critical nets); it had not ended when
+this record was written. An OpenSTA session's global-route estimate of both routes gave the same figures for each (setup -401.2
 ps, hold -541.7 ps), so it told them apart in nothing, and it was not used.
 
 Where it stands

@@ -145,8 +145,31 @@ With thirty iterations the route reads 0 on every layer, and ``_00746_`` keeps t
 default route. The top's configuration now sets thirty iterations and the default critical nets
 (``GLOBAL_ROUTE_ARGS``). That global route (16 min 48 s) replaced the one above in the build folder, and its
 detailed route was started at the end of the session on twelve threads: 39,663 violations after its first pass
-and 4,823 after its second (against 40,211 and 5,085 for the route with no critical nets); it had not ended when
-this record was written. An OpenSTA session's global-route estimate of both routes gave the same figures for each (setup -401.2
+and 4,823 after its second (against 40,211 and 5,085 for the route with no critical nets), then 3,700, 199, 70,
+49, 46 and 46, in 1 h 28 min at up to 38.9 GB. Of the 46 left, 41 are M3 spacing between a supply and a signal
+at rail via stacks, and 5 are between signal nets (2 M6 shorts, 1 M2 short, 1 M5 spacing, 1 V4 cut spacing).
+Finish wrote the final database and GDS.
+
+Sign-off of that database before the ECO (``--only parasitics,slack,clocks,electrical``):
+
+.. code-block:: text
+
+   setup/func/SS    -0.3525 ns, u_ray_intake/grid_header[7] to u_ray_intake/u_convert/grid_0[26]; 566 endpoints
+   setup/func/TT    -0.14224 ns (72)          setup/func/FF  -0.056111 ns (7)
+   hold/func/SS     -0.46502 ns, u_ray_intake/u_convert/late_pipe[124] to u_table/slot_scale_q[27]/SI; 2101
+   hold/func/FF     -0.44938 ns (3967 endpoints)
+   pulse_width/SS   -0.49237 ns at u_table/slot_grid_z_q[119]/CLK; 12 clock pins
+   setup/shift/SS   -0.10516 ns (2 endpoints)
+   slew/func/SS     294 pins over; worst u_table/_06578_/B2 1.421 ns (at most 0.32)
+
+Better than with no critical nets, still far from run v8. The clock pin with the worst pulse width is on
+``clknet_3_7__leaf_u_table/_06004_``, a leaf of 13 sinks behind a BUFx8 within 6.4 x 55.9 um (x = 44.8 to 51.2
+um, beside the SRAM columns); its global-route guide holds 178 gcells, some 453 um, from x = 2.3 to 62.1 um and
+y = 111.7 to 213.8 um. Clock nets route on M4 to M7 only, and in the west end those layers are crowded (the
+congestion picture above): the router sent that leaf round the SRAMs. The placement puts logic densely into the
+24 um channel between the two SRAM columns and round them; keeping logic out of that channel, as the row channel
+is kept empty, is the next change to try, from the floorplan.
+ An OpenSTA session's global-route estimate of both routes gave the same figures for each (setup -401.2
 ps, hold -541.7 ps), so it told them apart in nothing, and it was not used.
 
 Where it stands

@@ -161,6 +161,9 @@ Sign-off of that database before the ECO (``--only parasitics,slack,clocks,elect
    pulse_width/SS   -0.49237 ns at u_table/slot_grid_z_q[119]/CLK; 12 clock pins
    setup/shift/SS   -0.10516 ns (2 endpoints)
    slew/func/SS     294 pins over; worst u_table/_06578_/B2 1.421 ns (at most 0.32)
+   clock-pin slew   840.75 ps at TT (at most 60) at u_table/slot_grid_z_q[119]/CLK; 229 of 15048 pins over
+   port_skew/SS     161.4 ps (at most 44.4), u_vtx_intake/beat_q[463] at 935.0 ps against a mean of 773.6 ps;
+                    126 of 883 port registers over
 
 Better than with no critical nets, still far from run v8. The clock pin with the worst pulse width is on
 ``clknet_3_7__leaf_u_table/_06004_``, a leaf of 13 sinks behind a BUFx8 within 6.4 x 55.9 um (x = 44.8 to 51.2

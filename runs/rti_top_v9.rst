@@ -178,4 +178,8 @@ ps, hold -541.7 ps), so it told them apart in nothing, and it was not used.
 Where it stands
 ---------------
 
-No ECO of this route has run, and the top's sign-off after an ECO, its views and its own checks have not run.
+The ECO's repair session (``make rti_top-eco-repair`` on twelve threads, with the parasitics above) had begun
+(its log had reached the clock rematch, west end 823.9 ps and array 815.3 ps at SS, and the port window, after
+which its own estimate read hold -526.0 ps and 123 slew violations) when the machine, with every database of this
+run, was lost; no ECO of this route finished, and the top's
+sign-off after an ECO, its views and its own checks have not run.

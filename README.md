@@ -41,8 +41,8 @@ the present RTL stands at detailed route, before its ECO (runs `rti_top_v8` and 
   layer, and its detailed route left 46 violations (41 of them M3 at rail via stacks). Sign-off of that database
   before its ECO reads setup -352.5 ps at SS (566 endpoints), hold -465.0 ps at SS and -449.4 ps at FF (3,967
   endpoints), 294 pins over the slew limit and a pulse-width miss on 12 clock pins: the west end is so crowded on
-  M4 to M7 that clock leaves and short nets beside the SRAM columns are routed round them. Its ECO was running when
-  this was landed. An earlier route of it with the router's critical nets off read setup -837.1 ps. Run
+  M4 to M7 that clock leaves and short nets beside the SRAM columns are routed round them. Its ECO's repair had
+  begun when the machine, with every database of the run, was lost; no ECO of that route finished. An earlier route of it with the router's critical nets off read setup -837.1 ps. Run
   `rti_top_v8`, of the same RTL, routed with 56 violations and read setup -131.7 ps at SS and hold -99.6 ps at FF
   (1,476 endpoints) before its ECO; its databases were lost with its machine during the ECO's detailed route. No
   routed database free of violations, netlist, GDS, SPEF, LVS, equivalence, netlist simulation, sign-off or views

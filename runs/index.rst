@@ -434,10 +434,11 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
        router's default critical nets, 0 with none; detailed route of eight passes in 1 h 17 min on twelve
        threads; finished before the ECO, and sign-off then read setup -837.1 ps and hold -380.5 ps from the
        west end's detours under no critical nets; global route with 30 congestion iterations and the default
-       critical nets: 0 overflow, its detailed route started
-     - -837.1
+       critical nets: 0 overflow, detailed route of eight passes in 1 h 28 min, sign-off before the ECO
+       (figures here); the ECO's repair had begun when the machine and every database were lost
+     - -352.5
      -
-     - -380.5 (SS)
+     - -465.0 (SS)
      - 0
-     - 42 after 8 router passes, all M3 at rail via stacks
+     - 46 after 8 router passes, 41 M3 at rail via stacks
      - 165,223.7 synthesized

@@ -442,3 +442,15 @@ figures of the last recorded sign-off run of each level; ``signoff run --record`
      - 0
      - 46 after 8 router passes, 41 M3 at rail via stacks
      - 165,223.7 synthesized
+   * - ``rti_top_v10``
+     - top
+     - the present RTL on the tile's final views, built after the machine was replaced (tile rebuilt with every
+       figure the same): global route 0 overflow, 1,013,125 um; detailed route of eight passes in 1 h 9 min on
+       twelve threads; sign-off before the ECO (figures here); the ECO's repair stopped on an escaped net name
+       in the router's report, mended and started again
+     - -250.3
+     - -9,853
+     - -300.8 (SS)
+     - 0
+     - 45 after 8 router passes, all M3 at rail via stacks
+     - 165,223.7 synthesized

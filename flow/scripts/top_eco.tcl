@@ -381,6 +381,10 @@ foreach marker $markers {
       continue
     }
     set net [$block findNet $name]
+    # The report escapes the hierarchy separator (clknet_0_u_vtx_intake\/_1363_); the database does not.
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
     if {$net eq "NULL"} {
       utl::error FLW 936 "top eco: no net $name in the database"
     }

@@ -13,11 +13,11 @@ The routed top of run `rti_top_v7` (after its ECO), on RTL older than the presen
 columns, two rows of eight tiles with the row channel between them, and the turn region at the east end; the M7 to
 M9 supply straps cover the picture. The routed tile of run `rti_tile_v8_eco2`, after its ECO, is in
 `runs/rti_tile_routed.png`, the top of the present RTL after its clock tree (run `rti_top_v8`) in
-`runs/rti_top_v8_clock_tree.png`, and its route with critical nets off (run `rti_top_v9`) in
-`runs/rti_top_v9_routed.png`.
+`runs/rti_top_v8_clock_tree.png`, and its detailed route before the ECO (run `rti_top_v10`) in
+`runs/rti_top_v10_routed.png`.
 
 **Status: not signed off.** The tile of the present RTL reads SIGNOFF PASS (run `rti_tile_v8_eco2`); the top of
-the present RTL stands at detailed route, before its ECO (runs `rti_top_v8` and `rti_top_v9`), so the block is not signed off.
+the present RTL stands at its ECO, after detailed route (run `rti_top_v10`), so the block is not signed off.
 
 - Tile: run `rti_tile_v8` built the tile of commit `66935a6` with `make signoff-tile` from a fresh clone: 63,296
   cells synthesized, outline 122.424 x 152.448 um, routed with 0 violations. Run `rti_tile_v8_eco2` took that
@@ -35,16 +35,16 @@ the present RTL stands at detailed route, before its ECO (runs `rti_top_v8` and 
   files on a new machine (run `rti_tile_v8_rebuild`), the tile repeats every one of these figures and reads
   SIGNOFF PASS, with `record` passing against `runs/signoff.csv`.
 - Top: the top of the present RTL (88,065 cells synthesized; outline 1,215.168 x 324.864 um, 3.74:1, with a 60 um
-  turn region under a soft blockage) stands at detailed route, before its ECO. Run `rti_top_v9`, on the rebuilt
-  tile, is the current build: after its clock tree the tiles' registers come at 752.5 ps at SS by estimate (512.3
-  ps at their pins) against 595 ps; its global route, with thirty congestion iterations, reads 0 overflow on every
-  layer, and its detailed route left 46 violations (41 of them M3 at rail via stacks). Sign-off of that database
-  before its ECO reads setup -352.5 ps at SS (566 endpoints), hold -465.0 ps at SS and -449.4 ps at FF (3,967
-  endpoints), 294 pins over the slew limit and a pulse-width miss on 12 clock pins: the west end is so crowded on
-  M4 to M7 that clock leaves and short nets beside the SRAM columns are routed round them. Its ECO's repair had
-  begun when the machine, with every database of the run, was lost; no ECO of that route finished. An earlier route of it with the router's critical nets off read setup -837.1 ps. Run
-  `rti_top_v8`, of the same RTL, routed with 56 violations and read setup -131.7 ps at SS and hold -99.6 ps at FF
-  (1,476 endpoints) before its ECO; its databases were lost with its machine during the ECO's detailed route. No
+  turn region under a soft blockage) stands at its ECO, after detailed route. Run `rti_top_v10` is the current
+  build, placed on the tile's final views as `make signoff` does: after its clock tree the tiles' registers come at
+  743.4 ps at SS by estimate (508.7 ps at their pins) against 595 ps; its global route reads 0 overflow on every
+  layer, and its detailed route left 45 violations, all M3 between a supply and a signal at rail via stacks.
+  Sign-off of that database before its ECO reads setup -250.3 ps at SS (383 endpoints), hold -300.8 ps at SS and
+  -276.4 ps at FF (1,916 endpoints), 144 pins over the slew limit, clock-pin slew 201.15 ps at TT and port
+  registers up to 60.7 ps from the mean. The worst hold misses are behind a branch net of the ray intake's gated
+  clock tree that crosses the SRAM columns, which the ECO's delay stages do not mend. The ECO's repair was
+  running at this landing; its detailed route, the finish stage and the sign-off after it had not run. Runs
+  `rti_top_v8` and `rti_top_v9` of the same RTL were lost with their machines before their ECOs finished. No
   routed database free of violations, netlist, GDS, SPEF, LVS, equivalence, netlist simulation, sign-off or views
   of the present top exist.
 - The last finished top, run `rti_top_v7`, is of commit `4a920c6` (its RTL, testbench and sign-off), the RTL before the vertex-entry beat, the residency at the beat
@@ -52,8 +52,8 @@ the present RTL stands at detailed route, before its ECO (runs `rti_top_v8` and 
   21 checks passing: setup -396.5 ps and hold -84.0 ps at SS, one short in `lvs`, IR 2.270% against 2.25%, port
   registers up to 58.5 ps from the mean against 44.4 ps. Its figures below are marked "v7, older RTL".
 - `make signoff`: its tile half ran in run `rti_tile_v8`, every step in turn; the ECO that now stands in it ran on
-  that route as the same steps called one by one (run `rti_tile_v8_eco2`), not as a whole `make signoff-tile`. Its top half ran step by step in run `rti_top_v8` as far as the ECO's detailed
-  route, and no further. So the
+  that route as the same steps called one by one (run `rti_tile_v8_eco2`), not as a whole `make signoff-tile`. Its top half ran step by step in run `rti_top_v10` as far as the ECO's repair,
+  and no further. So the
   block's hand-off LEF and Liberty views (`make rti_top-abstract`) are not built, and neither are its GDS, netlist
   and SPEF of the present RTL. This is a miss, listed in `signoff/pending`.
 - The SRAM (`fakeram7_64x256`) has a typical Liberty view only. Its SS and FF arcs are that view with the cell
@@ -73,15 +73,15 @@ Figures name the run record in `runs/` that made them; `runs/index.rst` lists ev
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile +13.0 ps at sign-off (routed v8 after its second ECO); top of the present RTL -131.7 ps at sign-off before its ECO (routed v8 with 56 router violations; -107.2 ps at global route by estimate); top (v7, older RTL; estimate: SRAM typical view) -396.5 ps at sign-off, 341 endpoints | `rti_tile_v8_eco2`, `rti_top_v8`, `rti_top_v7` |
-| hold | 0 at every corner | tile +1.8 ps at FF, +7.2 ps at TT, +11.7 ps at SS at sign-off (routed v8 after its second ECO); top of the present RTL -99.6 ps at FF, 1,476 endpoints, at sign-off before its ECO (routed v8 with 56 router violations); top (v7, older RTL; estimate: SRAM typical view) -84.0 ps at SS and -64.1 ps at FF | `rti_tile_v8_eco2`, `rti_top_v8`, `rti_top_v7` |
+| core clock, setup at SS | 888.9 ps, WNS within 45 ps at placement | tile +13.0 ps at sign-off (routed v8 after its second ECO); top of the present RTL -250.3 ps at sign-off before its ECO (routed v10 with 45 router violations); top (v7, older RTL; estimate: SRAM typical view) -396.5 ps at sign-off, 341 endpoints | `rti_tile_v8_eco2`, `rti_top_v10`, `rti_top_v7` |
+| hold | 0 at every corner | tile +1.8 ps at FF, +7.2 ps at TT, +11.7 ps at SS at sign-off (routed v8 after its second ECO); top of the present RTL -300.8 ps at SS and -276.4 ps at FF (1,916 endpoints) at sign-off before its ECO (routed v10 with 45 router violations); top (v7, older RTL; estimate: SRAM typical view) -84.0 ps at SS and -64.1 ps at FF | `rti_tile_v8_eco2`, `rti_top_v10`, `rti_top_v7` |
 | ray-triangle tests per tile-cycle | 100% | 100% with the decoder ahead; 97.0% without (open) | bench `workload`, `rti_top_slot_order` |
 | ray entry to hit record | at most 110 cycles | 106 | bench `workload` |
 | mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 20 of 20 (the survivor is the design itself: a flag that padding holds at 0); tile 30 of 30 and 20 of 20, 1 more proved equivalent | CI rehearsal on `66935a6`, `rti_top_mutants_below_match`, `rti_tile_v8`, `rti_tile_v8_eco2` |
 | coverage | 90% of lines and branches | tile 100% of 198 lines and 94 branches; top 100% and 100% (1,063 lines and 405 branches, on RTL before the vertex-entry beat) | `rti_tile_v8`, `rti_top_intake_stage` |
 | tile cells | estimate 24,000, limit 48,000 | 63,296 synthesized; 53,770 in the routed tile after its second ECO, buffers and ties aside (71,491 placed); signoff `size` passes (at most 72,000) | `rti_tile_v8`, `rti_tile_v8_eco2` |
-| top cells of its own | estimate 16,000, limit 32,000 | 88,065 synthesized from the present RTL (routed v8 has no ECO, so no sign-off `size` figure); 97,129 in the routed top, buffers and ties aside (v7, older RTL; signoff `size`, open) | `rti_top_v8`, `rti_top_v7` |
-| clock insertion delay | at most 595 ps | tile mean 258.1 ps at SS and 166.8 ps at FF (sign-off, routed v8 after its second ECO); top of the present RTL 742.2 ps at SS to the tiles' registers after its clock tree (507.5 ps at the tiles' pins), by estimate; top (v7, older RTL; estimate: SRAM typical view) 955.3 ps at SS to the last register | `rti_tile_v8_eco2`, `rti_top_v8`, `rti_top_v7` |
+| top cells of its own | estimate 16,000, limit 32,000 | 88,065 synthesized from the present RTL (routed v10 has no finished ECO, so no sign-off `size` figure); 97,129 in the routed top, buffers and ties aside (v7, older RTL; signoff `size`, open) | `rti_top_v10`, `rti_top_v7` |
+| clock insertion delay | at most 595 ps | tile mean 258.1 ps at SS and 166.8 ps at FF (sign-off, routed v8 after its second ECO); top of the present RTL 743.4 ps at SS to the tiles' registers after its clock tree (508.7 ps at the tiles' pins), by estimate; top (v7, older RTL; estimate: SRAM typical view) 955.3 ps at SS to the last register | `rti_tile_v8_eco2`, `rti_top_v10`, `rti_top_v7` |
 | clock skew | at most 100 ps | tile 77.7 ps at SS and 54.3 ps at FF over its 4,637 registers (`make check-skew-tile`, routed v8 after its second ECO); top (v7, older RTL; estimate: SRAM typical view) 135.0 ps at SS and 99.6 ps at FF over 76,756 registers | `rti_tile_v8_eco2`, `rti_top_v7` |
 | port flop offset in the tile | inputs 30 ps before outputs at FF | 31.7 ps at FF after the clock tree (estimate); port registers within 41.0 ps of the mean at SS, 32.2 ps at TT and 27.4 ps at FF, against sign-off's 44.44 ps (routed v8 after its second ECO) | `rti_tile_v8`, `rti_tile_v8_eco2` |
 | SLVT share | at most 28% | not read for tile v8; tile 12.1% and top 0.4% on earlier layouts | `rti_tile_v6`, `rti_top_v7` |
@@ -104,8 +104,8 @@ RTL freeze is not declared. The top's `rtl`, `equiv`, `bench`, `coverage` and `m
 netlist of run `rti_top_v7`, whose RTL is older than the present: since then the vertex beat carries entries at a
 vertex, received and resident act from the beat handshakes, and the three dividers are SRT dividers. The present
 RTL passes `bench` and `mutants` at the top (CI rehearsal on `66935a6`) and the whole tile-level sign-off (SIGNOFF
-PASS, run `rti_tile_v8_eco2`); the top of it has been taken to global route, with no overflow (run
-`rti_top_v8`). The runs still call for RTL change: the top's own cells stay far above the `size` limit
+PASS, run `rti_tile_v8_eco2`); the top of it has been taken to detailed route, with 45 violations left for its ECO
+(run `rti_top_v10`). The runs still call for RTL change: the top's own cells stay far above the `size` limit
 (88,065 synthesized, against 48,000 after routing), and the rate without head start is 97.0%. Coverage stays out
 of CI until freeze.
 

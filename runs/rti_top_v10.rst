@@ -119,11 +119,27 @@ The router's report escapes the hierarchy separator in a net name, and the ECO h
 in the database, as sign-off names them. ``top_eco.tcl`` now looks the name up without the escape as well, and
 the repair was run again.
 
+The second try (commit ``2e5811e``'s ``top_eco.tcl``) ran on:
+
+.. code-block:: text
+
+   [INFO FLW-0946] top eco: after repair (placement estimates on the new nets), worst setup 5.0 ps, worst hold -300.8 ps
+   [WARNING FLW-0989] top eco: no delay buffer at u_tile[12]/index_in[0] -location {627.9 242.844}: RSZ-3017
+   [INFO FLW-0972] top eco: 10015 delay buffers at 2666 endpoints; 84 endpoints left under the hold margin
+   [INFO FLW-0946] top eco: after hold at the pin, worst setup -2.7 ps, worst hold -98.9 ps
+   [INFO FLW-0939] top eco: 43 supply via stacks taken out (344 shapes)
+   [INFO FLW-0975] top eco: every signal wire destroyed (101230 nets); global route of the whole design
+
+Of the 84 endpoints left, 40 are the ray intake's ``record_q`` registers behind the branch net above, left at up
+to -98.9 ps of hold after 16 delay stages each. The ECO's global route of the whole design with the 10,015 new
+buffers needed more than twenty of its thirty congestion iterations (the flow's route of the same placement needed
+ten).
+
 Where it stands
 ---------------
 
-At this landing the ECO's repair had been started again, and its detailed route, the finish stage, the top's
-views, the full sign-off with ``--record`` and the project's own checks of the top had not run. The delay stages
-of the hold repair do not reach the ray intake's capture registers behind the long branch net above (up to
--96.9 ps of hold left after 16 stages), so the top will not meet hold from this placement by ECO alone. The next
-change is in the clock tree of the west end's gated registers, so that no branch net crosses the SRAM columns.
+At this landing the ECO's global route was running; its detailed route, the finish stage, the top's views, the
+full sign-off with ``--record`` and the project's own checks of the top had not run. The delay stages of the hold
+repair do not reach the ray intake's capture registers behind the long branch net above, so the top will not meet
+hold from this placement by ECO alone. The next change is in the clock tree of the west end's gated registers, so
+that no branch net runs from the SRAM channel round the columns.

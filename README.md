@@ -144,7 +144,7 @@ OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the ASAP7 platf
 | `make rti_tile-gds`, `make rti_top-gds` | the GDS streamed again from the final DEF (short wire ends fixed; the tile's via cells take its name) |
 | `make rti_tile-abstract` | the tile's LEF and one Liberty view for each corner, each from a session of its own |
 | `make rti_top-abstract` | the block's hand-off views from its final database after the ECO: `rti_top.lef` and `rti_top_slow.lib`, `rti_top_typical.lib` and `rti_top_fast.lib` in the top's `results/asap7/rti_top/base/views`, each Liberty view from a session of its own. It has not yet run. |
-| `make rti_top-grid-vias` | the grid's V6 cut spacing given in place to a saved top database (`RTI_GRID_VIA_STAGE`, `grid_via_stage.tcl`). It serves databases built before commit `9791cf3`, whose post-PDN hook gives the spacing in the flow, such as those of run `rti_top_v5` (commit `383ec14`). No later build needs it, and neither `make signoff` nor CI calls it |
+| `make rti_top-grid-vias` | the grid's V6 cut spacing given in place to a saved top database (`RTI_GRID_VIA_STAGE`, `grid_via_stage.tcl`). It serves databases built before commit `9791cf3`, whose post-PDN hook gives the spacing in the flow, such as those of run `rti_top_v5` (built with commit `1e3e60b`). No later build needs it, and neither `make signoff` nor CI calls it |
 | `make bump-sources` | the top's supply points for the IR check (`signoff/rti_top.power.toml`) |
 | `make check-scan-tile`, `check-scan-top` | the scan shift simulation through every chain (`RTI_SCAN_STAGE`, `RTI_SCAN_CASE`) |
 | `make check-scan-inputs` | every scan input port of each level followed to its endpoints, failing on any but a scan flop's SI pin or a tile's scan_in pin: the proof behind the functional mode's setup exception on the scan inputs |

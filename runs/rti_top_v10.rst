@@ -143,3 +143,9 @@ full sign-off with ``--record`` and the project's own checks of the top had not 
 repair do not reach the ray intake's capture registers behind the long branch net above, so the top will not meet
 hold from this placement by ECO alone. The next change is in the clock tree of the west end's gated registers, so
 that no branch net runs from the SRAM channel round the columns.
+
+The clock-tree database shows where that tree starts. The ray intake's clock gate ``u_ray_intake/_4083_`` stands
+in the SRAM channel at (40.6, 132.0) um, while 249 of its 283 registers lie south of the SRAM columns (y = 34 to
+115 um), 9 in the channel and 25 elsewhere. The tree builder grows the gated tree from the gate (37 buffers), so
+its branches leave the channel through the mouth that every SRAM net crosses. Placing each west-end clock gate at
+its registers before the tree is built is the change to judge at global route next.

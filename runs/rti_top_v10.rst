@@ -133,13 +133,14 @@ The second try (commit ``2e5811e``'s ``top_eco.tcl``) ran on:
 Of the 84 endpoints left, 40 are the ray intake's ``record_q`` registers behind the branch net above, left at up
 to -98.9 ps of hold after 16 delay stages each. The ECO's global route of the whole design with the 10,015 new
 buffers needed more than twenty of its thirty congestion iterations (the flow's route of the same placement needed
-ten).
+ten), and read 0 overflow with 1,111,965 um of wire (1,013,125 um before the ECO).
 
 Where it stands
 ---------------
 
-At this landing the ECO's global route was running; its detailed route, the finish stage, the top's views, the
-full sign-off with ``--record`` and the project's own checks of the top had not run. The delay stages of the hold
+At this landing the ECO's detailed route (``make rti_top-eco-route`` on twelve threads) had not ended, and the
+finish stage, the top's views, the full sign-off with ``--record`` and the project's own checks of the top had not
+run. The delay stages of the hold
 repair do not reach the ray intake's capture registers behind the long branch net above, so the top will not meet
 hold from this placement by ECO alone. The next change is in the clock tree of the west end's gated registers, so
 that no branch net runs from the SRAM channel round the columns.

@@ -44,7 +44,8 @@ the present RTL stands at its ECO, after detailed route (run `rti_top_v10`), so 
   registers up to 60.7 ps from the mean. The worst hold misses are behind a branch net of the ray intake's gated
   clock tree that crosses the SRAM columns, which the ECO's delay stages do not mend. The ECO's repair added
   10,015 delay buffers and left 84 endpoints under the hold margin (worst -98.9 ps by its own estimate). Its global
-  route was running at this landing; its detailed route, the finish stage and the sign-off after it had not run. Runs
+  route reads 0 overflow (1,111,965 um); its detailed route was running at this landing, and the finish stage and
+  the sign-off after it had not run. Runs
   `rti_top_v8` and `rti_top_v9` of the same RTL were lost with their machines before their ECOs finished. No
   routed database free of violations, netlist, GDS, SPEF, LVS, equivalence, netlist simulation, sign-off or views
   of the present top exist.
@@ -53,8 +54,8 @@ the present RTL stands at its ECO, after detailed route (run `rti_top_v10`), so 
   21 checks passing: setup -396.5 ps and hold -84.0 ps at SS, one short in `lvs`, IR 2.270% against 2.25%, port
   registers up to 58.5 ps from the mean against 44.4 ps. Its figures below are marked "v7, older RTL".
 - `make signoff`: its tile half ran in run `rti_tile_v8`, every step in turn; the ECO that now stands in it ran on
-  that route as the same steps called one by one (run `rti_tile_v8_eco2`), not as a whole `make signoff-tile`. Its top half ran step by step in run `rti_top_v10` as far as the ECO's global
-  route. So the
+  that route as the same steps called one by one (run `rti_tile_v8_eco2`), not as a whole `make signoff-tile`. Its top half ran step by step in run `rti_top_v10` as far as the ECO's detailed
+  route, which had not ended at this landing. So the
   block's hand-off LEF and Liberty views (`make rti_top-abstract`) are not built, and neither are its GDS, netlist
   and SPEF of the present RTL. This is a miss, listed in `signoff/pending`.
 - The SRAM (`fakeram7_64x256`) has a typical Liberty view only. Its SS and FF arcs are that view with the cell
